@@ -1,0 +1,3 @@
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
