@@ -631,12 +631,12 @@ def case_resets():
     case.rst_low.update(range(reset_at, reset_at + 6))
     for p in range(fm.PLANES):
         case.stream(p, end, first + 101, count - 101, lock_gap=LOCK_GAP)
-    case.csr.append((at(first, first + 180) + LOCK_GAP, 0x04, 0x100))
+    case.csr.append((at(first, first + 180) + LOCK_GAP, 0x04, 0x180))
     case.csr.append((at(first, first + 182) + LOCK_GAP, 0x00, 0x2FF))
     case.axi_resets.append((at(first, first + 240) + LOCK_GAP, 8))
     case.drain = 400
     case.notes.append("# core reset: rst_n low on edges %d..%d (in stim)" % (reset_at, reset_at + 5))
-    case.notes.append("# register reset: TIMEOUT 0x100 and CTRL 0x2ff written, then axi_rst_n low; CTRL and TIMEOUT "
+    case.notes.append("# register reset: TIMEOUT 0x180 and CTRL 0x2ff written, then axi_rst_n low; CTRL and TIMEOUT "
                       "return to 0x3ff and 256, the counters keep counting")
     return case
 

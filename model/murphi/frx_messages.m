@@ -1,0 +1,454 @@
+-- stripes, filing, release, read and resync of the deskew buffer at message level
+-- scaled: 2 planes, 2 slots, sequence modulo 10, one payload word per stripe, loss of lock after 2 bad stripes
+-- data is checked where it can go wrong: a VALID flag needs its stripe's good write in the slot, a slot with
+-- a VALID flag is never overwritten with other data, and no write or filing reaches a released cell
+-- a link sends any sequence in any order, which covers losses, jumps, skew and sender restarts
+-- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence with no stripe open
+
+const
+  PLANES: 2;
+  SLOTS: 2;
+  MODULUS: 10;
+  LOSE_BAD: 2;
+  JUMP: SLOTS - 1;
+  REACH: SLOTS;
+  IN_FLIGHT: 1;
+
+type
+  plane_t: scalarset(PLANES);
+  seq_t: 0..MODULUS-1;
+  slot_t: 0..SLOTS-1;
+  offset_t: -(MODULUS/2)..MODULUS/2-1;
+  stripe_t: record
+    seq: seq_t;
+    intact: boolean;
+    written: boolean;
+    granted: boolean;
+  end;
+
+var
+  -- plane receivers
+  in_sync: array [plane_t] of boolean;
+  expected: array [plane_t] of seq_t;
+  bad: array [plane_t] of 0..LOSE_BAD-1;
+  busy: array [plane_t] of boolean;
+  stripe: array [plane_t] of stripe_t;
+
+  -- deskew control
+  ptr_valid: boolean;
+  rp: seq_t;
+  op: seq_t;
+  resync: boolean;
+  valid: array [slot_t] of array [plane_t] of boolean;
+  erased: array [slot_t] of array [plane_t] of boolean;
+  started: array [slot_t] of boolean;
+  mask: array [slot_t] of array [plane_t] of boolean;
+
+function diff(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + MODULUS - b) % MODULUS;
+end;
+
+function signed(a: seq_t; b: seq_t): offset_t;
+begin
+  if diff(a, b) >= MODULUS/2 then
+    return diff(a, b) - MODULUS;
+  end;
+  return diff(a, b);
+end;
+
+function slot(s: seq_t): slot_t;
+begin
+  return s % SLOTS;
+end;
+
+function in_window(s: seq_t): boolean;
+begin
+  if !ptr_valid then
+    return false;
+  end;
+  return diff(s, rp) <= diff((op + SLOTS - 1) % MODULUS, rp);
+end;
+
+function released_cell(s: seq_t): boolean;
+begin
+  if !ptr_valid then
+    return false;
+  end;
+  return diff(s, op) < diff(rp, op);
+end;
+
+function is_active(p: plane_t): boolean;
+begin
+  if !ptr_valid | !in_sync[p] then
+    return false;
+  end;
+  return signed(expected[p], rp) >= -REACH & signed(expected[p], rp) <= REACH;
+end;
+
+function write_open(p: plane_t; s: seq_t): boolean;
+begin
+  return in_sync[p] & ptr_valid & !resync & in_window(s);
+end;
+
+function settled(p: plane_t): boolean;
+begin
+  if !is_active(p) | resync then
+    return true;
+  end;
+  return valid[slot(rp)][p] | erased[slot(rp)][p] | signed(expected[p], rp) >= 1;
+end;
+
+function all_settled(): boolean;
+begin
+  for p: plane_t do
+    if !settled(p) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function buffer_empty(): boolean;
+begin
+  for s: slot_t do
+    for p: plane_t do
+      if valid[s][p] | erased[s][p] then
+        return false;
+      end;
+    end;
+  end;
+  return rp = op;
+end;
+
+-- a flag in a slot that has not been released keeps the drain going during resync
+function flag_pending(): boolean;
+var c: seq_t;
+begin
+  for k := 0 to SLOTS - 1 do
+    c := (rp + k) % MODULUS;
+    if in_window(c) then
+      for p: plane_t do
+        if valid[slot(c)][p] | erased[slot(c)][p] then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure end_stripe(p: plane_t);
+begin
+  busy[p] := false;
+  undefine stripe[p];
+end;
+
+procedure drop_lock(p: plane_t);
+begin
+  in_sync[p] := false;
+  undefine expected[p];
+  undefine bad[p];
+  end_stripe(p);
+end;
+
+procedure count_bad(p: plane_t);
+begin
+  if bad[p] = LOSE_BAD - 1 then
+    drop_lock(p);
+  else
+    bad[p] := bad[p] + 1;
+  end;
+end;
+
+procedure file(p: plane_t; s: seq_t; as_valid: boolean; wrote: boolean);
+begin
+  if in_window(s) & !resync then
+    assert !released_cell(s) "filing into a released cell";
+    if as_valid then
+      assert wrote "valid filed without the stripe's data in the slot";
+      valid[slot(s)][p] := true;
+    else
+      erased[slot(s)][p] := true;
+    end;
+  end;
+end;
+
+-- sequences are shifted by a multiple of the slot count so that rp, or else some plane's E, lies in 0..SLOTS-1
+procedure shift(var s: seq_t; k: seq_t);
+begin
+  if !isundefined(s) then
+    s := (s + MODULUS - k) % MODULUS;
+  end;
+end;
+
+procedure normalise();
+var k: seq_t;
+begin
+  k := 0;
+  if ptr_valid then
+    k := rp - rp % SLOTS;
+  else
+    for p: plane_t do
+      if k = 0 & in_sync[p] then
+        k := expected[p] - expected[p] % SLOTS;
+      end;
+    end;
+  end;
+  shift(rp, k);
+  shift(op, k);
+  for p: plane_t do
+    shift(expected[p], k);
+    if busy[p] then
+      shift(stripe[p].seq, k);
+    end;
+  end;
+end;
+
+-- resync, drain and deadline starts follow every step
+procedure update_control();
+var c: seq_t;
+var any_active: boolean;
+begin
+  if ptr_valid then
+    any_active := false;
+    for p: plane_t do
+      if is_active(p) then
+        any_active := true;
+      end;
+    end;
+    if !any_active then
+      resync := true;
+    end;
+  end;
+
+  -- a plane that is not ACTIVE has its flags held clear, so a plane that relocks behind its old filings,
+  -- or comes back into range after a wrap, starts afresh
+  for p: plane_t do
+    if !is_active(p) then
+      for s: slot_t do
+        valid[s][p] := false;
+        erased[s][p] := false;
+      end;
+    end;
+  end;
+
+  if ptr_valid then
+    if resync & buffer_empty() then
+      ptr_valid := false;
+      resync := false;
+      undefine rp;
+      undefine op;
+      for s: slot_t do
+        started[s] := false;
+      end;
+    end;
+  end;
+  if ptr_valid & !resync then
+    for k := 0 to SLOTS - 1 do
+      c := (rp + k) % MODULUS;
+      if in_window(c) then
+        for p: plane_t do
+          if is_active(p) then
+            if signed(expected[p], c) >= 1 then
+              started[slot(c)] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  normalise();
+end;
+
+startstate
+  for p: plane_t do
+    in_sync[p] := false;
+    undefine expected[p];
+    undefine bad[p];
+    busy[p] := false;
+    undefine stripe[p];
+  end;
+  ptr_valid := false;
+  undefine rp;
+  undefine op;
+  resync := false;
+  for s: slot_t do
+    started[s] := false;
+    undefine mask[s];
+    for p: plane_t do
+      valid[s][p] := false;
+      erased[s][p] := false;
+    end;
+  end;
+end;
+
+ruleset p: plane_t do
+
+  ruleset s: seq_t do
+    rule "plane reaches SYNC"
+      !in_sync[p]
+    ==>
+    begin
+      in_sync[p] := true;
+      expected[p] := s;
+      bad[p] := 0;
+      update_control();
+    end;
+  end;
+
+  -- a header at E + JUMP + 1 stands for every sequence that is neither E nor a jump
+  ruleset k: 0..JUMP+1 do
+    rule "stripe header"
+      in_sync[p]
+    ==>
+    var s: seq_t;
+    begin
+      s := (expected[p] + k) % MODULUS;
+      if busy[p] then
+        count_bad(p);
+      end;
+      if in_sync[p] then
+        busy[p] := true;
+        stripe[p].seq := s;
+        undefine stripe[p].intact;
+        stripe[p].written := false;
+        stripe[p].granted := false;
+        if write_open(p, s) then
+          stripe[p].granted := diff(s, expected[p]) <= JUMP;
+        end;
+      end;
+      update_control();
+    end;
+  end;
+
+  ruleset good: boolean do
+    rule "payload word"
+      busy[p] & isundefined(stripe[p].intact)
+    ==>
+    var s: seq_t;
+    begin
+      s := stripe[p].seq;
+      stripe[p].intact := good;
+      if stripe[p].granted & write_open(p, s) then
+        assert !released_cell(s) "write into a released cell";
+        assert good | !valid[slot(s)][p] "a valid slot overwritten with other data";
+        stripe[p].written := good;
+      end;
+      update_control();
+    end;
+  end;
+
+  rule "trailer"
+    busy[p] & !isundefined(stripe[p].intact)
+  ==>
+  var s: seq_t;
+  var good: boolean;
+  var written: boolean;
+  var wrote: boolean;
+  begin
+    s := stripe[p].seq;
+    good := stripe[p].intact;
+    wrote := stripe[p].written;
+    written := stripe[p].written & write_open(p, s);
+    end_stripe(p);
+    if good & s = expected[p] then
+      if written then
+        file(p, s, true, wrote);
+      end;
+      expected[p] := (s + 1) % MODULUS;
+      bad[p] := 0;
+    elsif good & diff(s, expected[p]) >= 1 & diff(s, expected[p]) <= JUMP then
+      if written then
+        file(p, s, true, wrote);
+      end;
+      expected[p] := (s + 1) % MODULUS;
+      count_bad(p);
+    else
+      file(p, expected[p], false, false);
+      expected[p] := (expected[p] + 1) % MODULUS;
+      count_bad(p);
+    end;
+    update_control();
+  end;
+
+end;
+
+rule "load pointers"
+  !ptr_valid & exists p: plane_t do in_sync[p] endexists
+==>
+var slowest: plane_t;
+var found: boolean;
+begin
+  found := false;
+  for p: plane_t do
+    if in_sync[p] then
+      if !found then
+        slowest := p;
+        found := true;
+      elsif signed(expected[p], expected[slowest]) < 0 then
+        slowest := p;
+      end;
+    end;
+  end;
+  ptr_valid := true;
+  rp := expected[slowest];
+  op := expected[slowest];
+  update_control();
+end;
+
+rule "release"
+  ptr_valid & diff(rp, op) < IN_FLIGHT
+  & (resync -> flag_pending())
+  & (all_settled() | started[slot(rp)])
+==>
+var h: slot_t;
+begin
+  h := slot(rp);
+  for p: plane_t do
+    mask[h][p] := !valid[h][p];
+  end;
+  for p: plane_t do
+    if !settled(p) then
+      count_bad(p);
+    end;
+  end;
+  rp := (rp + 1) % MODULUS;
+  update_control();
+end;
+
+rule "read and clear"
+  ptr_valid & rp != op
+==>
+var h: slot_t;
+begin
+  h := slot(op);
+  for p: plane_t do
+    valid[h][p] := false;
+    erased[h][p] := false;
+  end;
+  started[h] := false;
+  undefine mask[h];
+  op := (op + 1) % MODULUS;
+  update_control();
+end;
+
+invariant "pointers in order"
+  ptr_valid -> diff(rp, op) <= IN_FLIGHT;
+
+invariant "flags only with valid pointers"
+  forall s: slot_t do
+    forall p: plane_t do
+      (valid[s][p] | erased[s][p]) -> ptr_valid
+    endforall
+  endforall;
+
+invariant "no resync without pointers"
+  resync -> ptr_valid;
+
+-- with one cell in flight a released cell waits for its read, so this says a release is always reachable
+liveness "a cell is always released again"
+  ptr_valid & rp != op;
+
+liveness "resync always completes"
+  !resync;
