@@ -168,8 +168,14 @@ are independent.
 
 The deskew memories are never reset and their contents are not defined after power-up. No stored word is
 used unless its plane has filed the cell as valid. The AXI4-Lite slave takes no transfer while either domain
-is in reset, because the counters and status lie in the core domain. From the first cycle after both
-domains are out of reset it takes transfers as usual. After a core reset a plane link is read from the
+is in reset, because the counters and status lie in the core domain. The register domain sees the core
+reset through a register, so the slave stops taking transfers at the first ``axi_clk`` edge that comes at
+least four ``clk`` edges after ``rst_n`` was first sampled low. A transfer taken at the one ``axi_clk`` edge
+before that completes normally, and a counter clear in it is overridden by the reset. The core reset cannot
+block the slave sooner, because the synchronised reset can change in the middle of an ``axi_clk`` cycle and
+the AXI4-Lite budget leaves no time for it to reach the ready outputs in the same cycle. From the first
+``axi_clk`` cycle after both domains are out of reset the slave takes transfers as usual, and it may accept
+a transfer offered then one ``axi_clk`` cycle later. After a core reset a plane link is read from the
 next beat with ``sos`` high, and valid beats before it are ignored.
 
 Plane links
@@ -533,10 +539,10 @@ outstanding, and a write and a read can be taken in the same cycle.
    * - read a mapped address
      - OKAY
      - the value as it stood at the edge that took the read
-   * - write another address
+   * - write any address not in the map (addresses are decoded in full, so 0x01 to 0x03 are not in it)
      - SLVERR (2'b10)
      - none
-   * - read another address
+   * - read any address not in the map
      - SLVERR (2'b10)
      - data zero
 
