@@ -1,5 +1,5 @@
 module frx #(
-  parameter int FORNEY_UNITS = 4
+  parameter int FORNEY_UNITS = 3
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -1,7 +1,7 @@
 module frx_locator
   import frx_gf_pkg::*;
 #(
-  parameter int FORNEY_UNITS = 4
+  parameter int FORNEY_UNITS = 3
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
