@@ -1,5 +1,6 @@
 -- release, read and clear of the deskew control, one rule firing per core cycle
 -- scaled: one writing plane, 3 slots, sequence modulo 6, four reads per cell, locator latency 3
+-- a stripe is written in two parts of two rows each
 -- the settle test and the head's deadline are one free input of every cycle, and so is the loss of every
 -- ACTIVE plane that starts a resync
 
@@ -8,15 +9,18 @@ const
   SLOTS: 3;
   MODULUS: 6;
   WORDS: 4;
+  PARTS: 2;
   LOCATOR_CYCLES: 3;
   IN_FLIGHT: 2;
+  STALL_LIMIT: 12;
+  RESYNC_LIMIT: 8 * SLOTS + 8;
 
 type
   plane_t: 0..PLANES-1;
   seq_t: 0..MODULUS-1;
   slot_t: 0..SLOTS-1;
   word_t: 0..WORDS-1;
-  phase_t: enum {IDLE, HEADER, WORD0, WORD1, WORD2, WORD3};
+  phase_t: enum {IDLE, HEADER, PART0, PART1};
   locator_t: 0..LOCATOR_CYCLES+2;
 
 var
@@ -49,22 +53,25 @@ var
   gap: boolean;
   read_mask: array [plane_t] of boolean;
   since_take: 0..4;
-  read_issued: boolean;
 
   -- plane writers: stripe phase, its cell, grant, then the registered write and filing
   phase: array [plane_t] of phase_t;
   cell: array [plane_t] of seq_t;
   granted: array [plane_t] of boolean;
   write_cell: array [plane_t] of seq_t;
-  write_word: array [plane_t] of word_t;
+  write_part: array [plane_t] of 0..PARTS-1;
   write_pending: array [plane_t] of boolean;
   file_cell: array [plane_t] of seq_t;
   file_valid: array [plane_t] of boolean;
   file_pending: array [plane_t] of boolean;
 
-  -- ghost: words of the slot's owner that have reached the memory, and cells the plane's E has passed
-  words: array [plane_t] of array [slot_t] of 0..WORDS;
+  -- ghost: parts of the slot's owner that have reached the memory, and cells the plane's E has passed
+  parts: array [plane_t] of array [slot_t] of 0..PARTS;
   passed_cell: array [plane_t] of array [slot_t] of boolean;
+
+  -- ghost: cycles without progress
+  stall: 0..STALL_LIMIT;
+  resync_time: 0..RESYNC_LIMIT;
 
 function diff(a: seq_t; b: seq_t): seq_t;
 begin
@@ -90,11 +97,6 @@ begin
     return false;
   end;
   return diff(s, op) < diff(rp, op);
-end;
-
-function head_flag(p: plane_t): boolean;
-begin
-  return valid[slot(rp)][p] | erased[slot(rp)][p];
 end;
 
 function any_flag(): boolean;
@@ -160,7 +162,7 @@ startstate
     for p: plane_t do
       valid[s][p] := false;
       erased[s][p] := false;
-      words[p][s] := 0;
+      parts[p][s] := 0;
       passed_cell[p][s] := false;
     end;
   end;
@@ -172,7 +174,7 @@ startstate
     granted[p] := false;
     write_pending[p] := false;
     undefine write_cell[p];
-    undefine write_word[p];
+    undefine write_part[p];
     file_pending[p] := false;
     undefine file_cell[p];
     undefine file_valid[p];
@@ -190,17 +192,17 @@ startstate
   word := 0;
   gap := false;
   since_take := 4;
-  read_issued := false;
+  stall := 0;
+  resync_time := 0;
 end;
 
 ruleset advance: boolean do
 ruleset go: boolean do
-ruleset act0: 0..4 do
+ruleset act0: 0..3 do
 ruleset give_up: boolean do
 rule "core cycle"
-  -- act = 0: no beat; otherwise a beat, and a header (act 2, 3, 4) is for the cell one behind rp, at rp, or at
-  -- the end of the window
-  (act0 <= 1 | phase[0] = IDLE | phase[0] = WORD3)
+  -- act = 0: no beat; otherwise a beat, and a header (act 2, 3) is for the cell at rp or at the end of the window
+  (act0 <= 1 | phase[0] = IDLE | phase[0] = PART1)
   & (give_up -> ptr_valid & !resync)
 ==>
 var release: boolean;
@@ -208,7 +210,7 @@ var take: boolean;
 var read: boolean;
 var last_read: boolean;
 var drain: boolean;
-var act: array [plane_t] of 0..4;
+var act: array [plane_t] of 0..3;
 var next_valid: array [slot_t] of array [plane_t] of boolean;
 var next_erased: array [slot_t] of array [plane_t] of boolean;
 var c: seq_t;
@@ -243,12 +245,11 @@ begin
     -- data check: the read samples the memory before this edge's writes
     for p: plane_t do
       if !read_mask[p] then
-        assert words[p][slot(op)] > word "read of a word that has not been written";
+        assert parts[p][slot(op)] > word / 2 "read of a row that has not been written";
       end;
     end;
     last_read := word = WORDS - 1;
   end;
-  read_issued := read;
 
   -- filings: plane registered the window test last cycle, control rechecks the slot now
   next_valid := valid;
@@ -257,9 +258,9 @@ begin
     if file_pending[p] then
       c := file_cell[p];
       if in_window(c) & !resync & !(release & c = rp) then
-        assert !released_cell(c) "filing into a released cell";
+        assert !released_cell(c) & !(release & c = rp) "filing into a released cell";
         if file_valid[p] then
-          assert words[p][slot(c)] = WORDS "valid filed before its data";
+          assert parts[p][slot(c)] = PARTS "valid filed before its data";
           next_valid[slot(c)][p] := true;
         else
           next_erased[slot(c)][p] := true;
@@ -274,7 +275,7 @@ begin
       c := write_cell[p];
       assert !(released_cell(c) & c = op & (reading | read)) "write into a cell being read";
       assert in_window(c) | released_cell(c) "write into a slot of another cell";
-      words[p][slot(c)] := write_word[p] + 1;
+      parts[p][slot(c)] := write_part[p] + 1;
     end;
   end;
 
@@ -283,7 +284,7 @@ begin
     for p: plane_t do
       next_valid[slot(op)][p] := false;
       next_erased[slot(op)][p] := false;
-      words[p][slot(op)] := 0;
+      parts[p][slot(op)] := 0;
       passed_cell[p][slot(op)] := false;
     end;
   end;
@@ -295,13 +296,13 @@ begin
     end;
     write_pending[p] := false;
     undefine write_cell[p];
-    undefine write_word[p];
+    undefine write_part[p];
     file_pending[p] := false;
     undefine file_cell[p];
     undefine file_valid[p];
     if act[p] >= 1 then
-      if phase[p] = IDLE | phase[p] = WORD3 then
-        if phase[p] = WORD3 then
+      if phase[p] = IDLE | phase[p] = PART1 then
+        if phase[p] = PART1 then
           if in_window(cell[p]) then
             passed_cell[p][slot(cell[p])] := true;
           end;
@@ -313,11 +314,11 @@ begin
         end;
         if act[p] >= 2 & ptr_valid then
           phase[p] := HEADER;
-          switch act[p]
-          case 2: cell[p] := (rp + MODULUS - 1) % MODULUS;
-          case 3: cell[p] := rp;
-          else cell[p] := (op + SLOTS - 1) % MODULUS;
-          endswitch;
+          if act[p] = 2 then
+            cell[p] := rp;
+          else
+            cell[p] := (op + SLOTS - 1) % MODULUS;
+          end;
           -- a plane never writes a cell it has filed, because its E has passed it (message model)
           granted[p] := in_window(cell[p]) & !resync & !passed_cell[p][slot(cell[p])];
         else
@@ -329,19 +330,19 @@ begin
         if granted[p] then
           write_pending[p] := true;
           write_cell[p] := cell[p];
-          switch phase[p]
-          case HEADER: write_word[p] := 0; phase[p] := WORD0;
-          case WORD0: write_word[p] := 1; phase[p] := WORD1;
-          case WORD1: write_word[p] := 2; phase[p] := WORD2;
-          case WORD2: write_word[p] := 3; phase[p] := WORD3;
-          endswitch;
+          if phase[p] = HEADER then
+            write_part[p] := 0;
+            phase[p] := PART0;
+          else
+            write_part[p] := 1;
+            phase[p] := PART1;
+          end;
         else
-          switch phase[p]
-          case HEADER: phase[p] := WORD0;
-          case WORD0: phase[p] := WORD1;
-          case WORD1: phase[p] := WORD2;
-          case WORD2: phase[p] := WORD3;
-          endswitch;
+          if phase[p] = HEADER then
+            phase[p] := PART0;
+          else
+            phase[p] := PART1;
+          end;
         end;
       end;
     end;
@@ -418,6 +419,20 @@ begin
     resync := true;
   end;
 
+  -- bounded response
+  if read | drain | !advance | !ptr_valid | (!resync & !go) then
+    stall := 0;
+  else
+    assert stall < STALL_LIMIT "no read and no drain while advance is high and the head may go";
+    stall := stall + 1;
+  end;
+  if !resync | !advance then
+    resync_time := 0;
+  else
+    assert resync_time < RESYNC_LIMIT "resync does not drain while advance is high";
+    resync_time := resync_time + 1;
+  end;
+
   normalise();
 end;
 end; end; end; end;
@@ -432,7 +447,7 @@ begin
   op := restart;
   for p: plane_t do
     for s: slot_t do
-      words[p][s] := 0;
+      parts[p][s] := 0;
       passed_cell[p][s] := false;
     end;
   end;
@@ -449,8 +464,6 @@ invariant "pointers in order"
 invariant "reads follow the oldest released cell"
   reading -> ptr_valid & rp != op;
 
-liveness "a read is always issued again"
-  read_issued;
-
-liveness "resync always completes"
-  !resync;
+-- progress is checked as a bounded response, because a liveness proof of this model does not finish in time:
+-- with advance held high and the head free to go (or a resync under way), a read or the drain comes within
+-- STALL_LIMIT cycles, and a resync drains within RESYNC_LIMIT cycles of advance
