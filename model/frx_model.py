@@ -189,7 +189,7 @@ def sdiff(a, b):
 # cycle model
 
 class Timing:
-    """Implementation freedom the contract leaves, one value per run of the model."""
+    """Implementation freedom the specification leaves, one value per run of the model."""
 
     def __init__(self, rx_lat=1, load_lat=1, loc_lat=3, pipe_len=7, csr_lat=3, rst_lat=2,
                  deadline_late="none", seed=0, extra_release_wait=0):
@@ -428,6 +428,11 @@ class Receiver:
         self.start_deadlines(t)
         self.release(t)
 
+    def unreleased_flags(self):
+        # slots op .. rp-1 are released and keep their flags until their last read
+        released = {(self.op + k) & 31 for k in range((self.rp - self.op) & 0xFFFF)}
+        return any(self.valid[s] | self.erased[s] for s in range(SLOTS) if s not in released)
+
     def drained(self):
         return not any(self.valid) and not any(self.erased) and self.locator_cell is None \
             and self.reading is None
@@ -481,7 +486,7 @@ class Receiver:
             return
         head = self.rp
         unsettled = [pl for pl in self.planes if not self.settled(pl, head)]
-        if self.resync and not any(self.valid) and not any(self.erased):
+        if self.resync and not self.unreleased_flags():
             return
         by_deadline = False
         if unsettled:

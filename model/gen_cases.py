@@ -17,10 +17,12 @@ TRAFFIC_START = 64
 RESET_LINES = 8
 VARIANTS = 12
 LOCK_GAP = 30
+# a STATUS read offered at an edge is taken within this many core cycles, even behind a poll of the bench
+STATUS_SPAN = 16
 
 
 class Case:
-    def __init__(self, name, seed, units=4):
+    def __init__(self, name, seed, units=3):
         self.name = name
         self.seed = seed
         self.units = units
@@ -39,6 +41,7 @@ class Case:
         self.drain = 1000
         self.cycles = 0
         self.expect_lock_loss = True
+        self.status_points = []
         self.informative_units = False
 
     # payloads and stripes
@@ -139,7 +142,11 @@ class Case:
             rx.csr_write(cycle, addr, data)
         for cycle, length in self.axi_resets:
             rx.axi_reset(cycle, length)
-        rx.run(self.pins())
+        rx.status_seen = {}
+        for t, pins in enumerate(self.pins()):
+            rx.step(pins)
+            if any(0 <= t - point < STATUS_SPAN for point in self.status_points):
+                rx.status_seen[t] = status_word(rx)
         rx.idle(self.drain)
         return rx
 
@@ -153,6 +160,14 @@ class Case:
             if first < cycle and (best is None or first > best[0]):
                 best = (first, planes)
         return None if best is None else [best[1][p] for p in range(fm.DATA_PLANES)]
+
+
+def status_word(rx):
+    value = (int(rx.ptr_valid) << 31) | (int(rx.resync) << 30)
+    for plane in rx.planes:
+        if rx.enabled(plane.index):
+            value |= plane.state << (2 * plane.index)
+    return value
 
 
 def merge(runs):
@@ -231,7 +246,7 @@ def build(case, out_dir, variants=VARIANTS):
         counters[name] = str(values.pop()) if len(values) == 1 else "any"
 
     if case.informative_units:
-        for units in (2, 3):
+        for units in (2, 4):
             rx = case.simulate(timings[0], units=units)
             case.notes.append("lost_units%d %d" % (units, rx.counters["LOST"]))
 
@@ -287,6 +302,15 @@ def build(case, out_dir, variants=VARIANTS):
         meta.append("figure %s %d %d" % (name, seq_a, seq_b))
         if values:
             meta.append("# model %s: %.3f to %.3f over %d runs" % (name, min(values), max(values), len(values)))
+    for point in case.status_points:
+        values = {rx.status_seen[t] for rx in runs for t in range(point, point + STATUS_SPAN)}
+        if len(values) == 1:
+            meta.append("status_at %d 0x%08x" % (point, values.pop()))
+        else:
+            problems.append("STATUS at edge %d differs between runs" % point)
+    final = {status_word(rx) for rx in runs}
+    if len(final) == 1:
+        meta.append("STATUS 0x%08x" % final.pop())
     order = ["CELLS", "LOST", "SKIPPED", "RESYNC"] + ["ERASED%d" % p for p in range(fm.PLANES)]
     for name in order:
         meta.append("%s %s" % (name, counters[name]))
@@ -641,6 +665,47 @@ def case_resets():
     return case
 
 
+def case_enable():
+    case = Case("enable", 1010)
+    first = 0x2400
+    count = 240
+    case.ctrl = 0x3FF & ~(1 << 5) & ~(1 << 8)
+    late = 8
+    join = 100
+    faults = {p: {} for p in range(fm.PLANES)}
+
+    # planes 5 and 8 disabled: two more erasures are rebuilt, three more are lost
+    def mark(seq, planes, kind="crc"):
+        for p in planes:
+            faults[p][seq] = kind
+    mark(first + 40, [0, 7])
+    mark(first + 50, [1, 2, 9])
+    mark(first + 60, [3])
+    mark(first + 60, [6], "miss")
+
+    # with plane 8 in step, three erasures and plane 5 are rebuilt, four and plane 5 are lost
+    mark(first + 150, [0, 2, 7])
+    mark(first + 160, [1, 3, 6, 7])
+    mark(first + 170, [8])
+    mark(first + 180, [8], "miss")
+
+    # plane 8 pauses for three cells while its enable lands, then locks and joins three cells behind
+    for p in range(fm.PLANES):
+        pauses = {join: 30} if p == late else {}
+        case.stream(p, TRAFFIC_START, first, count, faults=faults[p], lock_gap=LOCK_GAP, pauses=pauses)
+    case.csr.append((at(first, first + join) + 4, 0x00, case.ctrl | (1 << late)))
+    case.status_points = [at(first, first + join) - 100, at(first, first + join) + 300]
+    case.drain = 600
+    case.expect_lock_loss = False
+    case.notes.append("# CTRL 0x%03x from the start; 0x%03x written at edge %d while plane 8 pauses before its cell "
+                      "%04x, so plane 8 relocks three cells behind the others" % (
+                          case.ctrl, case.ctrl | (1 << late), at(first, first + join) + 4, first + join))
+    case.notes.append("# crc errors with planes 5 and 8 disabled in %04x (rebuilt), %04x (lost), %04x (rebuilt); with "
+                      "plane 8 enabled in %04x (rebuilt), %04x (lost); plane 8 erased in %04x and %04x" % (
+                          first + 40, first + 50, first + 60, first + 150, first + 160, first + 170, first + 180))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "erasures": case_erasures,
@@ -651,13 +716,14 @@ CASES = {
     "backpressure": case_backpressure,
     "restart": case_restart,
     "resets": case_resets,
+    "enable": case_enable,
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--units", type=int, default=4)
+    parser.add_argument("--units", type=int, default=3)
     parser.add_argument("--variants", type=int, default=VARIANTS)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("names", nargs="*")

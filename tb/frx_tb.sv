@@ -3,6 +3,8 @@
 module frx_tb;
 
   localparam int PLANES = 10;
+  // must equal the default FORNEY_UNITS of frx, which the cases' expectations assume
+  localparam int FORNEY_UNITS = 3;
   localparam int WATCHDOG_MARGIN = 2000;
   localparam logic [31:0] CTRL_RESET = 32'h0000_03ff;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0000_0100;
@@ -260,8 +262,9 @@ module frx_tb;
       $error("case %s: expect.hex has %0d lines, meta.txt disagrees", name, expect_lines.size());
       $finish;
     end
-    if (meta.exists("units") && parse_number(meta["units"]) != 4) begin
-      $error("case %s assumes FORNEY_UNITS %s", name, meta["units"]);
+    if (!meta.exists("units") || parse_number(meta["units"]) != FORNEY_UNITS) begin
+      $error("case %s assumes FORNEY_UNITS %s, the bench %0d", name, meta.exists("units") ? meta["units"] : "nothing",
+             FORNEY_UNITS);
       $finish;
     end
     $display("case %s: %0d stim cycles, %0d expected cells, %0d csr writes", name, stim.size(),
@@ -279,6 +282,19 @@ module frx_tb;
     if (k < 2) return 1'b1;
     if (!core_pin.exists(k - 2)) return 1'b1;
     return !core_pin[k - 2];
+  endfunction
+
+  // The register domain sees the core reset through a register, so the slave may still take a transfer
+  // at the one axi_clk edge before the first that comes at least four core edges after rst_n was first
+  // sampled low. From that edge until the core domain runs again it takes none.
+  function automatic logic core_blocks_axi(longint k);
+    longint first_low;
+    if (!core_in_reset(k)) return 1'b0;
+    if (k < 2 || !core_pin.exists(k - 2)) return 1'b1;
+    first_low = k - 2;
+    while (core_pin.exists(first_low - 1) && !core_pin[first_low - 1]) first_low--;
+    if (!core_pin.exists(first_low - 1)) return 1'b1;
+    return k >= first_low + 4;
   endfunction
 
   function automatic logic axi_in_reset(longint k);
@@ -348,6 +364,9 @@ module frx_tb;
   longint lost_since_reset = 0;
   longint done_edge [int];
   logic monitor_on = 1'b0;
+  logic trace_cells = 1'b0;
+
+  initial trace_cells = $test$plusargs("trace_cells");
 
   function automatic string beat_text(logic [191:0] data, logic [15:0] seq, logic lost, logic last);
     return $sformatf("seq %04h lost %0b last %0b data %h", seq, lost, last, data);
@@ -443,6 +462,7 @@ module frx_tb;
           if (cell_lost) cells_lost++;
           if (cell_lost) lost_since_reset++;
           if (!done_edge.exists(int'(cell_seq))) done_edge[int'(cell_seq)] = edge_count + 1 - case_base;
+          if (trace_cells) $display("cell %04h lost %0b left at edge %0d", cell_seq, cell_lost, edge_count + 1 - case_base);
           check_cell(cell_seq, cell_lost, cell_data);
           beat = 0;
         end else begin
@@ -464,10 +484,10 @@ module frx_tb;
     logic blocked;
     coming = edge_count + 1;
     if (coming[0] == 1'b0 && coming >= 4) begin
-      blocked = core_in_reset(coming) || axi_in_reset(coming);
+      blocked = core_blocks_axi(coming) || axi_in_reset(coming);
       if (blocked && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)))
         fail($sformatf("AXI transfer taken at edge %0d while a domain is in reset (core %0b, register %0b)", coming,
-                       core_in_reset(coming), axi_in_reset(coming)));
+                       core_blocks_axi(coming), axi_in_reset(coming)));
       if (awvalid && wvalid && awready != wready) fail($sformatf("awready %0b and wready %0b differ", awready, wready));
       if (axi_in_reset(coming - 2)) begin
         if (bvalid !== 1'b0 || rvalid !== 1'b0)
@@ -821,7 +841,7 @@ module frx_tb;
       wait_axi_drive();
       if (next_edge - case_base < 32) continue;
       if (awvalid || arvalid || bvalid || rvalid) continue;
-      if (core_in_reset(next_edge)) access_through_reset(1'b1);
+      if (core_blocks_axi(next_edge)) access_through_reset(1'b1);
       else if (axi_in_reset(next_edge)) access_through_reset(1'b0);
     end
   endtask

@@ -1,0 +1,42 @@
+logic clk = 1'b0;
+logic rst = 1'b1;
+logic scan_en = 1'b0;
+
+always #0.5 clk = ~clk;
+
+logic [9:0] enable;
+logic [14:0] timeout;
+logic [19:0] plane_lock;
+logic [159:0] plane_expected;
+logic [9:0] plane_file_valid;
+logic [9:0] plane_file_erased;
+logic [49:0] plane_file_slot;
+logic ptr_valid;
+logic resync;
+logic [15:0] release_ptr;
+logic [4:0] window_span;
+logic [9:0] deadline_miss;
+logic loc_start;
+logic [9:0] loc_erased;
+logic loc_ready;
+logic loc_result_valid;
+logic loc_result_lost;
+logic loc_take;
+logic advance;
+logic rd_en;
+logic [6:0] rd_addr;
+logic [0:0] rd_high_half;
+logic [9:0] rd_erased;
+logic beat_valid;
+logic beat_first;
+logic beat_last;
+logic beat_lost;
+logic [15:0] beat_seq;
+logic count_cell;
+logic count_lost;
+logic [9:0] count_erased;
+logic count_resync;
+logic count_skip;
+logic [15:0] skip_amount;
+
+frx_deskew_ctl dut (.*);
