@@ -5,20 +5,26 @@ The plan was reviewed before any design work by working concrete cases through i
 budgets, with only the requirements and the plan to hand. Findings R1 to R11 came from that review. A second
 review of the deskew rules as then fixed gave cases S1 to S6. The rebuild arithmetic (positions, generator
 roots, syndromes, evaluator and Forney coefficients) was checked on all 385 patterns of one to four erasures
-and found correct, and its worked case is kept in the interface specification as a test.
+and found correct, and its worked case is kept in the interface specification as a test. The model check of
+the deskew protocol later added the write grant rules, and its counterexamples are listed in
+*Presteigne-FRX specification*, section Protocol model check.
 
-Bench runs are named by their ``+test`` argument. Model properties are those of the message-level model of
-the deskew rules (make model).
+Bench runs are named by their ``+test`` argument. Model properties are those of ``make model``, in the
+message model (frx_messages.m) unless the pipeline model (frx_pipeline.m) is named. The floorplan check is the
+flow's CI check of the placed database (``make check_floorplan``). A row marked "now" is covered by a run that
+exists now, and every bench run and both models pass on the current design. A row marked "to come" waits for
+a run that does not exist yet, the first full pass through clock tree and routing or RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 31 7 23 24 10
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - status
    * - R1
      - After reset both pointers were 0 while the links carried sequence 0x1234. The planes locked expecting
        0x123C, outside the window, so nothing was written and no timer started, and with no plane in SYNC the
@@ -27,8 +33,10 @@ the deskew rules (make model).
      - serious
      - The pointers are invalid after reset and after a resync. They are loaded from the expected sequence of
        the slowest enabled plane in SYNC, and nothing is released before.
-     - ``+test=resets``, ``+test=restart``, model "no resync without pointers" and "a cell is always released
-       again"
+     - ``+test=lock`` (lock from 0x1234), ``+test=resets`` (core reset in mid-traffic), ``+test=restart``
+       (every enabled plane losing lock), model "flags only with valid pointers", "no resync without pointers"
+       and "a cell is always released again"
+     - now
    * - R2
      - One missing stripe or a spurious ``sos`` in SYNC put every later stripe one behind, so the plane lost
        lock after seven and relocked after eight more, erasing 16 cells. Five planes each missing one stripe
@@ -36,7 +44,8 @@ the deskew rules (make model).
      - serious
      - An intact stripe up to 31 ahead of the expected sequence is filed under its own sequence and counts one
        bad event. The cells it passes over are settled as erased for that plane.
-     - ``+test=lock``
+     - ``+test=lock`` (single missing stripes on five planes, spurious ``sos`` on four), ``+test=workload``
+     - now
    * - R3
      - The timer restarted at each release, so timed-out cells left one per timeout while the links brought
        one per 10 cycles. A silent link that stayed in SYNC, or 330 cycles of backpressure, grew the backlog
@@ -44,14 +53,19 @@ the deskew rules (make model).
      - serious
      - Each slot keeps its own deadline from the cell's start. A plane still unsettled at a deadline release
        counts a bad event, so a silent link leaves SYNC after seven cells.
-     - ``+test=timeout``, ``+test=backpressure``, model "a cell is always released again"
+     - ``+test=timeout`` (plane 3 silent for 40 cells at full rate, nothing lost), ``+test=backpressure``,
+       unit bench of the deskew control (``make unit-deskew-ctl``: deadline_early, deadline_late,
+       deadline_overlap), model "a cell is always released again"
+     - now
    * - R4
      - After long backpressure the head was a cell whose stripes the window had refused. No plane held a flag
        for it and no timer ran, so nothing was released again.
      - serious
      - A plane whose expected sequence has passed the head is settled for it. Cells that every plane has
        passed leave at once as lost cells, one every 8 cycles, so the block catches up.
-     - ``+test=backpressure`` (drain interval)
+     - ``+test=backpressure`` (``drain_interval_cycles``), ``+test=lost`` (window overrun under
+       backpressure)
+     - now
    * - R5
      - A plane that entered SYNC, or had stripes refused, while ahead of the head never flagged the cells
        before its first write. Each such head waited a full timeout, and at a long timeout the buffer
@@ -59,7 +73,9 @@ the deskew rules (make model).
      - serious
      - Covered by the settled rule of R4. The supported skew is stated as 30 cells, because the oldest-slot
        pointer trails the release pointer while a cell is read.
-     - ``+test=window``
+     - ``+test=window`` (lag of 30 cells held, 31 refused), ``+test=timeout`` (lag of 28 to 30 cells held),
+       ``+test=lock`` (a plane regaining lock)
+     - now
    * - R6
      - ``advance`` also gated the egress register. With beat k held and beat k+1 in the skid, ``eg_ready``
        rising let beat k leave, but the egress register could not load from the skid, so the skid never
@@ -67,13 +83,17 @@ the deskew rules (make model).
      - serious
      - The egress and skid registers are clocked every cycle and load from ``eg_ready`` and their own valid
        bits, outside ``advance``.
-     - ``+test=backpressure`` (random ``eg_ready`` with single-cycle lows), ``+test=workload``
+     - ``+test=backpressure`` (single-cycle lows of ``eg_ready``), ``+test=workload`` (random ``eg_ready``
+       lows)
+     - now
    * - R7
      - The outline was sized from the synthesized area, but each flop grows by 0.073 um2 when replaced by its
        scan twin. 6,000 flops add 437 um2 and the placed design starts at 48.3% instead of 46%.
      - serious
      - Starting utilization is taken from the netlist after scan flop replacement.
-     - CI floorplan check of utilization, outline derivation at RTL freeze
+     - floorplan check (start_utilization, scan_flops), outline derived by the floorplan stage of ``make
+       place`` and fixed at RTL freeze
+     - now, freeze to come
    * - R8
      - The band between the memory rows (about 7,200 um2) would have held all four columns, about 3,600 um2
        of cells, near 50% density while the core averages 37%, so the crossing ran through the most crowded
@@ -81,7 +101,9 @@ the deskew rules (make model).
      - minor
      - The columns take the full core height east of the memory rows. The band keeps the deskew control and
        the locator.
-     - congestion map of global placement, global route overflow
+     - congestion map and global route of the placed design (``make place_report``), overflow of the routed
+       design
+     - placement now, routing to come
    * - R9
      - The ``axi_clk`` tree padded to the core tree's insertion at SS is off by 0.42 W at FF, where W is the
        core tree's wire delay, about 25 ps against an 8 ps hold uncertainty on every path between the domains.
@@ -89,27 +111,34 @@ the deskew rules (make model).
      - The padding is checked at SS and FF, and hold repair is budgeted on the crossing paths. The memories'
        clock is a tap of the core tree.
      - the project's clock skew script at both corners, sign-off hold at FF
+     - to come
    * - R10
      - The memories' 800 input pins need about 50 ps of hold at FF, two to five hold buffers each, 1,600 to
        4,000 cells outside the estimate, adding delay on write and address paths.
      - minor
      - The memories are clocked about 60 ps ahead of the flops, which their setup slack allows.
      - clock tree run record (hold buffers on memory pins)
+     - to come
    * - R11
      - The locked cell ceiling of 100,000 is twice the estimate, so a netlist 40% over plan passes the size
        check.
      - minor
      - None. Synthesis settings alone move the count by half, so the ceiling stays. The outline fixed at RTL
        freeze bounds any growth.
-     - outline goal on die area, from RTL freeze
+     - outline goal on die area in the sign-off limits
+     - to come (RTL freeze)
    * - S1
      - A bit error in a header's sequence field sent the stripe's words, which are written before the CRC is
        known, into another cell's slot, where the plane might already have filed a good stripe. That cell
        then left with corrupt bytes from a plane marked valid.
      - serious
-     - A stripe is written only if its sequence lies 0 to 31 ahead of the expected one and inside the window,
-       and is filed as valid only if it was written.
-     - ``+test=lock``, model "released cell holds another cell's data" and "unflagged plane used"
+     - A stripe is written only if its header's sequence lies 0 to 31 ahead of the expected one and inside
+       the window and, since the model check, the plane holds no flag in the slot (the write grant). It is
+       filed as valid only if it was written.
+     - ``+test=lock`` (header sequence bit errors behind and ahead of E), ``+test=relock``, unit benches
+       (slot_used), model "a valid slot overwritten with other data" and "valid filed without the stripe's
+       data in the slot"
+     - now
    * - S2
      - After a sender restart the planes relock at the new sequence one at a time. While one plane still held
        SYNC at the old sequence, or a plane had relocked far from the pointers, the pointers were never
@@ -117,7 +146,8 @@ the deskew rules (make model).
      - serious
      - A plane is active only while within 32 cells of the release pointer. With no plane active a resync
        drains the buffer and reloads the pointers from the slowest plane in SYNC, counted in ``RESYNC``.
-     - ``+test=restart``, model "resync always completes"
+     - ``+test=restart`` (sender restart with skewed planes), model "resync always completes"
+     - now
    * - S3
      - After backpressure long enough for the links to run far ahead, the block caught up only at one lost
        cell per 8 cycles against 10-cycle links, 40 cycles for each cell of backlog. Beyond half the sequence
@@ -125,21 +155,26 @@ the deskew rules (make model).
      - serious
      - Planes more than 32 cells from the release pointer are not active, so the resync of S2 reloads the
        pointers at the links' sequence and adds the cells passed over to ``SKIPPED``.
-     - ``+test=backpressure``, ``+test=restart``, model "resync always completes"
+     - ``+test=backpressure`` (``eg_ready`` low for 1,200 cycles), ``+test=restart``, model "resync always
+       completes", pipeline model "resync does not drain while advance is high"
+     - now
    * - S4
      - A spurious ``sos`` cut a stripe, which was then filed as erased and advanced the expected sequence.
        Every following stripe looked one behind, so the plane lost lock and relocked, erasing 14 stripes.
      - serious
      - A cut stripe files nothing and leaves the expected sequence as it was, so the next intact stripe
        realigns the plane.
-     - ``+test=lock``
+     - ``+test=lock`` (spurious ``sos`` on four planes), ``+test=lost`` (cut stripes)
+     - now
    * - S5
      - A plane that lost lock counted as erased in every cell, including the cells that it had already filed
        as valid, so cells that could be rebuilt left as lost.
      - serious
      - The erasure mask comes from the valid flags and the enables only. Being out of SYNC only settles a
        plane.
-     - ``+test=lock``, ``+test=timeout``
+     - ``+test=restart`` (every enabled plane losing lock with good stripes stored), ``+test=lock``,
+       ``+test=timeout``
+     - now
    * - S6
      - The skew between the ``clk`` and ``axi_clk`` pins of each instance had no budget, while every path
        between the domains has only 8 ps of hold uncertainty, so a skew of that size at the top failed hold
@@ -147,4 +182,6 @@ the deskew rules (make model).
      - serious
      - The top must hold the pin skew to 10 ps at every instance, and the constraints add 10 ps to the setup
        and hold uncertainty of the paths between the domains.
-     - sign-off timing of the crossing paths, the top's skew check at each instance
+     - sign-off setup and hold of the crossing paths at SS and FF on the routed design, the top's skew check
+       at each instance
+     - to come

@@ -5,6 +5,9 @@ Presteigne-FRX is handed to the top level as a hard macro, one instance per fabr
 ASIC. Its ports and registers are specified in *Presteigne-FRX interface*, and its floorplan and budgets in
 *Presteigne-FRX specification*. These notes list what the top must provide and what it may rely on.
 
+The macro is built with ``FORNEY_UNITS`` at 3. The parameter sets no port, and a cell with more than three
+erased data planes leaves as a lost cell.
+
 Views
 -----
 
@@ -54,7 +57,8 @@ Resets
 at the pin, and each passes through a two-flop synchroniser inside the block. Each must be held low for at
 least four cycles of its clock. They may be released in either order, and either may be applied alone in
 operation. The register interface takes no transfer while either domain is in reset, and it stays silent
-rather than answering with an error.
+rather than answering with an error. A core reset stops it from the first ``axi_clk`` edge at least four
+``clk`` edges after ``rst_n`` is sampled low, as the interface specification gives under Clocks and resets.
 
 Port timing
 -----------

@@ -5,7 +5,7 @@ Presteigne-FRX (module ``frx``) receives one switch port's cells over ten fabric
 stripes of each cell by sequence number and rebuilds the six data stripes from any six good planes. Each cell
 leaves on a 192-bit valid/ready stream as eight beats. An AXI4-Lite slave holds the plane enables, the
 timeout, the lock status and the counters. This document gives everything that can be seen at the ports and
-registers. The parameter ``FORNEY_UNITS`` (2 to 4, default 4) sets the number of erased data stripes that a
+registers. The parameter ``FORNEY_UNITS`` (2 to 4, default 3) sets the number of erased data stripes that a
 cell may have and still be rebuilt.
 
 Ports
@@ -280,16 +280,21 @@ Each plane has a memory of 32 slots, slot s[4:0] holding the four 64-bit words o
 (w = 0 to 3) holds payload bytes 8w to 8w+7, beat 2w+1 in bits 31 to 0 and beat 2w+2 in bits 63 to 32, at
 row {s[4:0], w}.
 
-Whether a stripe is written is decided once, at its header. Its words are written only if, at the header,
-the plane is enabled and in SYNC, the pointers are valid, no resync is pending, s lies in the write window
-and s lies 0 to 31 ahead of E. Each word is written when its second beat arrives. This keeps a header with a
-corrupted sequence from overwriting a stripe that the plane has already filed.
+Whether a stripe may be written is decided at its header. Its write is granted only if, at the header,
+the plane is enabled and in SYNC, the pointers are valid, no resync is pending, s lies in the write window,
+s lies 0 to 31 ahead of E, and the plane holds neither flag for slot s. A plane therefore writes a slot at
+most once for each cell. This keeps a header with a corrupted sequence from overwriting a stripe that the
+plane has already filed, also after the plane has lost lock and locked again behind that cell. The grant is
+withdrawn in any later cycle in which s leaves the write window, a resync is set, the pointers become
+invalid, or the plane leaves SYNC or is disabled. A withdrawn grant writes no further word. Each word is
+written when its second beat arrives.
 
 Filing sets the plane's valid or erased flag of a slot at the trailer cycle, and only if the filed sequence
-lies in the write window in that cycle. A stripe is filed as valid only if its words were written. An intact
-stripe whose header was refused files nothing, while its lock action stands. A slot with both flags of a
-plane set counts as valid for it. Data left in a slot by a stripe that was written and then found bad is
-never used, because the plane has no valid flag there.
+lies in the write window in that cycle. A stripe is filed as valid only if its words were written and the
+grant was kept to the trailer. An intact stripe whose header was refused, or whose grant was withdrawn, files
+nothing, while its lock action stands. A slot with both flags of a plane set counts as valid for it. Data left
+in a slot by a stripe that was written and then found bad is never used, because the plane has no valid flag
+there.
 
 Deskew and release
 ------------------
@@ -575,15 +580,18 @@ Concurrent requests
      - the release does not see the flag, so the plane is erased in that cell and, the release being by
        deadline, takes a deadline miss
    * - memory write and read of one row in one cycle
-     - the read returns the old contents, which are unused because the writing plane has no flag for that
-       cell when it is released
+     - the read returns the old contents, which are unused because the writing plane's grant was withdrawn
+       when the cell was released, so the plane files nothing valid for it
    * - a stripe still being written into a slot whose cell is released
-     - the words are unused, and the trailer files nothing because its sequence has left the window
+     - the grant is withdrawn, so no further word is written, and the trailer files nothing because its
+       sequence has left the window
+   * - a flag filed for a cell released up to two cycles earlier
+     - the flag is set on the released slot and cleared with that cell's last read, and is never used
    * - a header in the cycle in which the pointers are loaded
      - the stripe is not written
    * - enable bit of a plane cleared in mid-stripe
-     - the plane drops to HUNT at once, and words still written are unused because a disabled plane is erased
-       in all cells
+     - the plane drops to HUNT at once and its grant is withdrawn, and a disabled plane is erased in every
+       cell
    * - several bad events of one plane in one cycle
      - each counts
    * - good stripe and deadline miss of one plane in one cycle

@@ -28,6 +28,8 @@ document gives its structure, floorplan, clocking and budgets.
      - at most 10 cycles without backpressure
    * - size
      - about 50,000 placed cells (estimate) and ten 128x64 two-port memories
+   * - Forney units per byte column (``FORNEY_UNITS``)
+     - 3
    * - outline
      - 1.4:1, 46% starting utilization, fixed at RTL freeze
    * - routing
@@ -141,11 +143,69 @@ are clocked in each cycle and load from ``eg_ready`` and their own valid bits, o
 skid can only empty through the egress register.
 
 Logic depth is about ten XOR levels per stage, inside one period at SS. The GF(2^8) multipliers (six for the
-evaluator and four for each Forney unit, about 100 in all at four units) and their XOR trees are most of the
-logic. ``FORNEY_UNITS`` changes the number of multipliers and not the throughput.
+evaluator and four for each Forney unit, 72 in the four columns at three units) and their XOR trees are most of
+the logic. ``FORNEY_UNITS`` changes the number of multipliers and not the throughput.
+
+Deadlines and timeout
+---------------------
+
+The deskew control stamps the start of each slot's cell with a tick counter that advances every 16 cycles. A
+cell is due when the counter has moved on by ``TIMEOUT`` rounded up to whole ticks, plus one tick. The rounding
+makes a deadline at least one and at most 31 cycles late, and the registered start and due tests add a few
+cycles more, so a deadline is never early and at most about 38 cycles late, against the 48 that the interface
+allows. A scan visits one slot a cycle and marks the slots whose deadline has passed, so that an old stamp
+never reads as new when the tick counter wraps.
+
+``TIMEOUT`` resets to 256 cycles (0x100), chosen by two rules:
+
+* A dead link that stays in SYNC makes every cell wait for its deadline while the other links bring one cell
+  every 10 cycles, until the plane has taken seven deadline misses. The backlog then grows to about
+  (``TIMEOUT`` + 38) / 10 cells, and throughput holds only while that fits the 32-cell window, that is for
+  ``TIMEOUT`` below about 290.
+* A plane that lags the others by L cells delivers its stripe of a cell about 10L cycles after the first plane
+  has passed it, so it is erased unless ``TIMEOUT`` is above 10L.
+
+The reset value serves a lag of up to about 24 cells. A skew up to the 30 cells that the window supports needs
+a larger ``TIMEOUT``, and with it a dead link costs throughput until it leaves SYNC.
 
 Sizes
 -----
+
+``FORNEY_UNITS`` is 3. It was chosen from a trial synthesis of the full RTL, the flow's first synthesis
+(``make synth`` with the parameter set through ``VERILOG_TOP_PARAMS``). Placement has so far added about 0.8% to
+the synthesized cell count (scan replacement, port buffers and repair), so three units come nearest the
+requirement's estimate of 50,000 placed cells. One unit in each of the four columns costs about 2,700 cells and
+220 flops. With three units a cell with more than three erased data planes is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 26 28
+
+   * - ``FORNEY_UNITS``
+     - cells
+     - flops
+     - area with memories
+     - placed cells (estimate)
+   * - 4
+     - 53,367
+     - 8,899
+     - 10,052 um2
+     - about 53,800
+   * - 3
+     - 50,772
+     - 8,679
+     - 9,698 um2
+     - about 51,200
+   * - 2
+     - 48,040
+     - 8,459
+     - 9,341 um2
+     - about 48,400
+
+Cell counts include the ten memories, and areas are those of the Liberty views (2,752 um2 of memory). At three
+units the netlist holds 8,679 flops (DFFHQNx1) and 136 clock gates. The flops take 2,531 um2 of the 6,946 um2
+of standard cells. The largest group of logic cells is the XNOR2 and XOR2 gates of the GF(2^8) arithmetic in the
+syndromes, evaluators and Forney units, 10,738 cells and 1,726 um2, about 40% of the combinational area.
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +215,17 @@ Sizes
      - value
      - source
    * - flops
-     - 6,000
-     - estimate, replaced by the first synthesis
-   * - standard cells
-     - 40,000 to 55,000
-     - estimate, replaced by the first synthesis
+     - about 8,700
+     - trial synthesis, three units
    * - standard cell area
-     - 6,000 to 7,500 um2
-     - estimate, replaced by the first synthesis
+     - 6,946 um2
+     - trial synthesis, three units
    * - scan flop growth
-     - 437 um2
-     - 6,000 flops at 0.073 um2 (SDFHx1 over DFFHQNx1)
+     - 634 um2
+     - 8,679 flops at 0.073 um2 (SDFHx1 over DFFHQNx1)
    * - memory area
      - 2,809 um2
-     - 10 x 8.36 x 33.6 um
+     - 10 x 8.36 x 33.6 um (LEF)
    * - cell count ceiling
      - 100,000
      - twice the estimate
@@ -179,32 +236,37 @@ Floorplan
 Outline
 ~~~~~~~
 
-Starting utilization is the cell area of the netlist after scan flop replacement plus the memory area, over
-the core area. The outline follows from the estimate below and is fixed at RTL freeze from the scan-replaced
-netlist of that synthesis run.
+Starting utilization is the cell area of the netlist, with every flop counted at the size of its scan twin,
+plus the memory area, over the core area. The floorplan stage derives the outline from the synthesized netlist
+in this way, with a die 1.4 times as wide as it is tall, the core inset by 1.08 um (four rows) on each side,
+and the core edges rounded to the 0.27 um row height and the 0.054 um site. The outline is fixed at RTL freeze
+from the netlist of that synthesis run.
+
+The floorplan figures of the RTL at three units are pending the next flow run. The derivation below uses the
+standard cell area of the trial synthesis at three units and is an estimate until that run replaces it. At four
+units the same derivation from the Liberty area gave 7,950 um2 of cells with scan growth, against 7,948 um2
+counted by the floorplan stage, which placed a die of 183.55 x 131.22 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - quantity
-     - low estimate
-     - high estimate
+     - three units (estimate)
    * - cells, scan growth and memories
-     - 6,000 + 437 + 2,809 = 9,246 um2
-     - 7,500 + 437 + 2,809 = 10,746 um2
+     - 6,946 + 634 + 2,809 = 10,389 um2
    * - core area at 46%
-     - 20,100 um2
-     - 23,361 um2
-   * - core height, sqrt(area / 1.4)
-     - 119.8 um
-     - 129.2 um
-   * - core width, 1.4 x height
-     - 167.7 um
-     - 180.8 um
+     - 22,584 um2
+   * - die height h, from (1.4h - 2.16)(h - 2.16) = core area
+     - 128.86 um
+   * - core, rounded to rows and sites
+     - 178.25 x 126.63 um
+   * - die
+     - 180.41 x 128.79 um
+   * - starting utilization
+     - 46.0%
 
-The core edges are rounded to the 0.27 um row height and the 0.054 um site. An outline sized without the
-scan growth would start at 48.3% in the low case, which is why the growth is counted.
+An outline sized without the scan growth would start at 49.0%, which is why the growth is counted.
 
 Placement
 ~~~~~~~~~
@@ -226,10 +288,10 @@ The ten plane receivers form a column along the west edge, each beside its pins,
 The memories sit in two rows of five flush with the north and south core edges in the western part of the
 core, planes 0 to 4 in the north row and 5 to 9 in the south row. Each is placed unrotated or mirrored so that
 its pins (all on one vertical edge, on M4) face a channel that holds its plane read register. The rows take
-2 x 33.6 = 67.2 um of the core height and leave a band of 52.6 to 62.0 um between them for the deskew control
+2 x 33.6 = 67.2 um of the core height and leave a band of about 59 um between them for the deskew control
 and the locator. The four columns take the full core height east of the memory rows, side by side, with the
 steering and egress registers against the east edge. The gather thus runs east out of the memory channels
-(up to about the core width, 170 um) and the return to the egress stays short. The control and status block
+(up to about the core width, 178 um) and the return to the egress stays short. The control and status block
 sits on the south edge. The channel mouths between memories get soft blockages. These placements are a
 start, to be confirmed by the congestion map of the first global placement.
 
@@ -248,20 +310,21 @@ Pins
    * - west
      - ten planes of 34 (``plP_data``, ``plP_valid``, ``plP_sos``) in plane order, north to south
      - 340
-     - 0.352 to 0.380 um
+     - about 0.37 um
      - M4 (0.048 um tracks)
    * - east
      - ``eg_data``, ``eg_seq``, ``eg_lost``, ``eg_last``, ``eg_valid``, ``eg_ready``
      - 212
-     - 0.565 to 0.609 um
+     - about 0.60 um
      - M4
    * - south
      - AXI4-Lite 98, clocks 2, resets 2, scan 33
      - 135
-     - 1.24 to 1.34 um over the full width
+     - about 1.32 um over the full width
      - M5 (0.048 um tracks)
 
-Each plane's 34 pins occupy a band of 12.0 to 12.9 um, which sets the height of its receiver. On the west
+The pitches follow from the estimated outline. Each plane's 34 pins occupy a band of about 12.7 um, which sets
+the height of its receiver. On the west
 edge one pin uses about one M4 track in seven. ``clk`` and ``axi_clk`` sit next to each other at the middle of
 the south edge, so that the top can hold their skew, and the AXI4-Lite pins sit in front of the control and
 status block.
@@ -357,50 +420,51 @@ Drivers and loads
 
 The drivers and loads at the ports stand for the neighbours. The link receivers abut the west edge, the
 switch core lies across the die from the east edge, and the AXI4-Lite master, the clock controller and the
-reset and test logic are reached from the south edge. The table gives the values that the functional
-constraints use now. Their derivation from the neighbours' cells and wire lengths is not written yet and
-will come with the flow's port figures.
+reset and test logic are reached from the south edge. Each load is the wire to the neighbour at the
+platform's estimate of 0.173 fF/um, plus the input of the neighbour's receiving buffer on outputs. The
+functional and shift constraints use these values, and the port entries of the sign-off configuration must
+carry the same ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 28 18 24
+   :widths: 26 12 10 52
 
    * - ports
-     - neighbour
      - driver
      - load
+     - derivation
    * - ``plP_*``
-     - link receiver, abutting
      - BUFx2
      - 3.5 fF
+     - link receiver abutting the west edge, 20 um of wire
    * - ``eg_*`` outputs
-     - switch core, across the die
      -
      - 53 fF
+     - switch core across the die, 300 um of wire (52 fF) and a BUFx4 input (0.6 fF)
    * - ``eg_ready``
-     - switch core, across the die
      - BUFx4
      - 52 fF
+     - the same 300 um of wire, driven by the switch core
    * - ``s_axi_*`` inputs
-     - AXI4-Lite master
      - BUFx2
      - 17 fF
+     - AXI4-Lite master, 100 um of wire
    * - ``s_axi_*`` outputs
-     - AXI4-Lite master
      -
      - 18 fF
+     - 100 um of wire and a BUFx2 input
    * - ``clk``, ``axi_clk``
-     - clock controller
      - BUFx4
      - 3.5 fF
+     - leaf of the top's clock tree at the pin
    * - ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``
-     - reset and test logic
      - BUFx2
      - 17 fF
+     - reset and test logic, 100 um of wire
    * - ``scan_out``
-     - test logic
      -
      - 18 fF
+     - as the AXI4-Lite outputs
 
 Memory timing
 -------------
@@ -448,10 +512,10 @@ and is not known yet.
 Scan and Vt
 -----------
 
-Full scan uses 16 chains, 15 in the core domain and one in the register domain, stitched by placement
-after the flops are replaced by their scan twins. With about 6,000 flops the core chains hold about 390 flops
-each (estimate), 1.6 us of shift at 250 MHz. No chain ends on a synchroniser's first stage. ``scan_en``
-selects shift and opens the clock gates through their test pins. Shift mode runs both clock ports at 4.0 ns.
+Full scan uses 16 chains, 15 in the core domain and one in the register domain, stitched by placement after the
+flops are replaced by their scan twins. With about 8,700 flops the core chains hold at most about 580 flops
+each (estimate), 2.3 us of shift at 250 MHz. No chain ends on a synchroniser's first stage. ``scan_en`` selects
+shift and opens the clock gates through their test pins. Shift mode runs both clock ports at 4.0 ns.
 
 Flops and clock buffers use LVT. SLVT is allowed where setup needs it, up to 35% of the cells, which a
 script of the project counts on the final netlist.
@@ -466,7 +530,144 @@ full-rate traffic with skew and erasures and gives the activity for power. The b
 ``FIGURE drain_interval_cycles`` (mean cycles per cell while a backlog drains with ``eg_ready`` high, at most
 8).
 
-The deskew rules are model-checked at message level (make model). The model is scaled to two planes, three
-slots, sequences modulo 12, two words per stripe, and lock after two good and loss after two bad stripes. It
-abstracts the deadline to a started flag, so a started cell may be released at any later step, and it leaves
-out the rebuild pipeline and the registers.
+The bench has twelve runs: ``workload``, ``erasures``, ``lost``, ``lock``, ``timeout``, ``window``,
+``backpressure``, ``restart``, ``resets``, ``enable``, ``relock`` and ``csr``. On the RTL with three units
+every run passes, with ``cell_interval_cycles`` 10.000 (workload) and ``drain_interval_cycles`` 8.000
+(backpressure). Unit benches of the plane receiver and the deskew control (``make unit-plane-rx``,
+``make unit-deskew-ctl``) check the rules that the top-level bench cannot see at the ports, such as write
+grants and flag contents.
+
+Protocol model check
+--------------------
+
+The deskew protocol is model-checked with rumur in two Murphi models, model/murphi/frx_messages.m and
+model/murphi/frx_pipeline.m. ``make model`` compiles each with ``-O2 -mcx16`` and runs it on four threads.
+It fails on any error, on a log without "No error found", and on a run longer than 300 s. It is not part of
+CI. The figures below are from its last run (rumur 2025.02.02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 14 10 16
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - frx_messages.m
+     - 2 planes, 2 slots, sequences modulo 10, one payload word per stripe, lock lost after 2 bad events
+     - 1,215,527
+     - 72 s
+     - no error, both liveness properties hold
+   * - frx_pipeline.m
+     - 1 writing plane, 3 slots, sequences modulo 6, 4 reads per cell, 2 write parts per stripe, locator
+       latency 3
+     - 7,503,564
+     - 192 s
+     - no error
+
+The message model interleaves stripe headers, payload words, trailers, pointer loads, releases and reads in
+any order. A link may send any sequence, which covers losses, jumps, skew, corrupted stripes, spurious
+``sos`` and sender restarts. HUNT and PRESYNC are merged into one step that enters SYNC at any expected
+sequence. The model checks that no word is written into a released cell and no filing reaches one, that a
+valid flag always has its own stripe's good data in the slot and that no other data overwrites it, that the
+pointers stay in order, and that flags and resync exist only with valid pointers. Its liveness properties are
+that a release can be reached from every state ("a cell is always released again") and that every resync
+ends ("resync always completes").
+
+The pipeline model runs one rule per core cycle. It holds the flags, the pointers, the hold of two cycles
+after a release, the locator handshake, four reads on alternate ``advance`` edges, the clear and op increment
+with the last read, the registered settle test, the resync drain, and the plane's registered write and
+filing. The settle test and the head's deadline are a free input in every cycle. The model checks that no
+filing lands on a released cell, including the cell released at the same edge, that no write lands on a cell
+being read or on another cell's slot, that each read of a plane not erased in the mask finds its row written,
+and that the locator result taken at the first read belongs to that cell. Progress is checked as a bounded
+response, because rumur's liveness pass on this model did not finish in 20 minutes. A read or the drain must
+follow within 12 cycles while ``advance`` is high and the head may go, and a resync must drain within 32
+``advance`` cycles.
+
+The models leave out the plane enables (a disabled plane is covered as one out of SYNC), the HUNT and PRESYNC
+counts, the deadline arithmetic, the counters, partial writes of a cut stripe, and the search for the slowest
+plane when the pointers load, which the message model does in one step. The unit benches cover these. The
+models also keep two rules of their own where the design differs. The message model holds the flags of a
+plane that is not active clear, and the pipeline model sets a flag only for a slot that is in the window and
+not released at that edge. Neither rule is in the design (see M3 and M5 below), so the write grant's test of
+the plane's flags has not been model-checked. The ``relock`` run and the unit benches cover it.
+
+Writing the models needed these decisions:
+
+* The release acts on a registered view of the settle test and holds for two cycles after each release, so
+  the flags and plane states that a release sees are up to two cycles old. This only delays a release or
+  turns a late filing into an erasure.
+* The drain needs the resync flag to have been set for at least two cycles (the RTL waits seven), so that no
+  filing tested before the resync is still on its way when the pointers clear. Flags are held clear while
+  the pointers are invalid.
+* A write grant is rechecked in every cycle, not only on payload beats, so that a stripe with long gaps
+  cannot carry a grant across a drain and reload.
+* A plane never writes a cell that its E has passed. The message model checks this, and the pipeline model
+  assumes it.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample came from a variant of a model that lacked a rule. ``make model-faults`` removes each such
+rule from the models in turn (for M3 the model's own flag clear) and requires an error from the edited model.
+All five are caught, in 78 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 36 28 18
+
+   * - id
+     - model
+     - failing case
+     - rule that followed
+     - bench run
+   * - M1
+     - messages
+     - A plane's header for the head cell is granted. The head is released by its deadline, and the plane's
+       next payload word is written into the released cell.
+     - A write grant is withdrawn in any cycle in which the cell leaves the window, resync is set, the
+       pointers are invalid, or the plane leaves SYNC or is disabled. A withdrawn grant files nothing valid.
+     - none, because the late words are never used and the egress is correct either way. The plane receiver's
+       unit bench checks the withdrawal.
+   * - M2
+     - messages
+     - A header arrives before the pointers are valid and is not granted. The pointers load, and the trailer
+       files valid with no data in the slot.
+     - A stripe is filed valid only if its four words were written (valid filing).
+     - ``lock`` (pointers loading during the ninth stripe)
+   * - M3
+     - messages
+     - A plane files cell 1 valid by a jump that is its last bad event and drops to HUNT. After a sender
+       restart it locks again with E = 0, and a corrupted stripe with header 1 is granted and overwrites slot
+       1 while the valid flag stays set. Cell 1 leaves with the corrupted bytes as good data.
+     - No write is granted into a slot that holds either flag of the plane, so a plane writes a slot at
+       most once for each cell (write grant).
+     - ``relock``
+   * - M4
+     - pipeline
+     - With resync set and no flags, lost cells leave every 8 cycles, rp never equals op when the locator is
+       free, and the buffer never drains.
+     - While resync is set, the head is released only while a slot not yet released holds a flag (resync
+       release).
+     - ``backpressure``, ``restart``
+   * - M5
+     - pipeline
+     - A trailer passes the window test for the head. The head is released at the edge at which the flag
+       lands, and the flag is set on the released cell.
+     - None in the RTL. The behaviour is stated instead. A flag may land on a cell released up to two
+       cycles earlier, is cleared with that cell's last read and is never sampled.
+     - none, because the flag has no effect at the ports
+
+The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
+taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),
+under which a plane that loses lock keeps the cells that it has already filed valid. The write grant rule was
+taken instead.
+
+Sequence numbers are 16 bits wide and alias after 2^16 cells (M6). A plane that runs 65,536 cells ahead
+while another plane keeps the pointers valid cannot be told apart from a plane in step, and its stripes are
+taken for the cells of the wrapped sequence. It needs a stall of about 650,000 cycles, for example a silent
+link that stays in SYNC while ``eg_ready`` is held low. This is a limit of the design, and no run covers it.
+The same aliasing showed in the first runs of the message model at a smaller modulus. A model's sequence
+modulus must exceed 2 (R + J + 1), where R is the reach of the window and J the largest jump.
