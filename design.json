@@ -31,7 +31,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=erasures", "+test=lost", "+test=lock", "+test=timeout",
-                 "+test=window", "+test=backpressure", "+test=restart", "+test=resets", "+test=csr"]
+                 "+test=window", "+test=backpressure", "+test=restart", "+test=resets", "+test=enable",
+                 "+test=relock", "+test=csr"]
   },
   "spec": "doc/spec.rst",
   "model": "model/frx_model.py",

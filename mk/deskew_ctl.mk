@@ -12,7 +12,7 @@ DESKEW_CTL_SEEDS := 1 2 3 4
 
 # each fault feeds a bad input to the check of the same name, which must then fail
 DESKEW_CTL_FAULTS := load_slowest release_mask settled_passing active_range deadline_early start_window \
-  resync_drain restart_skip read_rows counters
+  resync_drain restart_skip read_rows counters slot_used
 
 .PHONY: unit-deskew-ctl unit-deskew-ctl-faults
 unit-deskew-ctl: $(DESKEW_CTL_BUILD)/lint.log $(DESKEW_CTL_BUILD)/verilator.log $(DESKEW_CTL_BUILD)/icarus.log

@@ -536,6 +536,8 @@ class Receiver:
             plane.state = HUNT
             plane.good = 0
             plane.bad = 0
+        if plane.beats is not None and plane.write_ok:
+            self.keep_grant(plane, snapshot)
         if beat is None:
             return
         sos, data = beat
@@ -560,10 +562,17 @@ class Receiver:
     def header(self, plane, data, snapshot):
         ptr_valid, rp, op, resync = snapshot
         seq = data >> 16
+        used = (self.valid[seq & 31] | self.erased[seq & 31]) >> plane.index & 1
         plane.write_seq = seq
         plane.write_ok = (self.enabled(plane.index) and plane.state == SYNC and ptr_valid and not resync
                           and self.in_window(seq, rp, op, ptr_valid)
-                          and ((seq - plane.expected) & 0xFFFF) <= 31)
+                          and ((seq - plane.expected) & 0xFFFF) <= 31 and not used)
+
+    def keep_grant(self, plane, snapshot):
+        # a granted write is withdrawn for the rest of the stripe once any grant condition fails
+        ptr_valid, rp, op, resync = snapshot
+        plane.write_ok = (self.enabled(plane.index) and plane.state == SYNC and ptr_valid and not resync
+                          and self.in_window(plane.write_seq, rp, op, ptr_valid))
 
     def file(self, plane, seq, kind, snapshot):
         ptr_valid, rp, op, resync = snapshot

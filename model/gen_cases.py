@@ -706,6 +706,43 @@ def case_enable():
     return case
 
 
+def case_relock():
+    case = Case("relock", 1111)
+    first = 0x0200
+    faulty = 9
+    held = first + 0x10
+    faults = {p: {} for p in range(fm.PLANES)}
+
+    # plane 9 files the held cell valid with a jump that is its seventh bad event, so it drops to HUNT
+    for s in range(first + 9, first + 15):
+        faults[faulty][s] = "crc"
+    faults[faulty][first + 15] = "miss"
+    # three data planes erased in the held cell, so the rebuild reads plane 9's stored stripe
+    for p in (0, 1, 2):
+        faults[p][held] = "crc"
+    end = TRAFFIC_START
+    for p in range(fm.PLANES):
+        if p != faulty:
+            end = max(end, case.stream(p, TRAFFIC_START, first, 0x10, faults=faults[p], lock_gap=LOCK_GAP))
+    cycle = case.stream(faulty, TRAFFIC_START, first, 0x11, faults=faults[faulty], lock_gap=LOCK_GAP)
+
+    # plane 9 restarts eight cells back and relocks with E at the held cell, then sends it with a crc error
+    cycle = case.stream(faulty, cycle + 20, held - 8, 8, epoch=0)
+    cycle = case.stripe(faulty, cycle, held, fault="crc")
+    resume = cycle + 30
+    for p in range(fm.PLANES):
+        start = resume if p != faulty else cycle
+        first_seq = held if p != faulty else held + 1
+        case.stream(p, start, first_seq, 40 - (first_seq - held), faults=faults[p])
+    case.drain = 600
+    case.expect_lock_loss = True
+    case.notes.append("# plane 9 files %04x valid with its seventh bad event, relocks from %04x with E = %04x, then "
+                      "sends %04x with a crc error, which must not be written over the stored stripe; planes 0 1 2 "
+                      "are erased in %04x; the other planes are silent from %04x until edge %d" % (
+                          held, held - 8, held, held, held, held, resume))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "erasures": case_erasures,
@@ -717,6 +754,7 @@ CASES = {
     "restart": case_restart,
     "resets": case_resets,
     "enable": case_enable,
+    "relock": case_relock,
 }
 
 

@@ -121,6 +121,7 @@ module frx #(
   logic [9:0] plane_file_valid;
   logic [9:0] plane_file_erased;
   logic [49:0] plane_file_slot;
+  logic [319:0] plane_slot_used;
 
   // deskew control
   logic ptr_valid;
@@ -191,6 +192,7 @@ module frx #(
       .release_ptr(release_ptr),
       .window_span(window_span),
       .deadline_miss(deadline_miss[plane]),
+      .slot_used(plane_slot_used[32*plane+31:32*plane]),
       .wr_en(wr_en),
       .wr_addr(wr_addr),
       .wr_data(wr_data),
@@ -233,6 +235,7 @@ module frx #(
     .plane_file_valid(plane_file_valid),
     .plane_file_erased(plane_file_erased),
     .plane_file_slot(plane_file_slot),
+    .plane_slot_used(plane_slot_used),
     .ptr_valid(ptr_valid),
     .resync(resync),
     .release_ptr(release_ptr),

@@ -9,6 +9,7 @@ module frx_deskew_ctl (
   input  logic [9:0]   plane_file_valid,
   input  logic [9:0]   plane_file_erased,
   input  logic [49:0]  plane_file_slot,
+  output logic [319:0] plane_slot_used,
   output logic         ptr_valid,
   output logic         resync,
   output logic [15:0]  release_ptr,
@@ -411,6 +412,13 @@ module frx_deskew_ctl (
           end
         end
       end
+    end
+  end
+
+  // flag columns for the write grants
+  for (genvar p = 0; p < Planes; p++) begin : g_used
+    for (genvar s = 0; s < Slots; s++) begin : g_slot
+      assign plane_slot_used[Slots*p+s] = valid_flag[s][p] | erased_flag[s][p];
     end
   end
 

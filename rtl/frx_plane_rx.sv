@@ -12,6 +12,7 @@ module frx_plane_rx #(
   input  logic [15:0] release_ptr,
   input  logic [4:0]  window_span,
   input  logic        deadline_miss,
+  input  logic [31:0] slot_used,
   output logic        wr_en,
   output logic [6:0]  wr_addr,
   output logic [63:0] wr_data,
@@ -138,6 +139,7 @@ module frx_plane_rx #(
   logic seq_equal;
   logic seq_near;
   logic seq_in_window;
+  logic seq_slot_used;
   logic expected_in_window;
   logic [15:0] seq_next;
   logic [15:0] expected_next;
@@ -150,6 +152,7 @@ module frx_plane_rx #(
     seq_equal <= stripe_seq == expected;
     seq_near <= seq_offset <= 16'd31;
     seq_in_window <= ptr_valid && !resync && seq_position <= {11'd0, window_span};
+    seq_slot_used <= slot_used[stripe_seq[4:0]];
     expected_in_window <= ptr_valid && !resync && expected_position <= {11'd0, window_span};
     seq_next <= stripe_seq + 16'd1;
     expected_next <= expected + 16'd1;
@@ -188,14 +191,22 @@ module frx_plane_rx #(
     word_data <= beat_data;
   end
 
-  // write grant, with the lock state that follows the previous stripe and any cut by this header
+  // write grant, with the lock state that follows the previous stripe and any cut by this header.
+  // The slot flags are sampled in the same cycle as the window, and a slot inside the window holds
+  // flags only of its own sequence. The filing of the stripe just before this one can land too late
+  // to be seen. That is harmless because E has passed its sequence and the window excludes it plus 32.
   logic granted;
+  logic grant_kept;
+
+  assign grant_kept = enable && lock_state == SYNC && seq_in_window;
 
   always_ff @(posedge clk) begin
     if (rst)
       granted <= 1'b0;
     else if (header_check)
-      granted <= enable && lock_state == SYNC && seq_near && seq_in_window;
+      granted <= grant_kept && seq_near && !seq_slot_used;
+    else
+      granted <= granted && grant_kept;
   end
 
   // word assembly and memory write
@@ -210,7 +221,7 @@ module frx_plane_rx #(
     if (rst)
       wr_en <= 1'b0;
     else
-      wr_en <= word_high && granted && enable;
+      wr_en <= word_high && granted && grant_kept;
   end
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ logic [159:0] plane_expected;
 logic [9:0] plane_file_valid;
 logic [9:0] plane_file_erased;
 logic [49:0] plane_file_slot;
+logic [319:0] plane_slot_used;
 logic ptr_valid;
 logic resync;
 logic [15:0] release_ptr;

@@ -228,6 +228,7 @@ module tb_deskew_ctl;
         missed_any = 1;
       monitor_release();
       monitor_span();
+      monitor_slot_used();
       monitor_reads();
       if (advance)
         adv_edges++;
@@ -276,6 +277,16 @@ module tb_deskew_ctl;
     released.push_back(c);
     release_count++;
     last_release_at = cycle;
+  endtask
+
+  // each plane's column of slot flags, plane p in bits 32p+31..32p
+  task automatic monitor_slot_used();
+    for (int p = 0; p < Planes; p++) begin
+      for (int s = 0; s < 32; s++) begin
+        check("slot_used", plane_slot_used[32*p+s] == (dut.valid_flag[s][p] | dut.erased_flag[s][p]),
+              $sformatf("plane %0d slot %0d used %b", p, s, plane_slot_used[32*p+s]));
+      end
+    end
   endtask
 
   // window span against the bench's oldest unread cell
@@ -664,6 +675,45 @@ module tb_deskew_ctl;
     loc_stall = 0;
   endtask
 
+  // a plane files the head, loses lock and relocks behind it while the other planes hold the head: its
+  // column keeps the slot used until the cell's last read, and no other column shows it
+  task automatic test_slot_used();
+    int at;
+    bit kept;
+    logic [15:0] head;
+    head = 16'h0210;
+    reset_all();
+    timeout = 15'd3000;
+    sync_all(head);
+    @(negedge clk);
+    if (fault != "slot_used")
+      file(9, head, 1'b1);
+    expect_seq[9] = head + 16'd1;
+    wait_cycles(3);
+    lock[9] = HUNT;
+    wait_cycles(20);
+    expect_seq[9] = head - 16'd8;
+    wait_cycles(5);
+    set_sync(9, head);
+    wait_cycles(20);
+    kept = plane_slot_used[32*9+16] && plane_slot_used[32*9 +: 32] == 32'h0001_0000;
+    for (int p = 0; p < 9; p++)
+      kept &= plane_slot_used[32*p +: 32] == 32'd0;
+    check("slot_used", kept && released.size() == 0, $sformatf("used %h", plane_slot_used));
+    for (int p = 0; p < 9; p++) begin
+      @(negedge clk);
+      file(p, head, 1'b1);
+      expect_seq[p] = head + 16'd1;
+    end
+    @(negedge clk);
+    file(9, head, 1'b0);
+    expect_seq[9] = head + 16'd1;
+    wait_released(head, 100, at);
+    wait_drained(200);
+    check("slot_used", at >= 0 && released[0].mask == '0 && plane_slot_used == '0,
+          $sformatf("released at %0d mask %b used %h", at, released.size() > 0 ? released[0].mask : '1, plane_slot_used));
+  endtask
+
   // deadlines: one plane stays in SYNC and files nothing
   task automatic test_deadline(int value);
     int first_at;
@@ -874,6 +924,7 @@ module tb_deskew_ctl;
     test_in_order(40, 70, 3);
     test_passing();
     test_active();
+    test_slot_used();
     test_deadline(0);
     test_deadline(1);
     test_deadline(17);

@@ -35,7 +35,7 @@ module tb_deskew_ctl_x;
   end
 
   // control outputs, every one of which must be known from the first cycle after reset
-  logic [79:0] control;
+  logic [401:0] control;
   int unknown = 0;
   int cycles = 0;
   bit in_reset_window = 1;
@@ -43,7 +43,7 @@ module tb_deskew_ctl_x;
 
   assign control = {ptr_valid, resync, release_ptr, window_span, deadline_miss, loc_start, loc_erased, loc_take,
                     rd_en, rd_addr, rd_high_half, rd_erased, beat_valid, beat_first, beat_last, beat_lost,
-                    count_cell, count_lost, count_erased, count_resync, count_skip};
+                    count_cell, count_lost, count_erased, count_resync, count_skip, plane_slot_used};
 
   always @(posedge clk) begin
     if (!in_reset_window) begin

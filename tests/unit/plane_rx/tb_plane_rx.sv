@@ -28,6 +28,7 @@ module tb_plane_rx;
   logic [15:0] release_ptr;
   logic [4:0] window_span;
   logic deadline_miss;
+  logic [31:0] slot_used;
   logic wr_en;
   logic [6:0] wr_addr;
   logic [63:0] wr_data;
@@ -51,6 +52,7 @@ module tb_plane_rx;
     .release_ptr(release_ptr),
     .window_span(window_span),
     .deadline_miss(deadline_miss),
+    .slot_used(slot_used),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
@@ -72,6 +74,7 @@ module tb_plane_rx;
   logic stim_resync [MaxCycles];
   logic [15:0] stim_rp [MaxCycles];
   logic [4:0] stim_span [MaxCycles];
+  logic [31:0] stim_slot_used [MaxCycles];
 
   int cursor = 0;
   logic now_rst = 1'b0;
@@ -80,6 +83,7 @@ module tb_plane_rx;
   logic now_resync = 1'b0;
   logic [15:0] now_rp = 16'd0;
   logic [4:0] now_span = 5'd31;
+  logic [31:0] now_slot_used = 32'd0;
 
   string fault;
   logic trace;
@@ -111,6 +115,7 @@ module tb_plane_rx;
     stim_resync[cursor] = now_resync;
     stim_rp[cursor] = now_rp;
     stim_span[cursor] = now_span;
+    stim_slot_used[cursor] = now_slot_used;
     cursor++;
   endfunction
 
@@ -276,9 +281,13 @@ module tb_plane_rx;
       return;
     end
 
+    // the grant needs the slot free of this plane's flags, and is withdrawn once the stripe leaves the window or SYNC
     if (ref_grant_at == c) begin
       offset = ref_seq - ref_expected;
-      ref_granted = stim_enable[c] && ref_state == Sync && offset <= 16'd31 && in_window(ref_seq, c - 1);
+      ref_granted = stim_enable[c] && ref_state == Sync && offset <= 16'd31 && in_window(ref_seq, c - 1) &&
+                    !stim_slot_used[c - 1][ref_seq[4:0]];
+    end else if (!(stim_enable[c] && ref_state == Sync && in_window(ref_seq, c - 1))) begin
+      ref_granted = 1'b0;
     end
 
     complete = 1'b0;
@@ -471,6 +480,17 @@ module tb_plane_rx;
   int lock_trailer7;
   int lock_trailer8;
   int lock_from;
+  logic [15:0] late_words_seq;
+  int late_words_from;
+  int late_words_end;
+  string withdraw_names [3] = '{"withdraw_resync", "withdraw_pointers", "withdraw_lock"};
+  logic [15:0] withdraw_seq [3];
+  int withdraw_from [3];
+  int withdraw_end [3];
+  logic [15:0] reuse_seq;
+  int reuse_filed;
+  int reuse_from;
+  int reuse_end;
 
   function automatic void emit_rest(input int count);
     for (int b = 10 - count; b < 10; b++) begin
@@ -721,6 +741,55 @@ module tb_plane_rx;
     seq = seq + 16'd7;
     idle(3);
 
+    // the head is released by deadline while its stripe is in a gap: the word already written stays, and
+    // the late words and the trailer are dropped
+    late_words_seq = seq;
+    now_ptr_valid = 1'b1;
+    now_rp = seq;
+    now_span = 5'd31;
+    late_words_from = cursor;
+    build(seq, 6);
+    emit(3, 0);
+    idle(20);
+    if (fault != "late_words") begin
+      now_rp = seq + 16'd1;
+      miss_at(cursor);
+    end
+    idle(20);
+    emit_rest(7);
+    late_words_end = trailer_at + FileLatency;
+    seq = seq + 16'd1;
+    idle(3);
+
+    // resync, invalid pointers or a loss of lock withdraw the grant, which stays withdrawn when they pass
+    for (int kind = 0; kind < 3; kind++) begin
+      window_at(seq);
+      if (kind == 2)
+        misses(6);
+      withdraw_seq[kind] = seq;
+      withdraw_from[kind] = cursor;
+      build(seq, 7);
+      emit(3, 0);
+      idle(6);
+      if (fault != withdraw_names[kind]) begin
+        case (kind)
+          0: now_resync = 1'b1;
+          1: now_ptr_valid = 1'b0;
+          default: miss_at(cursor);
+        endcase
+      end
+      idle(4);
+      now_resync = 1'b0;
+      now_ptr_valid = 1'b1;
+      idle(6);
+      emit_rest(7);
+      withdraw_end[kind] = trailer_at + FileLatency;
+      seq = seq + 16'd1;
+      idle(3);
+    end
+    send_run(7);
+    idle(3);
+
     // seven deadline misses leave SYNC
     misses_from = cursor;
     for (int k = 0; k < 7; k++) begin
@@ -781,6 +850,29 @@ module tb_plane_rx;
     loss_trailer6 = trailers[5];
     loss_trailer7 = trailers[6];
     idle(5);
+
+    // a plane files a cell, loses lock and relocks behind it; a corrupted stripe of that cell is refused
+    // by the cell's flag, and the next cell is written as usual
+    send_run(8);
+    reuse_seq = seq;
+    window_at(seq);
+    send(seq);
+    reuse_filed = trailer_at + FileLatency;
+    if (fault != "slot_reuse")
+      now_slot_used[seq[4:0]] = 1'b1;
+    idle(5);
+    misses(7);
+    for (int k = 8; k > 0; k--)
+      send(seq - 16'(k));
+    idle(3);
+    reuse_from = cursor;
+    send_bad(seq);
+    send(seq + 16'd1);
+    reuse_end = trailer_at + FileLatency;
+    seq = seq + 16'd2;
+    idle(5);
+    misses(7);
+    now_slot_used = 32'd0;
 
     // relock near the wrap and jump across it
     seq = 16'hFFF0;
@@ -915,13 +1007,22 @@ module tb_plane_rx;
           writes(-1, resync_from + WriteLatency, resync_end) == 0 && filings(1, -1, resync_from, resync_end) == 0 &&
           log_expected[resync_end] == refusal_seq + 16'd3);
     check("window_moved",
-          writes(refusal_seq + 3, moved_from, moved_end) == 4 && filings(1, -1, moved_from, moved_end) == 0);
+          writes(refusal_seq + 3, moved_from, moved_end) == 1 && filings(1, -1, moved_from, moved_end) == 0);
     check("erased_outside",
           filings(2, -1, outside_from, outside_end) == 0 && log_expected[outside_end] == refusal_seq + 16'd5);
     check("late_open",
           writes(-1, late_from + WriteLatency, late_end) == 0 &&
           filings(1, -1, late_from + FileLatency, late_end) + filings(2, -1, late_from + FileLatency, late_end) == 0 &&
           log_expected[late_end] == refusal_seq + 16'd7);
+    check("late_words",
+          writes(late_words_seq, late_words_from, late_words_end) == 1 &&
+          filings(1, late_words_seq, late_words_from, late_words_end) == 0 &&
+          log_expected[late_words_end] == late_words_seq + 16'd1);
+    for (int kind = 0; kind < 3; kind++)
+      check(withdraw_names[kind],
+            writes(withdraw_seq[kind], withdraw_from[kind], withdraw_end[kind]) == 1 &&
+            filings(1, withdraw_seq[kind], withdraw_from[kind], withdraw_end[kind]) == 0 &&
+            (kind == 2 ? log_state[withdraw_end[kind]] == Presync : log_expected[withdraw_end[kind]] == withdraw_seq[kind] + 16'd1));
     check("deadline_miss",
           log_state[miss_marks[5]] == Sync && log_state[miss_marks[6]] == Hunt && state_held(Sync, misses_from, miss_marks[5]));
     check("regain", log_state[regain_end] == Sync && writes(-1, regain_from, regain_end) == 0);
@@ -931,6 +1032,11 @@ module tb_plane_rx;
     check("lock_loss",
           log_state[loss_trailer6 + FileLatency] == Sync && log_state[loss_trailer7 + FileLatency - 1] == Sync &&
           log_state[loss_trailer7 + FileLatency] == Hunt);
+    check("slot_reuse",
+          log_file_valid[reuse_filed] && log_file_slot[reuse_filed] == reuse_seq[4:0] &&
+          writes(reuse_seq, reuse_from, reuse_end) == 0 && writes(reuse_seq + 1, reuse_from, reuse_end) == 4 &&
+          filings(1, reuse_seq, reuse_from, reuse_end) == 0 && filings(2, reuse_seq, reuse_from, reuse_end) == 1 &&
+          filings(1, reuse_seq + 1, reuse_from, reuse_end) == 1);
     check("wrap",
           filings(1, 16'hFFFE, wrap_from, wrap_end) == 0 && filings(1, 16'hFFFF, wrap_from, wrap_end) == 1 &&
           filings(1, 16'h0001, wrap_from, wrap_end) == 0 && filings(1, 16'h0002, wrap_from, wrap_end) == 1 &&
@@ -970,6 +1076,7 @@ module tb_plane_rx;
       release_ptr = stim_rp[c];
       window_span = stim_span[c];
       deadline_miss = stim_miss[c];
+      slot_used = stim_slot_used[c];
       #1 clk = 1'b1;
       #1;
       reference_step(c);
