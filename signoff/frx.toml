@@ -30,3 +30,75 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# port drivers and loads derived from the neighbours (doc/spec.rst, drivers and loads)
+[[timing.port]]
+name = "pl*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "eg_ready"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "eg_*"
+load_ff = 53
+
+[[timing.port]]
+name = "s_axi_*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 18
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+input_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+input_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 18
+output_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+load_ff = 18
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pl*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]

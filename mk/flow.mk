@@ -1,0 +1,75 @@
+FLOW_DIR := build/flow
+FLOW_THREADS := 8
+
+# The platform sets its own list of barred cells, so the project's list goes on the command line. DFFHQx4 is
+# barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/frx/base
+FLOW_TIMED = env time -f '$@ %e s %M kB' -a -o $(FLOW_DIR)/times.txt
+FLOW_OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place FORCE
+
+# Each stage keeps a hash of its input files and settings, rewritten only when it changes, so a stage reruns
+# when the content of its scripts or of an earlier stage changes, never for a touched file.
+define update_hash
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(FLOW_DIR)/1_synth.hash: FORCE
+	$(call update_hash,flow/config.mk flow/scripts/synth.tcl \
+	  $$($(FLOW_ORFS) print-VERILOG_FILES | sed 's/^VERILOG_FILES://'),$(FLOW_DONT_USE))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_TIMED) $(FLOW_ORFS) synth
+	$(FLOW_ORFS) vars
+	sed 's|$$::env(FLOW_HOME)|$(FLOW_HOME)|g' $(FLOW_DIR)/orfs/objects/asap7/frx/base/vars.tcl > $(FLOW_DIR)/vars.tcl
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# own stages: name, script, earlier stage
+define flow_stage
+$(FLOW_DIR)/$(1).hash: $(FLOW_DIR)/$(3).hash FORCE
+	$$(call update_hash,$(FLOW_DIR)/$(3).hash flow/scripts/$(2).tcl flow/scripts/open.tcl flow/frx_func.sdc)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash | $(FLOW_DIR)/$(3).$(if $(filter 1_synth,$(3)),v,odb)
+	FLOW_DIR=$(FLOW_DIR) FLOW_VARS=$(FLOW_DIR)/vars.tcl \
+	  STAGE_INPUT=$(FLOW_DIR)/$(3).$(if $(filter 1_synth,$(3)),v,odb) STAGE_OUTPUT=$$@ \
+	  $$(FLOW_TIMED) $$(FLOW_OPENROAD) flow/scripts/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+
+.PHONY: $(2)
+$(2): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call flow_stage,2_floorplan,floorplan,1_synth))
+$(eval $(call flow_stage,3_macros,macros,2_floorplan))
+$(eval $(call flow_stage,4_pins,pins,3_macros))
+$(eval $(call flow_stage,5_taps,taps,4_pins))
+$(eval $(call flow_stage,6_pdn,pdn,5_taps))
+$(eval $(call flow_stage,7_scan,scan,6_pdn))
+$(eval $(call flow_stage,8_place,global_place,7_scan))
+$(eval $(call flow_stage,9_repair,repair,8_place))
+
+floorplan: $(FLOW_DIR)/7_scan.odb
+place: $(FLOW_DIR)/9_repair.odb
+
+# congestion map, paths and a picture of the placed design
+.PHONY: place_report check_floorplan
+place_report: $(FLOW_DIR)/9_repair.odb
+	FLOW_DIR=$(FLOW_DIR) FLOW_VARS=$(FLOW_DIR)/vars.tcl STAGE_INPUT=$< \
+	  $(FLOW_OPENROAD) flow/scripts/place_report.tcl > $(FLOW_DIR)/place_report.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/place_report.log; exit 1; }
+	klayout -zz -r flow/scripts/place_image.py -rd boxes=$(FLOW_DIR)/place.boxes -rd image=$(FLOW_DIR)/place.png
+
+check_floorplan: $(FLOW_DIR)/9_repair.odb
+	PLACED=$< SCAN_REPORT=$(FLOW_DIR)/7_scan.rpt FLOW_VARS=$(FLOW_DIR)/vars.tcl \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
