@@ -705,6 +705,6 @@ class Receiver:
         for pins in cycles:
             self.step(pins)
 
-    def idle(self, count):
+    def idle(self, count, eg_ready=1):
         for _ in range(count):
-            self.step(([None] * PLANES, 1, 1))
+            self.step(([None] * PLANES, eg_ready, 1))

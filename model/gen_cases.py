@@ -19,6 +19,8 @@ VARIANTS = 12
 LOCK_GAP = 30
 # a STATUS read offered at an edge is taken within this many core cycles, even behind a poll of the bench
 STATUS_SPAN = 16
+# an egress stall longer than the 65,536 cycles after which a start stamp reads as young again
+STALL_CYCLES = 70000
 
 
 class Case:
@@ -39,6 +41,7 @@ class Case:
         self.notes = []
         self.figures = []
         self.drain = 1000
+        self.drain_ready_low = 0
         self.cycles = 0
         self.expect_lock_loss = True
         self.status_points = []
@@ -147,7 +150,8 @@ class Case:
             rx.step(pins)
             if any(0 <= t - point < STATUS_SPAN for point in self.status_points):
                 rx.status_seen[t] = status_word(rx)
-        rx.idle(self.drain)
+        rx.idle(self.drain_ready_low, eg_ready=0)
+        rx.idle(self.drain - self.drain_ready_low)
         return rx
 
     def truth(self, seq, cycle):
@@ -168,6 +172,20 @@ def status_word(rx):
         if rx.enabled(plane.index):
             value |= plane.state << (2 * plane.index)
     return value
+
+
+def gaps_explain_skipped(rx):
+    """True when SKIPPED and RESYNC agree with the sequence gaps of the cells delivered since the last core reset."""
+    cells = [c for c in rx.delivered if c.cycle >= rx.reset_end]
+    skipped = 0
+    jumps = 0
+    for before, after in zip(cells, cells[1:]):
+        gap = (after.seq - before.seq - 1) & 0xFFFF
+        if gap:
+            jumps += 1
+            if not gap & 0x8000:
+                skipped += gap
+    return skipped == rx.counters["SKIPPED"] and jumps <= rx.counters["RESYNC"]
 
 
 def merge(runs):
@@ -294,6 +312,8 @@ def build(case, out_dir, variants=VARIANTS):
             "units %d" % case.units,
             "ctrl 0x%03x" % case.ctrl,
             "timeout %d" % case.timeout]
+    if case.drain_ready_low:
+        meta.append("drain_ready_low %d" % case.drain_ready_low)
     for cycle, addr, data in case.csr:
         meta.append("csr_write %d 0x%02x 0x%08x" % (cycle, addr, data))
     for cycle, length in case.axi_resets:
@@ -308,6 +328,7 @@ def build(case, out_dir, variants=VARIANTS):
             meta.append("status_at %d 0x%08x" % (point, values.pop()))
         else:
             problems.append("STATUS at edge %d differs between runs" % point)
+    meta.append("skipped_from_gaps %s" % ("yes" if all(gaps_explain_skipped(rx) for rx in runs) else "no"))
     final = {status_word(rx) for rx in runs}
     if len(final) == 1:
         meta.append("STATUS 0x%08x" % final.pop())
@@ -562,12 +583,15 @@ def case_timeout():
     case.csr.append((resume - 100, 0x04, 200))
     dead_from = second + 60
     faults = {3: {s: "miss" for s in range(dead_from, dead_from + 40)}}
+    # a second silent link whose seven deadline releases fall on slots 4 to 10
+    late_from = second + 128
+    faults[6] = {s: "miss" for s in range(late_from, late_from + 40)}
     aligned_start(case, second, 200, cycle=resume, faults=faults)
     case.drain = 800
     case.notes.append("# plane 7 lags 28 cells (cells %04x..), 29 from %04x, 30 from %04x" %
                       (first, first + 40, first + 70))
-    case.notes.append("# TIMEOUT 200 written at edge %d; plane 3 silent for cells %04x..%04x at full rate" %
-                      (resume - 100, dead_from, dead_from + 39))
+    case.notes.append("# TIMEOUT 200 written at edge %d; plane 3 silent for cells %04x..%04x and plane 6 for cells "
+                      "%04x..%04x at full rate" % (resume - 100, dead_from, dead_from + 39, late_from, late_from + 39))
     return case
 
 
@@ -593,7 +617,7 @@ def case_backpressure():
     case = Case("backpressure", 707)
     rng = case.rng
     first = 0x3000
-    count = 600
+    count = 760
     end = aligned_start(case, first, count)
     # moderate stall: stored cells drain at the decoder rate
     stall = at(first, first + 40)
@@ -606,10 +630,14 @@ def case_backpressure():
     # a stall longer than the window
     long_stall = at(first, first + 380)
     case.ready_low(long_stall, 1200)
+    # the same stall later, placed so that the last cell filed before the resync lies in slot 6
+    second_stall = at(first, first + 553)
+    case.ready_low(second_stall, 1200)
     case.drain = 600
     case.notes.append("# eg_ready low for 250 cycles from edge %d, single-cycle lows on 10%% of edges %d..%d, "
                       "low for 1200 cycles from edge %d" % (stall, at(first, first + 120), at(first, first + 320),
                                                            long_stall))
+    case.notes.append("# eg_ready low again for 1200 cycles from edge %d" % second_stall)
     return case
 
 
@@ -649,17 +677,35 @@ def case_resets():
     case = Case("resets", 909)
     first = 0x6000
     count = 340
-    end = aligned_start(case, first, 101)
+    straddle = 3
+    end = aligned_start(case, first, 101, planes=[p for p in range(fm.PLANES) if p != straddle])
     # the reset cuts cell 100; the planes relock over the next eight stripes, then pause while the pointers load
     reset_at = at(first, first + 100) - 4
     case.rst_low.update(range(reset_at, reset_at + 6))
+
+    # Plane 3 skips cell 99 and sends cell 100 from the slot of 99, pausing across the reset. The beats after
+    # the reset end the stripe with a good crc, and must be ignored because no sos opened it.
+    case.stream(straddle, TRAFFIC_START, first, 99, lock_gap=LOCK_GAP)
+    seq = first + 100
+    case.first_sent[(seq, 0)] = min(case.first_sent[(seq, 0)], at(first, first + 99))
+    beats = fm.stripe_beats(seq, straddle, case.payload(seq)[straddle], 0, case.rng.randrange(65536))
+    for k in range(10):
+        cycle = at(first, first + 99) + k if k < 5 else reset_at + 4 + k
+        case.put(straddle, cycle, int(k == 0), beats[k])
+    # After the reset plane 4 runs two cells behind, so that it alone is the slowest plane at the load. A plane
+    # that locked one stripe early on the beats after the reset would load the pointers one cell later.
+    behind = 4
     for p in range(fm.PLANES):
-        case.stream(p, end, first + 101, count - 101, lock_gap=LOCK_GAP)
+        lag = 2 if p == behind else 0
+        case.stream(p, end, first + 101 - lag, count - 101 + lag, lock_gap=LOCK_GAP)
     case.csr.append((at(first, first + 180) + LOCK_GAP, 0x04, 0x180))
     case.csr.append((at(first, first + 182) + LOCK_GAP, 0x00, 0x2FF))
     case.axi_resets.append((at(first, first + 240) + LOCK_GAP, 8))
     case.drain = 400
-    case.notes.append("# core reset: rst_n low on edges %d..%d (in stim)" % (reset_at, reset_at + 5))
+    case.notes.append("# core reset: rst_n low on edges %d..%d (in stim); plane 3 sends the header and four beats of "
+                      "%04x before it and the other beats from edge %d" % (reset_at, reset_at + 5, seq, reset_at + 9))
+    case.notes.append("# after the core reset plane 4 sends %04x in the slot of %04x and stays two cells behind" % (
+        first + 99, first + 101))
     case.notes.append("# register reset: TIMEOUT 0x180 and CTRL 0x2ff written, then axi_rst_n low; CTRL and TIMEOUT "
                       "return to 0x3ff and 256, the counters keep counting")
     return case
@@ -734,12 +780,27 @@ def case_relock():
         start = resume if p != faulty else cycle
         first_seq = held if p != faulty else held + 1
         case.stream(p, start, first_seq, 40 - (first_seq - held), faults=faults[p])
-    case.drain = 600
+
+    # Plane 9 goes silent from the cell in slot 29 while eg_ready is low for more than 65,536 cycles, with the
+    # largest TIMEOUT. When eg_ready returns, the cells of slots 29 to 2 are long overdue and must leave at once,
+    # although a start stamp kept modulo 65,536 cycles would read as young again.
+    tail = case.cycles + 40
+    tail_first = held + 40
+    silent_from = tail_first + ((29 - tail_first) & 31)
+    case.csr.append((tail - 30, 0x04, 0x7FFF))
+    for p in range(fm.PLANES):
+        last = silent_from if p == faulty else silent_from + 6
+        case.stream(p, tail, tail_first, last - tail_first)
+    case.ready_low(tail, case.cycles - tail)
+    case.drain_ready_low = STALL_CYCLES - (case.cycles - tail)
+    case.drain = case.drain_ready_low + 3000
     case.expect_lock_loss = True
     case.notes.append("# plane 9 files %04x valid with its seventh bad event, relocks from %04x with E = %04x, then "
                       "sends %04x with a crc error, which must not be written over the stored stripe; planes 0 1 2 "
                       "are erased in %04x; the other planes are silent from %04x until edge %d" % (
                           held, held - 8, held, held, held, held, resume))
+    case.notes.append("# TIMEOUT 0x7fff from edge %d; plane 9 silent from %04x; eg_ready low from edge %d for %d "
+                      "cycles" % (tail - 30, silent_from, tail, STALL_CYCLES))
     return case
 
 

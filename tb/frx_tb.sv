@@ -6,6 +6,8 @@ module frx_tb;
   // must equal the default FORNEY_UNITS of frx, which the cases' expectations assume
   localparam int FORNEY_UNITS = 3;
   localparam int WATCHDOG_MARGIN = 2000;
+  // the counter clears after the drain take about 2,100 edges
+  localparam int CLEAR_EDGES = 4000;
   localparam logic [31:0] CTRL_RESET = 32'h0000_03ff;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0000_0100;
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -309,6 +311,8 @@ module frx_tb;
   // and wherever meta.txt schedules an axi_reset.
   logic stim_on = 1'b0;
   longint stim_index = 0;
+  // eg_ready stays low for this many cycles after the last stim line
+  longint drain_ready_low = 0;
 
   function automatic logic axi_pin_for(longint at);
     if (at < 8) return 1'b0;
@@ -334,7 +338,7 @@ module frx_tb;
         pl_valid = '0;
         pl_sos = '0;
         for (int p = 0; p < PLANES; p++) pl_data[p] = '0;
-        eg_ready = 1'b1;
+        eg_ready = stim_index - stim.size() >= drain_ready_low;
         rst_n = 1'b1;
       end
       axi_rst_n = axi_pin_for(next_edge - case_base);
@@ -362,6 +366,11 @@ module frx_tb;
   longint cells_since_reset = 0;
   longint cells_reset_count = 0;
   longint lost_since_reset = 0;
+  // sequence gaps in the delivered cells since the last core reset, which only a reload can make
+  logic last_seq_seen = 1'b0;
+  logic [15:0] last_seq;
+  longint gap_sum = 0;
+  longint gap_count = 0;
   longint done_edge [int];
   logic monitor_on = 1'b0;
   logic trace_cells = 1'b0;
@@ -418,6 +427,7 @@ module frx_tb;
   always @(sample_event) begin
     logic reset_last;
     logic transfer;
+    logic [15:0] gap;
     reset_last = core_in_reset(edge_count);
 
     if (edge_count >= 2 && reset_last) begin
@@ -426,6 +436,9 @@ module frx_tb;
       beat = 0;
       cells_since_reset = 0;
       lost_since_reset = 0;
+      last_seq_seen = 1'b0;
+      gap_sum = 0;
+      gap_count = 0;
       cells_reset_count++;
       polled.delete();
       prior_offer = 1'b0;
@@ -461,6 +474,13 @@ module frx_tb;
           cells_since_reset++;
           if (cell_lost) cells_lost++;
           if (cell_lost) lost_since_reset++;
+          gap = cell_seq - last_seq - 16'd1;
+          if (last_seq_seen && gap != 16'd0) begin
+            gap_count++;
+            if (!gap[15]) gap_sum += longint'(gap);
+          end
+          last_seq_seen = 1'b1;
+          last_seq = cell_seq;
           if (!done_edge.exists(int'(cell_seq))) done_edge[int'(cell_seq)] = edge_count + 1 - case_base;
           if (trace_cells) $display("cell %04h lost %0b left at edge %0d", cell_seq, cell_lost, edge_count + 1 - case_base);
           check_cell(cell_seq, cell_lost, cell_data);
@@ -706,6 +726,32 @@ module frx_tb;
       if ((i == 1 || i >= 4) && final_value[counter_names[i]] > final_value["CELLS"] && clear_count == 0)
         fail($sformatf("%s = %0d exceeds CELLS = %0d", counter_names[i], final_value[counter_names[i]],
                        final_value["CELLS"]));
+
+    // every reload after released cells skips exactly the cells between the last one and the next
+    if (meta.exists("skipped_from_gaps") && meta["skipped_from_gaps"] == "yes") begin
+      if (final_value["SKIPPED"] != 32'(gap_sum))
+        fail($sformatf("SKIPPED = %0d, but the delivered sequence skips %0d cells", final_value["SKIPPED"], gap_sum));
+      if (final_value["RESYNC"] < 32'(gap_count))
+        fail($sformatf("RESYNC = %0d, but the delivered sequence jumps %0d times", final_value["RESYNC"], gap_count));
+    end
+
+    clear_each_counter(final_value);
+  endtask
+
+  // Clear the counters one at a time after the drain, when none is counting, and read all of them after each
+  // clear. Only the addressed counter may change.
+  task automatic clear_each_counter(logic [31:0] value [string]);
+    logic [31:0] data;
+    foreach (counter_names[i]) begin
+      csr_write(counter_addr(counter_names[i]), $urandom, 4'($urandom));
+      value[counter_names[i]] = 32'h0;
+      foreach (counter_names[j]) begin
+        csr_read(counter_addr(counter_names[j]), data);
+        if (data !== value[counter_names[j]])
+          fail($sformatf("%s reads %0d after the clear of %s, expected %0d", counter_names[j], data, counter_names[i],
+                         value[counter_names[j]]));
+      end
+    end
   endtask
 
   // case run
@@ -725,7 +771,8 @@ module frx_tb;
     ctrl_start = meta.exists("ctrl") ? 32'(parse_number(meta["ctrl"])) : CTRL_RESET;
     timeout_start = meta.exists("timeout") ? 32'(parse_number(meta["timeout"])) : TIMEOUT_RESET;
     drain_cycles = meta.exists("drain") ? parse_number(meta["drain"]) : 1000;
-    run_limit = stim.size() + drain_cycles + WATCHDOG_MARGIN;
+    drain_ready_low = meta.exists("drain_ready_low") ? parse_number(meta["drain_ready_low"]) : 0;
+    run_limit = stim.size() + drain_cycles + WATCHDOG_MARGIN + CLEAR_EDGES;
   endtask
 
   task automatic wait_case_edge(longint at);
