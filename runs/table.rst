@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS) with 5% derate and the
+specification's uncertainty; clocks are ideal until the clock tree exists. DRC is not counted before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 8 8 8 9 6 21
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area and cells
+   * - synth-units (synthesis.rst)
+     - full RTL before the model-check fixes
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,367 / 50,772 / 48,040 cells at 4 / 3 / 2 Forney units
+   * - place-partial (placement.rst)
+     - all but the plane receiver and deskew control (stand-in registers)
+     - repaired placement
+     - +10.1
+     - 0
+     - -16.7
+     - 0
+     - n/a
+     - 33,321 cells placed
+   * - place-full (placement.rst)
+     - full RTL, FORNEY_UNITS 3, write grant of the model check
+     - repaired placement
+     - +62.9
+     - 0
+     - -18.5
+     - 0
+     - n/a
+     - 53,453 synthesised, 52,858 placed, 46.0% start, 46.5% placed, die 183.38 x 130.95 um
