@@ -86,6 +86,46 @@ The layout picture is ``runs/place.png``: memories grey, plane receivers blue, r
 control orange, locator red, the four columns green and purple, egress pink, registers olive, other cells dark
 grey.
 
+Synthesis left 14 inferred clock gates with their enable tied high, on the 448 flops of the register
+block's counters. OpenSTA passes no edge through such a gate, so those flops were untimed in these figures,
+and check_setup did not report them. They showed up as unconstrained scan inputs once the chains were
+stitched. The stitch stage now removes the 14 gates, and the synthesis script still has to stop creating a
+gate for a constant enable. Until then the WNS above leaves out the counters' paths.
+
 Not judged here: hold (no clock tree yet), the power grid's DRC and IR drop, routing. The release pointer
 path is the first to fix if the clock tree takes more margin than expected, by a registered copy of the
 pointer in each receiver.
+
+Checks seen to fail
+-------------------
+
+Each flow check was run once on a planted fault, on copies of the scripts, and stopped the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault planted
+     - stage
+     - result
+   * - ``set_load 3.5 [get_ports pl10_data*]`` added to the SDC
+     - floorplan
+     - exit 1, ``get_ports pl10_data* matches nothing``
+   * - output delays of ``eg_*`` removed
+     - floorplan
+     - exit 1, check_setup lists the egress outputs as unconstrained
+   * - memory channels 4.32 um too narrow (memories overlap)
+     - memories
+     - exit 1, ``g_plane\[1\].u_mem overlaps another memory``
+   * - memory grid without its M4 to M5 connection
+     - power grid
+     - exit 1, PSM-0039 and PSM-0069 on ``g_plane\[8\].u_mem/VDD``
+   * - plane 3 memory mirrored to MY and ``pl0_data[0]`` moved to the east edge
+     - ``make check_floorplan``
+     - exit 1, memory_3, pin_sides and plane_order fail
+   * - plane read registers left where global placement put them
+     - ``make check_floorplan``
+     - exit 1, read_registers fails
+
+The first four and the mirrored memory were planted on a development netlist of the flow, before the plane
+receiver and deskew control existed; the read-register case on the partial netlist. They were not repeated
+on the full netlist.

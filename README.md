@@ -41,7 +41,8 @@ Placement figures come from commit 7818f87, rebuilt from a clean checkout by `ma
 | FORNEY_UNITS | set to 3 at the first full synthesis; the RTL has since grown by about 2,700 cells, and two units would now place at about 50,100 cells, nearer 50,000 than 52,858 (runs/synthesis.rst) |
 | mutants | 28 of 30 and 19 of 20 caught; three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass; the messages model is being brought to the write-grant rule taken after its findings (runs/model.rst) |
-| CI time | about 35 minutes, over the 20-minute aim; global placement alone takes 10 |
+| CI time | about 31 minutes, over the 20-minute aim; global placement alone takes 10 |
+| untimed counters | synthesis ties the enable of 14 inferred clock gates high (the 448 counter flops), and OpenSTA times nothing behind such a gate, so the placed WNS leaves those paths out (runs/placement.rst) |
 | RTL freeze and outline | not declared; the outline follows the netlist at 46% on every run |
 
 No whole sign-off run has been made, so signoff/pending holds no rows yet; the items above are the known misses.
