@@ -73,3 +73,33 @@ place_report: $(FLOW_DIR)/9_repair.odb
 check_floorplan: $(FLOW_DIR)/9_repair.odb
 	PLACED=$< SCAN_REPORT=$(FLOW_DIR)/7_scan.rpt FLOW_VARS=$(FLOW_DIR)/vars.tcl \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# after placement: scan chains, clock trees, routing
+$(eval $(call flow_stage,10_stitch,scan_stitch,9_repair))
+$(eval $(call flow_stage,11_cts,cts,10_stitch))
+$(eval $(call flow_stage,12_route,route,11_cts))
+
+route: $(FLOW_DIR)/final.gds
+
+# skew and insertion of both trees, one corner a session
+.PHONY: clock_report
+clock_report: $(FLOW_DIR)/11_cts.odb
+	for corner in slow fast; do \
+	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< CLOCK_CORNER=$$corner REPORT=$(FLOW_DIR)/clock_$$corner.rpt \
+	    openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+
+# KLayout finds the LEF files relative to the DEF's folder, so the technology file is written for that folder;
+# with wrong paths the GDS loses its vias with only a warning.
+FLOW_PRINT = $$($(FLOW_ORFS) print-$(1) | sed 's/^$(1)://')
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_route.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/frx.lyt --reference-dir $(FLOW_DIR) \
+	  --lef-files $(call FLOW_PRINT,TECH_LEF) $(call FLOW_PRINT,SC_LEF) $(call FLOW_PRINT,ADDITIONAL_LEFS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(FLOW_TIMED) klayout -zz -rd design_name=frx -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(call FLOW_PRINT,GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$(FLOW_DIR)/final.partial.gds \
+	  -rd tech_file=$(FLOW_DIR)/frx.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	! grep -i "warn\|error" $(FLOW_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY" | grep -iE "\bvias?\b|\blef\b|not found|unable"
+	mv $(FLOW_DIR)/final.partial.gds $@

@@ -44,3 +44,12 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - n/a
      - 53,453 synthesised, 52,858 placed, 46.0% start, 46.5% placed, die 183.38 x 130.95 um
+   * - cts-route-1 (cts_route.rst)
+     - as place-full
+     - clock tree, global route; detailed route failed
+     - +14.4 (tree), -54.9 (global route)
+     - 0 (tree), -3,394 (global route)
+     - +25.8 SS, +9.4 FF
+     - 0
+     - none (aborted)
+     - 63,668 cells, 51%
