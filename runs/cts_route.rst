@@ -54,5 +54,7 @@ Detailed routing stopped in its first iteration::
 
 All 21 failing nets end on memory pins. The memories stand half an M4 pitch off the M4 tracks (0.024 um in
 the south row, 0.030 um in the north row), so a pin has no legal approach. Moving the south row up by 0.024 um
-in a scratch copy routed it cleanly. The fix belongs in the memory placement (macros.tcl), and the floorplan
-check should hold the memory pins to the M4 tracks. No routed database, DRC count or GDS exists yet.
+in a scratch copy routed it cleanly. The memory placement (macros.tcl) now moves each row onto the M4 track grid (south row to y = 1.104 um,
+north row to 96.240 um), and ``make check_floorplan`` holds every memory's pins to the M4 tracks: on the
+placement of commit 7818f87 it failed all ten memories, and on the moved rows it passes them. The moved
+placement has not been routed yet, so no routed database, DRC count or GDS exists.

@@ -86,8 +86,12 @@ check start_utilization [expr {abs($start - 46) < 0.5}] [format "%.2f%% after fl
 check scan_flops [expr {![llength $plain_flops] && $flops > 0}] "$flops scan flops, [llength $plain_flops] without a twin [lrange $plain_flops 0 4]"
 check scan_enable [expr {![llength $loose_enables]}] "[llength $loose_enables] test enables off scan_en [lrange $loose_enables 0 4]"
 
-# memories: R0 (pins west), planes 0 to 4 flush with the core's north edge and 5 to 9 with its south edge,
-# in plane order from west to east, each with its channel clear to the west
+# memories: R0 (pins west), planes 0 to 4 against the core's north edge and 5 to 9 against its south edge
+# (within one M4 track pitch, so that the pins lie on the M4 tracks), in plane order from west to east, each
+# with its channel clear to the west
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_step [expr {[lindex $m4_tracks 1] - $m4_origin}]
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {g_plane\\?\[(\d)\\?\]} [$inst getName] -> plane]} {
@@ -98,7 +102,10 @@ check memories [expr {[dict size $memories] == 10}] "[dict size $memories] of 10
 dict for {plane memory} $memories {
   set box [$memory getBBox]
   set orient [$memory getOrient]
-  set edge [expr {$plane < 5 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+  set gap [expr {$plane < 5 ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+  set pin [[lindex [[[$memory getMaster] findMTerm {rdata_out[0]}] getMPins] 0] getBBox]
+  set pin_centre [expr {[$box yMin] + ([$pin yMin] + [$pin yMax]) / 2}]
+  set edge [expr {$gap >= 0 && $gap < $m4_step && ($pin_centre - $m4_origin) % $m4_step == 0}]
   set legal [expr {[$memory getPlacementStatus] in {FIRM LOCKED} && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
   set order 1
   if {$plane % 5 > 0} {

@@ -65,14 +65,30 @@ set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+# The memory pins are M4 squares on the west edge, one per M4 track pitch or more. Their centres must lie on
+# the M4 tracks, or the router finds no legal access to them (DRT-0255), so each row is moved to the track
+# grid: the south row up, the north row down, both staying inside the core.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_origin [expr {[lindex $m4_tracks 0] / double($dbu)}]
+set track_step [expr {([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / double($dbu)}]
+set pin_box [[lindex [[$memory_master findMTerm {rdata_out[0]}] getMPins] 0] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+proc on_track {y direction} {
+  global track_origin track_step pin_centre
+  set tracks [expr {($y + $pin_centre - $track_origin) / $track_step}]
+  set whole [expr {$direction eq "up" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+  return [expr {$track_origin + $whole * $track_step - $pin_centre}]
+}
+
 dict for {plane memory} $memories {
   set column [expr {$plane % 5}]
   set x [expr {$core_left + $receiver_strip + $column * ($channel + $memory_width) + $channel}]
   if {$plane < 5} {
-    set y [expr {$core_top - $memory_height}]
+    set y [on_track [expr {$core_top - $memory_height}] down]
     set mouth_bottom $y
   } else {
-    set y $core_bottom
+    set y [on_track $core_bottom up]
     set mouth_bottom [expr {$y + $memory_height - $mouth}]
   }
   $memory setOrient R0
