@@ -555,15 +555,16 @@ CI. The figures below are from its last run (rumur 2025.02.02).
      - time
      - result
    * - frx_messages.m
-     - 2 planes, 2 slots, sequences modulo 10, one payload word per stripe, lock lost after 2 bad events
-     - 1,215,527
-     - 72 s
-     - no error, both liveness properties hold
+     - 2 planes, 2 slots, sequences modulo 8, payload written with the trailer, lock lost after 2 bad
+       events, planes in SYNC kept within 2 cells of the head
+     - 2,566,379
+     - 156 s
+     - no error, both liveness properties hold, both cover checks reached
    * - frx_pipeline.m
      - 1 writing plane, 3 slots, sequences modulo 6, 4 reads per cell, 2 write parts per stripe, locator
-       latency 3
-     - 7,503,564
-     - 192 s
+       latency 2
+     - 9,093,726
+     - 224 s
      - no error
 
 The message model interleaves stripe headers, payload words, trailers, pointer loads, releases and reads in
@@ -586,13 +587,23 @@ response, because rumur's liveness pass on this model did not finish in 20 minut
 follow within 12 cycles while ``advance`` is high and the head may go, and a resync must drain within 32
 ``advance`` cycles.
 
+Both models follow the design's rules: a plane keeps its flags when it leaves SYNC, a write is granted
+only where the plane holds no flag for the slot and is withdrawn when the cell leaves the window, and a flag
+is set without a second window test, so it may land on a cell released up to two edges earlier. The message
+model checks that a stripe filed valid is still used when its cell is released after the plane lost lock, and
+two cover checks show that such releases happen. The pipeline model checks that a late flag lands only on a
+released cell before its last read and is never sampled by a release, and that no write or filing is on its
+way when a drain clears the pointers.
+
 The models leave out the plane enables (a disabled plane is covered as one out of SYNC), the HUNT and PRESYNC
 counts, the deadline arithmetic, the counters, partial writes of a cut stripe, and the search for the slowest
-plane when the pointers load, which the message model does in one step. The unit benches cover these. The
-models also keep two rules of their own where the design differs. The message model holds the flags of a
-plane that is not active clear, and the pipeline model sets a flag only for a slot that is in the window and
-not released at that edge. Neither rule is in the design (see M3 and M5 below), so the write grant's test of
-the plane's flags has not been model-checked. The ``relock`` run and the unit benches cover it.
+plane when the pointers load, which the message model does in one step. The unit benches cover these. To
+keep each run under five minutes the message model also drops planes in SYNC that drift more than two cells
+from the head (so planes in SYNC that are not active, and the sequence wrap of M6, are not explored), merges
+the last payload word with the trailer, and sends headers at E or E+1 only, so the refusal of a header more
+than 31 ahead of E is left to the unit benches. The pipeline model uses a locator latency of 2 where the RTL
+has 3, which leaves less time between a release and its reads and so tightens its checks. At latency 3 it
+passed 12,146,610 states in 289 s, too close to the limit for ``make model``.
 
 Writing the models needed these decisions:
 
@@ -611,8 +622,9 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each counterexample came from a variant of a model that lacked a rule. ``make model-faults`` removes each such
-rule from the models in turn (for M3 the model's own flag clear) and requires an error from the edited model.
-All five are caught, in 78 s in all.
+rule from the models in turn and requires an error from the edited model. There are eight such faults, among
+them the write grant without the flag test (the M3 trace), the rejected flag clear (which loses a stripe
+filed before a loss of lock) and a drain without its wait. All eight are caught, in 82 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +656,7 @@ All five are caught, in 78 s in all.
        1 while the valid flag stays set. Cell 1 leaves with the corrupted bytes as good data.
      - No write is granted into a slot that holds either flag of the plane, so a plane writes a slot at
        most once for each cell (write grant).
-     - ``relock``
+     - ``relock``, and the message model with the write grant
    * - M4
      - pipeline
      - With resync set and no flags, lost cells leave every 8 cycles, rp never equals op when the locator is
@@ -658,7 +670,7 @@ All five are caught, in 78 s in all.
        lands, and the flag is set on the released cell.
      - None in the RTL. The behaviour is stated instead. A flag may land on a cell released up to two
        cycles earlier, is cleared with that cell's last read and is never sampled.
-     - none, because the flag has no effect at the ports
+     - the pipeline model's late-flag check; no bench run, because the flag has no effect at the ports
 
 The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
 taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),

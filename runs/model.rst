@@ -13,20 +13,24 @@ Protocol model check
      - time
      - result
    * - frx_messages.m
-     - 2 planes, 2 slots, sequence modulo 10
-     - 1,215,527
-     - 72 s
-     - no error, both liveness properties hold
+     - 2 planes, 2 slots, sequence modulo 8, planes in SYNC within 2 cells of the head
+     - 2,566,379
+     - 156 s
+     - no error, both liveness properties hold, both cover checks reached
    * - frx_pipeline.m
-     - 1 writing plane, 3 slots, sequence modulo 6, four reads per cell
-     - 7,503,564
-     - 192 s
+     - 1 writing plane, 3 slots, sequence modulo 6, four reads per cell, locator latency 2
+     - 9,093,726
+     - 224 s
      - no error
-   * - the five rule faults
+   * - the eight rule faults
      - as above
      -
-     - 78 s
+     - 82 s
      - each caught
+
+The first versions of the models (1,215,527 and 7,503,564 states) kept two rules of their own that the design
+did not take, clearing an inactive plane's flags and a second window test when a flag is set. Both models now
+follow the design, at a smaller size for the message model so that each run stays under five minutes.
 
 The counterexamples found while the models were written, and what followed:
 
@@ -53,6 +57,7 @@ The counterexamples found while the models were written, and what followed:
      - a flag lands on a cell released up to two cycles earlier
      - stated as allowed behaviour; the flag is cleared with the cell's last read
 
-Not covered by the models: enables, lock counts, deadline arithmetic, counters and partial writes. The
-messages model still clears an inactive plane's flags and has no slot-flag condition in the grant, so the
-grant rule of M3 rests on the relock bench run and the unit tests, not on the model check.
+Not covered by the models: enables, lock counts, deadline arithmetic, counters and partial writes, planes in
+SYNC more than two cells from the head (and so the sequence wrap of M6), and headers more than one cell ahead
+of E. The pipeline model runs the locator at latency 2 where the RTL has 3; at 3 it passed 12,146,610 states
+in 289 s, too close to the five-minute limit of ``make model``.

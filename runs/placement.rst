@@ -129,3 +129,35 @@ Each flow check was run once on a planted fault, on copies of the scripts, and s
 The first four and the mirrored memory were planted on a development netlist of the flow, before the plane
 receiver and deskew control existed; the read-register case on the partial netlist. They were not repeated
 on the full netlist.
+
+Memories on the M4 tracks
+-------------------------
+
+After the first routing attempt (cts_route.rst) the memory stage moved both rows onto the M4 track grid, by
+0.024 um up in the south row and 0.030 um down in the north row. ``make ci`` rebuilt the flow from a clean
+checkout of commit 533a8e6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 7818f87
+     - commit 533a8e6
+   * - cells placed
+     - 52,858
+     - 53,317
+   * - WNS, TNS
+     - +62.9 ps, 0
+     - +10.0 ps, 0
+   * - worst functional unit (deskew control)
+     - +62.9 ps
+     - +101.9 ps
+   * - SLVT share
+     - 4.0%
+     - 4.3%
+
+The worst path of the second run is the scan enable, from the ``scan_en`` input through a chain of 15
+repair buffers to the SE pins of the egress flops (+10.0 ps). The functional paths all gained: the deskew
+control has +101.9 ps, the receivers +120.5 ps, the egress +108.3 ps. Placement is not stable against small
+changes at this size, and the scan enable needs a buffer tree of its own rather than the chain that
+repair_design builds.

@@ -44,6 +44,15 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - n/a
      - 53,453 synthesised, 52,858 placed, 46.0% start, 46.5% placed, die 183.38 x 130.95 um
+   * - place-on-tracks (placement.rst)
+     - as place-full, memories on the M4 tracks
+     - repaired placement
+     - +10.0 (scan_en), +101.9 functional
+     - 0
+     - -18.5
+     - not run
+     - n/a
+     - 53,317 cells placed
    * - cts-route-1 (cts_route.rst)
      - as place-full
      - clock tree, global route; detailed route failed

@@ -1,14 +1,15 @@
 -- stripes, filing, release, read and resync of the deskew buffer at message level
--- scaled: 2 planes, 2 slots, sequence modulo 10, one payload word per stripe, loss of lock after 2 bad stripes
--- data is checked where it can go wrong: a VALID flag needs its stripe's good write in the slot, a slot with
--- a VALID flag is never overwritten with other data, and no write or filing reaches a released cell
--- a link sends any sequence in any order, which covers losses, jumps, skew and sender restarts
--- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence with no stripe open
+-- scaled: 2 planes, 2 slots, sequence modulo 8, one payload word written with the trailer, loss of lock after
+-- 2 bad events
+-- a link sends any sequence in any order, which covers losses, jumps, corruption and sender restarts
+-- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence within reach of the head, and a
+-- plane in SYNC that drifts out of reach loses its lock
+-- a ghost bit per slot and plane checks that a released cell's valid planes hold that cell's data
 
 const
   PLANES: 2;
   SLOTS: 2;
-  MODULUS: 10;
+  MODULUS: 8;
   LOSE_BAD: 2;
   JUMP: SLOTS - 1;
   REACH: SLOTS;
@@ -21,8 +22,6 @@ type
   offset_t: -(MODULUS/2)..MODULUS/2-1;
   stripe_t: record
     seq: seq_t;
-    intact: boolean;
-    written: boolean;
     granted: boolean;
   end;
 
@@ -43,6 +42,10 @@ var
   erased: array [slot_t] of array [plane_t] of boolean;
   started: array [slot_t] of boolean;
   mask: array [slot_t] of array [plane_t] of boolean;
+
+  -- ghost: the slot holds the data of the cell it stands for, and the valid filings made
+  holds: array [slot_t] of array [plane_t] of boolean;
+  filed: array [slot_t] of array [plane_t] of boolean;
 
 function diff(a: seq_t; b: seq_t): seq_t;
 begin
@@ -84,6 +87,11 @@ begin
     return false;
   end;
   return signed(expected[p], rp) >= -REACH & signed(expected[p], rp) <= REACH;
+end;
+
+function in_reach(s: seq_t): boolean;
+begin
+  return !ptr_valid | (signed(s, rp) >= -REACH & signed(s, rp) <= REACH);
 end;
 
 function write_open(p: plane_t; s: seq_t): boolean;
@@ -161,13 +169,14 @@ begin
   end;
 end;
 
-procedure file(p: plane_t; s: seq_t; as_valid: boolean; wrote: boolean);
+procedure file(p: plane_t; s: seq_t; as_valid: boolean);
 begin
   if in_window(s) & !resync then
     assert !released_cell(s) "filing into a released cell";
     if as_valid then
-      assert wrote "valid filed without the stripe's data in the slot";
+      assert holds[slot(s)][p] "valid filed without the stripe's data in the slot";
       valid[slot(s)][p] := true;
+      filed[slot(s)][p] := true;
     else
       erased[slot(s)][p] := true;
     end;
@@ -205,11 +214,17 @@ begin
   end;
 end;
 
--- resync, drain and deadline starts follow every step
+-- resync, drain, deadline starts and grant withdrawal follow every step
 procedure update_control();
 var c: seq_t;
 var any_active: boolean;
 begin
+  for p: plane_t do
+    if in_sync[p] & !in_reach(expected[p]) then
+      drop_lock(p);
+    end;
+  end;
+
   if ptr_valid then
     any_active := false;
     for p: plane_t do
@@ -222,25 +237,18 @@ begin
     end;
   end;
 
-  -- a plane that is not ACTIVE has its flags held clear, so a plane that relocks behind its old filings,
-  -- or comes back into range after a wrap, starts afresh
-  for p: plane_t do
-    if !is_active(p) then
-      for s: slot_t do
-        valid[s][p] := false;
-        erased[s][p] := false;
-      end;
-    end;
-  end;
-
   if ptr_valid then
     if resync & buffer_empty() then
       ptr_valid := false;
       resync := false;
       undefine rp;
       undefine op;
+      -- the old contents stand for no cell once the pointers reload
       for s: slot_t do
         started[s] := false;
+        for p: plane_t do
+          holds[s][p] := false;
+        end;
       end;
     end;
   end;
@@ -255,6 +263,23 @@ begin
             end;
           end;
         end;
+      end;
+    end;
+  end;
+
+  for p: plane_t do
+    if busy[p] then
+      if !write_open(p, stripe[p].seq) then
+        stripe[p].granted := false;
+      end;
+    end;
+  end;
+
+  -- the ghost bit matters only under a valid flag or a granted stripe, so it is dropped elsewhere
+  for p: plane_t do
+    for s: slot_t do
+      if !valid[s][p] & !(busy[p] & stripe[p].granted & slot(stripe[p].seq) = s) then
+        holds[s][p] := false;
       end;
     end;
   end;
@@ -279,6 +304,8 @@ startstate
     for p: plane_t do
       valid[s][p] := false;
       erased[s][p] := false;
+      holds[s][p] := false;
+      filed[s][p] := false;
     end;
   end;
 end;
@@ -287,7 +314,7 @@ ruleset p: plane_t do
 
   ruleset s: seq_t do
     rule "plane reaches SYNC"
-      !in_sync[p]
+      !in_sync[p] & in_reach(s)
     ==>
     begin
       in_sync[p] := true;
@@ -297,8 +324,8 @@ ruleset p: plane_t do
     end;
   end;
 
-  -- a header at E + JUMP + 1 stands for every sequence that is neither E nor a jump
-  ruleset k: 0..JUMP+1 do
+  -- a stripe at E that is not intact stands for every sequence that is neither E nor a jump
+  ruleset k: 0..JUMP do
     rule "stripe header"
       in_sync[p]
     ==>
@@ -311,10 +338,9 @@ ruleset p: plane_t do
       if in_sync[p] then
         busy[p] := true;
         stripe[p].seq := s;
-        undefine stripe[p].intact;
-        stripe[p].written := false;
         stripe[p].granted := false;
-        if write_open(p, s) then
+        -- a plane writes a slot at most once for each cell
+        if write_open(p, s) & !valid[slot(s)][p] & !erased[slot(s)][p] then
           stripe[p].granted := diff(s, expected[p]) <= JUMP;
         end;
       end;
@@ -322,54 +348,41 @@ ruleset p: plane_t do
     end;
   end;
 
+  -- the payload is written as the trailer arrives; good tells whether the stripe is intact
   ruleset good: boolean do
-    rule "payload word"
-      busy[p] & isundefined(stripe[p].intact)
-    ==>
-    var s: seq_t;
-    begin
-      s := stripe[p].seq;
-      stripe[p].intact := good;
-      if stripe[p].granted & write_open(p, s) then
-        assert !released_cell(s) "write into a released cell";
-        assert good | !valid[slot(s)][p] "a valid slot overwritten with other data";
-        stripe[p].written := good;
-      end;
-      update_control();
-    end;
-  end;
-
-  rule "trailer"
-    busy[p] & !isundefined(stripe[p].intact)
+  rule "payload and trailer"
+    busy[p]
   ==>
   var s: seq_t;
-  var good: boolean;
   var written: boolean;
-  var wrote: boolean;
   begin
     s := stripe[p].seq;
-    good := stripe[p].intact;
-    wrote := stripe[p].written;
-    written := stripe[p].written & write_open(p, s);
+    written := false;
+    if stripe[p].granted & write_open(p, s) then
+      assert !released_cell(s) "write into a released cell";
+      holds[slot(s)][p] := good;
+      written := good;
+    end;
     end_stripe(p);
     if good & s = expected[p] then
       if written then
-        file(p, s, true, wrote);
+        file(p, s, true);
       end;
       expected[p] := (s + 1) % MODULUS;
       bad[p] := 0;
     elsif good & diff(s, expected[p]) >= 1 & diff(s, expected[p]) <= JUMP then
       if written then
-        file(p, s, true, wrote);
+        file(p, s, true);
       end;
       expected[p] := (s + 1) % MODULUS;
       count_bad(p);
     else
-      file(p, expected[p], false, false);
+      file(p, expected[p], false);
       expected[p] := (expected[p] + 1) % MODULUS;
       count_bad(p);
     end;
     update_control();
+  end;
   end;
 
 end;
@@ -407,7 +420,13 @@ begin
   h := slot(rp);
   for p: plane_t do
     mask[h][p] := !valid[h][p];
+    assert !valid[h][p] | holds[h][p] "a released cell takes other data for a plane that is not erased";
+    assert !filed[h][p] | valid[h][p] "a stripe filed valid is not used by its cell";
   end;
+  cover "a stripe filed before a loss of lock is used"
+    exists p: plane_t do valid[h][p] & !in_sync[p] endexists;
+  cover "a stripe filed before a relock behind it is used"
+    exists p: plane_t do valid[h][p] & in_sync[p] & signed(expected[p], rp) <= 0 endexists;
   for p: plane_t do
     if !settled(p) then
       count_bad(p);
@@ -426,6 +445,8 @@ begin
   for p: plane_t do
     valid[h][p] := false;
     erased[h][p] := false;
+    holds[h][p] := false;
+    filed[h][p] := false;
   end;
   started[h] := false;
   undefine mask[h];

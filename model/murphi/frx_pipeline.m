@@ -1,6 +1,8 @@
 -- release, read and clear of the deskew control, one rule firing per core cycle
--- scaled: one writing plane, 3 slots, sequence modulo 6, four reads per cell, locator latency 3
+-- scaled: one writing plane, 3 slots, sequence modulo 6, four reads per cell, locator latency 2
 -- a stripe is written in two parts of two rows each
+-- the plane registers its window test every cycle and acts on it a cycle later, so a write or a filing lands
+-- two edges after the test, and the control sets a flag with no test of its own
 -- the settle test and the head's deadline are one free input of every cycle, and so is the loss of every
 -- ACTIVE plane that starts a resync
 
@@ -10,7 +12,7 @@ const
   MODULUS: 6;
   WORDS: 4;
   PARTS: 2;
-  LOCATOR_CYCLES: 3;
+  LOCATOR_CYCLES: 2;
   IN_FLIGHT: 2;
   STALL_LIMIT: 12;
   RESYNC_LIMIT: 8 * SLOTS + 8;
@@ -58,6 +60,7 @@ var
   phase: array [plane_t] of phase_t;
   cell: array [plane_t] of seq_t;
   granted: array [plane_t] of boolean;
+  seen: array [plane_t] of boolean;
   write_cell: array [plane_t] of seq_t;
   write_part: array [plane_t] of 0..PARTS-1;
   write_pending: array [plane_t] of boolean;
@@ -172,6 +175,7 @@ startstate
     phase[p] := IDLE;
     undefine cell[p];
     granted[p] := false;
+    seen[p] := false;
     write_pending[p] := false;
     undefine write_cell[p];
     undefine write_part[p];
@@ -251,20 +255,19 @@ begin
     last_read := word = WORDS - 1;
   end;
 
-  -- filings: plane registered the window test last cycle, control rechecks the slot now
+  -- filings land as the plane sent them; one may reach a cell released up to two edges before, whose
+  -- last read clears it, and a release samples only the head slot, which holds no released cell
   next_valid := valid;
   next_erased := erased;
   for p: plane_t do
-    if file_pending[p] then
+    if file_pending[p] & ptr_valid then
       c := file_cell[p];
-      if in_window(c) & !resync & !(release & c = rp) then
-        assert !released_cell(c) & !(release & c = rp) "filing into a released cell";
-        if file_valid[p] then
-          assert parts[p][slot(c)] = PARTS "valid filed before its data";
-          next_valid[slot(c)][p] := true;
-        else
-          next_erased[slot(c)][p] := true;
-        end;
+      assert in_window(c) | released_cell(c) "a flag lands after its cell has left the buffer";
+      if file_valid[p] then
+        assert parts[p][slot(c)] = PARTS "valid filed before its data";
+        next_valid[slot(c)][p] := true;
+      else
+        next_erased[slot(c)][p] := true;
       end;
     end;
   end;
@@ -289,10 +292,10 @@ begin
     end;
   end;
 
-  -- plane writers decide with this cycle's pointers, and a grant is withdrawn in any cycle that fails the test
+  -- plane writers act on last cycle's window test, and a grant is withdrawn in any cycle that failed it
   for p: plane_t do
     if phase[p] != IDLE then
-      granted[p] := granted[p] & in_window(cell[p]) & !resync;
+      granted[p] := granted[p] & seen[p];
     end;
     write_pending[p] := false;
     undefine write_cell[p];
@@ -306,7 +309,7 @@ begin
           if in_window(cell[p]) then
             passed_cell[p][slot(cell[p])] := true;
           end;
-          file_pending[p] := in_window(cell[p]) & !resync;
+          file_pending[p] := seen[p];
           if file_pending[p] then
             file_cell[p] := cell[p];
             file_valid[p] := granted[p];
@@ -320,7 +323,8 @@ begin
             cell[p] := (op + SLOTS - 1) % MODULUS;
           end;
           -- a plane never writes a cell it has filed, because its E has passed it (message model)
-          granted[p] := in_window(cell[p]) & !resync & !passed_cell[p][slot(cell[p])];
+          granted[p] := in_window(cell[p]) & !resync & !passed_cell[p][slot(cell[p])]
+                        & !valid[slot(cell[p])][p] & !erased[slot(cell[p])][p];
         else
           phase[p] := IDLE;
           undefine cell[p];
@@ -346,6 +350,10 @@ begin
         end;
       end;
     end;
+  end;
+
+  for p: plane_t do
+    seen[p] := phase[p] != IDLE & in_window(cell[p]) & !resync;
   end;
 
   -- release
@@ -405,9 +413,12 @@ begin
   flags_any := flags_term;
   flags_term := any_flag();
 
-  -- resync and drain: a drain needs two cycles of resync so that no filing is still on its way
+  -- resync and drain: a drain needs two cycles of resync so that no write or filing is still on its way
   drain := resync & resync_age = 2 & !flags_any & !any_flag() & rp = op & !reading;
   if drain then
+    for p: plane_t do
+      assert !write_pending[p] & !file_pending[p] "a write or a filing is on its way when the pointers clear";
+    end;
     ptr_valid := false;
     resync := false;
     resync_age := 0;
@@ -445,8 +456,11 @@ begin
   ptr_valid := true;
   rp := restart;
   op := restart;
+  -- flags are held clear while the pointers are invalid, so a filing that landed with the drain is gone
   for p: plane_t do
     for s: slot_t do
+      valid[s][p] := false;
+      erased[s][p] := false;
       parts[p][s] := 0;
       passed_cell[p][s] := false;
     end;
