@@ -156,8 +156,8 @@ checkout of commit 533a8e6:
      - 4.0%
      - 4.3%
 
-The worst path of the second run is the scan enable, from the ``scan_en`` input through a chain of 15
-repair buffers to the SE pins of the egress flops (+10.0 ps). The functional paths all gained: the deskew
+The worst path of the second run is the scan enable, from the ``scan_en`` input through a chain of 26
+repair buffers to the SE pin of a coefficient flop in column 1 (+10.0 ps). The functional paths all gained: the deskew
 control has +101.9 ps, the receivers +120.5 ps, the egress +108.3 ps. Placement is not stable against small
 changes at this size, and the scan enable needs a buffer tree of its own rather than the chain that
 repair_design builds.
