@@ -230,6 +230,17 @@ syndromes, evaluators and Forney units, 10,738 cells and 1,726 um2, about 40% of
      - 100,000
      - twice the estimate
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ae432a2 (rtl/ and design.json as of that commit), with ``FORNEY_UNITS`` at 3. From
+then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
+The frozen RTL synthesizes to 53,453 cells with 9,021 flops, and placement gives 53,317 cells. Two units
+would place at about 50,100 cells, nearer the estimate of 50,000, but a cell with three erased data planes
+would then be lost. The estimate is not a bound, the count stays far below the ceiling of 100,000, and three
+units are kept.
+
 Floorplan
 ---------
 
@@ -237,34 +248,34 @@ Outline
 ~~~~~~~
 
 Starting utilization is the cell area of the netlist, with every flop counted at the size of its scan twin,
-plus the memory area, over the core area. The floorplan stage derives the outline from the synthesized netlist
-in this way, with a die 1.4 times as wide as it is tall, the core inset by 1.08 um (four rows) on each side,
-and the core edges rounded to the 0.27 um row height and the 0.054 um site. The outline is fixed at RTL freeze
-from the netlist of that synthesis run.
-
-The floorplan figures of the RTL at three units are pending the next flow run. The derivation below uses the
-standard cell area of the trial synthesis at three units and is an estimate until that run replaces it. At four
-units the same derivation from the Liberty area gave 7,950 um2 of cells with scan growth, against 7,948 um2
-counted by the floorplan stage, which placed a die of 183.55 x 131.22 um.
+plus the memory area, over the core area. The outline was derived in this way from the synthesis of the RTL
+frozen at commit ae432a2 (see RTL freeze), with a die 1.4 times as wide as it is tall, the core inset by
+1.08 um (four rows) on each side, and the core edges rounded to the 0.27 um row height and the 0.054 um site.
+It is fixed in the floorplan stage, and every later run is built at it.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - quantity
-     - three units (estimate)
-   * - cells, scan growth and memories
-     - 6,946 + 634 + 2,809 = 10,389 um2
+     - frozen RTL, three units
+   * - flops
+     - 9,021
+   * - cells with scan growth, and memories
+     - 7,928.0 + 2,809.0 = 10,737.0 um2
    * - core area at 46%
-     - 22,584 um2
+     - 23,341 um2
    * - die height h, from (1.4h - 2.16)(h - 2.16) = core area
-     - 128.86 um
+     - 130.97 um
    * - core, rounded to rows and sites
-     - 178.25 x 126.63 um
+     - 181.224 x 128.790 um
    * - die
-     - 180.41 x 128.79 um
+     - 183.384 x 130.950 um
    * - starting utilization
      - 46.0%
+
+The floorplan stage removes the 14 clock gates whose enable synthesis reduced to a tie cell (see Clocking),
+which leaves 7,924.3 um2 of cells and the same 46.0%.
 
 An outline sized without the scan growth would start at 49.0%, which is why the growth is counted.
 
@@ -351,6 +362,11 @@ period.
        synthesis rather than left on a separate macro tree
    * - ``axi_clk``
      - small tree for the control and status block, padded at its root to the core tree's insertion
+
+Synthesis infers a clock gate for each shared register enable. For the 448 flops of the status counters it
+later reduces the enable to a tie cell, and OpenSTA passes no edge through a gate whose enable is held at 1,
+so those flops would be untimed in the flow. The floorplan stage removes these 14 gates and puts their flops
+on the gate's input clock, which changes no function.
 
 The memories need about 50 ps of hold at each corner on some 800 input pins. The early tap covers that
 without hold buffers, which would otherwise number 2 to 5 per pin, and the memory paths have several hundred

@@ -75,15 +75,15 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # after placement: scan chains, clock trees, routing
-$(eval $(call flow_stage,10_stitch,scan_stitch,9_repair))
-$(eval $(call flow_stage,11_cts,cts,10_stitch))
-$(eval $(call flow_stage,12_route,route,11_cts))
+$(eval $(call flow_stage,10_cts,cts,9_repair))
+$(eval $(call flow_stage,11_stitch,scan_stitch,10_cts))
+$(eval $(call flow_stage,12_route,route,11_stitch))
 
 route: $(FLOW_DIR)/final.gds
 
 # skew and insertion of both trees, one corner a session
 .PHONY: clock_report
-clock_report: $(FLOW_DIR)/11_cts.odb
+clock_report: $(FLOW_DIR)/11_stitch.odb
 	for corner in slow fast; do \
 	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< CLOCK_CORNER=$$corner REPORT=$(FLOW_DIR)/clock_$$corner.rpt \
 	    openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1 \

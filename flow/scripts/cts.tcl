@@ -73,7 +73,7 @@ proc tree_nets {port} {
 }
 
 # Memory taps: each memory's clock pins get a buffer of their own, fed from the tree net whose arrival
-# brings them closest to 60 ps ahead of the flops' mean. Nearby nets are preferred (1 ps per 2 um). The
+# brings them closest to 60 ps ahead of the flops' mean. Nearby nets are preferred (1 ps per 5 um). The
 # buffer's delay is guessed first and then measured, and the choice is made again with the measured delay.
 # The two clock pins take 25 fF each: a BUFx4f tap gave them 79 ps of slew at typical, over the 60 ps limit.
 set flop_mean [mean_latency core_clk]
@@ -90,7 +90,7 @@ proc best_tap {pin_x pin_y target} {
   foreach candidate $::candidates {
     lassign $candidate net driver time location
     set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($::dbu)}]
-    set cost [expr {abs($time - $target) + $distance / 2.0}]
+    set cost [expr {abs($time - $target) + $distance / 5.0}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $driver]
     }
@@ -128,7 +128,7 @@ foreach entry $taps {
 }
 estimate_parasitics -placement
 
-set report [open $::env(FLOW_DIR)/11_cts.taps.rpt w]
+set report [open $::env(FLOW_DIR)/10_cts.taps.rpt w]
 puts $report [format "core flops mean latency %.1f ps at the slow corner, memory target %.1f ps" $flop_mean $tap_target]
 foreach entry $taps {
   set name "[[[lindex $entry 1] getInst] getName]/wclk"
@@ -165,28 +165,9 @@ estimate_parasitics -placement
 read_sdc flow/frx_func.sdc
 check_constraints
 
-# timing repair against the tree: setup, then hold with a margin for routing and extraction
-set report $::env(FLOW_DIR)/11_cts
+set report $::env(FLOW_DIR)/10_cts
 report_worst_slack -max -digits 1 > $report.slack.rpt
 report_worst_slack -min -digits 1 >> $report.slack.rpt
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# reports
-estimate_parasitics -placement
-report_worst_slack -max -digits 1 >> $report.slack.rpt
-report_tns -max -digits 1 >> $report.slack.rpt
-report_worst_slack -min -digits 1 >> $report.slack.rpt
-report_tns -min -digits 1 >> $report.slack.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $report.hold.rpt
 report_clock_skew -digits 1 > $report.skew.rpt
-report_design_area > $report.area.rpt
-report_cell_usage -verbose -file $report.cells.json
 
 write_db $::env(STAGE_OUTPUT)

@@ -1,5 +1,44 @@
 source flow/scripts/open.tcl
 
+# Synthesis leaves clock gates whose enable it later reduced to a tie cell (the status counters). OpenSTA
+# passes no edge through such a gate and would leave its flops untimed, so the flops move to the gate's
+# input clock and the gate goes, which changes no function.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm ENA] getNet]
+  set tied 0
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated getITerms] {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+puts "floorplan: $bypassed clock gates with a tied enable removed"
+
 # starting area: every flop is counted at the size of its scan twin
 set cell_area 0.0
 set macro_area 0.0
@@ -19,17 +58,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline 1.4 times as wide as tall, core inset by four rows
-set utilization 0.46
-set aspect 1.4
+# The outline is fixed at RTL freeze: 46% starting utilization at 1.4:1 on the frozen netlist, with the
+# core inset by four rows (doc/spec.rst, outline).
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $margin * ($aspect + 1)}]
-set height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * (4 * $margin ** 2 - $core_area))) / (2 * $aspect)}]
-set core_height [expr {round(($height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $height - 2 * $margin) / $site_width) * $site_width}]
+set core_width 181.224
+set core_height 128.790
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $::env(PLACE_SITE) \

@@ -7,6 +7,118 @@ estimate_parasitics -placement
 # every port that switches gets its own buffer
 buffer_ports -inputs -outputs
 
+# The scan enable reaches every scan flop and clock gate. It gets a tree of its own, built by halving the
+# sinks across their longer spread: up to 24 pins on each leaf buffer and 12 buffers on each above. Left to
+# repair_design it became a chain whose 90-pin leaves broke the slew limit once routed.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc halve {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 $half-1] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+set enable_port [$block findBTerm scan_en]
+set root_net ""
+foreach iterm [[$enable_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      set root_net [$output getNet]
+    }
+  }
+}
+if {$root_net eq "" || [llength [[$enable_port getNet] getITerms]] != 1} {
+  error "scan_en has no single port buffer"
+}
+
+# buffers that placement put on the net are taken out first
+set items {}
+set spent {}
+set frontier [list $root_net]
+set removed 0
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      } else {
+        lappend items [list $iterm {*}[centre $inst]]
+      }
+    }
+    if {$net ne $root_net} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      lappend spent $net
+    }
+  }
+  set frontier $next
+}
+foreach net [lsort -unique $spent] {
+  odb::dbNet_destroy $net
+}
+puts "repair: $removed buffers taken off scan_en"
+set level 0
+set sink_count [llength $items]
+set limit 24
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+while {[llength $items] > 1} {
+  set next {}
+  set index 0
+  foreach group [halve $items $limit] {
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm item_x item_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $item_x
+      incr y $item_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap item $group {
+      list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] {*}[lrange $item 1 2]
+    }]] 0]
+    lassign $nearest distance x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "repair: scan_en level $level, [llength $next] buffers"
+  set items $next
+  set limit 12
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  incr level
+}
+[lindex $items 0 0] connect $root_net
+puts "repair: scan_en tree of $level levels over $sink_count pins"
+detailed_placement
+estimate_parasitics -placement
+
 # electrical repair, then setup against ideal clocks
 repair_design
 detailed_placement

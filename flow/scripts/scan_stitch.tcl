@@ -3,31 +3,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Synthesis left 14 clock gates with the enable tied high (the status counters). OpenSTA passes no edge
-# through such a gate, so its flops would stay untimed and get no hold repair: their flops move to the
-# gate's input clock and the gate is removed, which changes no function.
-set bypassed 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set enable [[$inst findITerm ENA] getNet]
-  set tied 0
-  foreach iterm [$enable getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {!$tied} continue
-  set clock [[$inst findITerm CLK] getNet]
-  set gated [[$inst findITerm GCLK] getNet]
-  odb::dbInst_destroy $inst
-  foreach iterm [$gated getITerms] {
-    $iterm disconnect
-    $iterm connect $clock
-  }
-  odb::dbNet_destroy $gated
-  incr bypassed
-}
-puts "stitch: $bypassed clock gates with a tied enable removed"
+# The chains are stitched once the clock tree stands, so that each chain runs through one leaf clock net
+# after another and a scan shift between neighbours sees almost no skew.
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc flow/frx_func.sdc
+sta::set_propagated_clock [sta::find_clock core_clk]
+sta::set_propagated_clock [sta::find_clock axi_clk]
+estimate_parasitics -placement
 
 # flops reached from a clock port, through buffers and clock gates
 proc clocked_flops {port} {
@@ -73,32 +56,68 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A stripe is cut into columns, walked north and south in turn from the south edge, where the scan ports
-# are. An even count of columns brings the chain back to the south edge.
-proc walk {flops columns} {
-  set by_x [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $flops]
+# Flops are grouped by their leaf clock net. A chain walks its groups in columns, north and south in turn
+# from the south edge, where the scan ports are, and each group's flops in the same direction. An even count
+# of columns brings the chain back to the south edge.
+proc leaf_groups {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set found {}
+  foreach {name members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    lappend found [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+  }
+  return $found
+}
+
+proc walk {groups columns} {
+  set by_x [lsort -integer -index 0 $groups]
   set order {}
   set size [expr {double([llength $by_x]) / $columns}]
   for {set column 0} {$column < $columns} {incr column} {
     set part [lrange $by_x [expr {round($column * $size)}] [expr {round(($column + 1) * $size) - 1}]]
-    set part [lsort -command {apply {{a b} {expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}}}} $part]
+    set part [lsort -integer -index 1 $part]
     if {$column % 2} {
       set part [lreverse $part]
     }
-    lappend order {*}$part
+    foreach group $part {
+      set members [lsort -command {apply {{a b} {expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}}}} \
+        [lindex $group 2]]
+      if {$column % 2} {
+        set members [lreverse $members]
+      }
+      lappend order {*}$members
+    }
   }
   return $order
 }
 
-# core chains 0 to 14 in stripes of equal count from west to east, chain 15 the register domain
+# core chains 0 to 14 in stripes from west to east, each taking whole groups up to an equal share of the
+# flops, and chain 15 the register domain
 set core_chains 15
-set by_x [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $core_flops]
-set size [expr {double([llength $by_x]) / $core_chains}]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [walk [lrange $by_x [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]] 4]
+set groups [lsort -integer -index 0 [leaf_groups $core_flops]]
+set size [expr {double([llength $core_flops]) / $core_chains}]
+set stripes [lrepeat $core_chains {}]
+set count 0
+foreach group $groups {
+  set members [llength [lindex $group 2]]
+  set stripe [expr {min($core_chains - 1, int(($count + $members / 2.0) / $size))}]
+  lset stripes $stripe [concat [lindex $stripes $stripe] [list $group]]
+  incr count $members
 }
-lappend chains [walk $axi_flops 2]
+set chains {}
+foreach stripe $stripes {
+  lappend chains [walk $stripe 4]
+}
+lappend chains [walk [leaf_groups $axi_flops] 2]
 
 # A chain that ends on a synchroniser's first stage would let the scan output sample the raw reset pin's
 # flop, so that flop swaps places with the one ahead of it.
@@ -120,8 +139,8 @@ proc output_net {inst} {
   return $net
 }
 
-set report [open $::env(FLOW_DIR)/10_stitch.rpt w]
-set order_file [open $::env(FLOW_DIR)/10_stitch.chains w]
+set report [open $::env(FLOW_DIR)/11_stitch.rpt w]
+set order_file [open $::env(FLOW_DIR)/11_stitch.chains w]
 set index 0
 foreach chain $chains {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -135,6 +154,7 @@ foreach chain $chains {
   [$buffer findITerm Y] connect $net
 
   set length 0
+  set crossings 0
   set previous ""
   foreach inst $chain {
     set scan_input [$inst findITerm SI]
@@ -144,6 +164,9 @@ foreach chain $chains {
       lassign [centre $previous] x0 y0
       lassign [centre $inst] x1 y1
       set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr crossings
+      }
     }
     set net [output_net $inst]
     set previous $inst
@@ -171,8 +194,8 @@ foreach chain $chains {
   }
 
   set clock [expr {$index == 15 ? "axi_clk" : "core_clk"}]
-  puts $report [format "chain %2d  %-8s %4d flops  %7.1f um  first %s  last %s" $index $clock [llength $chain] \
-    [expr {$length / double($dbu)}] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  puts $report [format "chain %2d  %-8s %4d flops  %7.1f um  %3d leaf changes  first %s  last %s" $index $clock \
+    [llength $chain] [expr {$length / double($dbu)}] $crossings [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   puts $order_file "chain $index $clock [llength $chain] [lmap inst $chain {$inst getName}]"
   incr index
 }
@@ -188,6 +211,30 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
-
 check_constraints
+
+# timing repair against the tree: setup, then hold with a margin for routing and extraction
+set report $::env(FLOW_DIR)/11_stitch
+report_worst_slack -max -digits 1 > $report.slack.rpt
+report_worst_slack -min -digits 1 >> $report.slack.rpt
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 >> $report.slack.rpt
+report_tns -max -digits 1 >> $report.slack.rpt
+report_worst_slack -min -digits 1 >> $report.slack.rpt
+report_tns -min -digits 1 >> $report.slack.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report.hold.rpt
+report_clock_skew -digits 1 > $report.skew.rpt
+report_design_area > $report.area.rpt
+report_cell_usage -verbose -file $report.cells.json
+
 write_db $::env(STAGE_OUTPUT)

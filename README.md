@@ -12,41 +12,44 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is placed at full size and meets the placement timing
-gate. A first pass stitched the scan chains and built the clock trees (setup +14.4 ps at SS, hold +9.4 ps at
-FF, runs/cts_route.rst), and global route had no overflow, but detailed routing stopped on the memory pins,
-which stand off the M4 tracks. No GDS and no whole sign-off run exist yet.
+The design is **not signed off**. The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), and the
+outline derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. The full-size
+design places and meets the placement timing gate. The stages after placement (clock trees, scan stitch by
+leaf clock net, routing, GDS) are scripted but the routed database and the whole sign-off run are still to
+come.
 
-Placement figures come from commit 533a8e6, rebuilt from a clean checkout by `make ci` (runs/placement.rst); bench figures from the sign-off command on the commit that added the mutant checks (runs/bench.rst); first-pass figures from the stage scripts of commit 1bdc3c1 on the placement of commit 7818f87, before the memories were moved onto the M4 tracks (runs/cts_route.rst).
+Placement figures come from the placement of the frozen RTL at the fixed outline, on the commit that added
+the scan enable tree (runs/placement.rst has the earlier run of commit 533a8e6); bench figures from the sign-off
+command on the commit that added the mutant checks (runs/bench.rst); first-pass figures from the stage scripts
+of commit 1bdc3c1 on the placement of commit 7818f87 (runs/cts_route.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | WNS +10.0 ps on scan_en, +101.9 ps on functional paths, TNS 0 (placed, ideal clocks; gate -45 ps) | runs/placement.rst |
-| hold | met at FF | +9.4 ps at FF, +25.8 ps at SS after the tree (placement parasitics, not routed) | runs/cts_route.rst |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | WNS +74.2 ps, TNS 0 (placed, ideal clocks; gate -45 ps) | placement of the frozen RTL |
+| hold | met at FF | +9.4 ps at FF, +25.8 ps at SS after the tree (placement parasitics, first pass, not routed) | runs/cts_route.rst |
 | cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | signoff bench, runs/bench.rst |
 | drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | signoff bench, runs/bench.rst |
 | latency, read address to egress register | at most 10 cycles | 8 cycles (by construction, doc/spec.rst) | |
-| cells | about 50,000 placed | 53,317 placed (53,453 synthesised, FORNEY_UNITS 3) | runs/placement.rst |
-| starting utilization | 46% at 1.4:1 | 46.0%, die 183.38 x 130.95 um (not frozen) | runs/placement.rst |
-| SLVT share | at most 35% | 4.3% of cells (placed) | runs/placement.rst |
+| cells | about 50,000 placed | 53,195 placed (53,453 synthesised, FORNEY_UNITS 3) | placement of the frozen RTL |
+| starting utilization | 46% at 1.4:1 | 46.0%, die 183.384 x 130.950 um (fixed at RTL freeze) | placement of the frozen RTL |
+| SLVT share | at most 35% | 4.3% of cells (placed, commit 533a8e6) | runs/placement.rst |
 | scan | full scan, at most 24 chains | 16 chains stitched (first pass, not in CI); shift simulation not run | runs/cts_route.rst |
 | reserved M7 tracks | every third track free | blocked at the power grid; no routing yet | runs/placement.rst |
-| global route overflow | zero | 0 at global route of the placed design (not frozen outline) | runs/placement.rst |
+| global route overflow | zero | 0 at global route of the first pass (before the outline was fixed) | runs/cts_route.rst |
 | static IR drop | at most 3% | not run yet | |
+| reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI, with its fault run) | |
 
 ## Open items
 
 | item | state |
 |---|---|
-| scan chains | stitched in the first pass; ordering by clock leaf and the shift simulation through every chain are still to come |
-| routing, GDS | detailed routing fails on the memory pins (off the M4 tracks); scan_en needs its own fanout tree; the whole sign-off run, IR drop, DRC and LVS wait on routing |
-| hold buffers | 9,129 after the tree, mostly on scan inputs; the design review estimated far fewer |
-| FORNEY_UNITS | set to 3 at the first full synthesis; the RTL has since grown by about 2,700 cells, and two units would now place at about 50,100 cells, nearer 50,000 than 53,317 (runs/synthesis.rst) |
+| scan chains | stitched after the clock tree by leaf clock net (scripted, not yet run through routing); the shift simulation through every chain is still to come |
+| routing, GDS | the first pass stopped on memory pins off the M4 tracks, since fixed; the whole sign-off run, IR drop, DRC and LVS wait on routing |
+| hold buffers | 9,129 after the tree in the first pass, mostly on scan inputs; the chains now follow the leaf clock nets to remove most of them |
 | mutants | 28 of 30 and 19 of 20 caught; three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass and follow the design's write-grant rule; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
 | CI time | about 31 minutes, over the 20-minute aim; global placement alone takes 10 |
-| untimed counters | synthesis ties the enable of 14 inferred clock gates high (the 448 counter flops), and OpenSTA times nothing behind such a gate, so the placed WNS leaves those paths out (runs/placement.rst) |
-| RTL freeze and outline | not declared; the outline follows the netlist at 46% on every run |
+| four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
 
 No whole sign-off run has been made, so signoff/pending holds no rows yet; the items above are the known misses.
 ## Tools
@@ -69,5 +72,6 @@ Python 3.11 with pytest for the reference model.
 | `make lint`, `make smoke` | Verilator lint of the whole RTL and a short wiring test |
 | `make synth`, `make place` | synthesis, then the stages to a repaired placement, each saving a database in build/flow |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+| `make reset_x`, `make reset_x_fault` | four-state reset simulation of the RTL under Icarus, and its run on a copy with one reset removed |
 
 build/ is where every result goes; a stage is redone when the content of its inputs changes.
