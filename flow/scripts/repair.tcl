@@ -4,12 +4,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# every port that switches gets its own buffer
-buffer_ports -inputs -outputs
+# every port that switches gets its own buffer, sized at the outputs for the 53 fF of the egress loads,
+# since repair_design leaves port buffers at their size
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+
+# one tie cell for each tied pin, beside it, in place of the single tie cell that synthesis shares
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # The scan enable reaches every scan flop and clock gate. It gets a tree of its own, built by halving the
-# sinks across their longer spread: up to 24 pins on each leaf buffer and 12 buffers on each above. Left to
-# repair_design it became a chain whose 90-pin leaves broke the slew limit once routed.
+# sinks across their longer spread: up to 24 pins on each leaf buffer and 6 buffers on each above, since a
+# wider fanout at the top broke the slew limit on the long wires once routed. Left to repair_design the
+# enable became a chain whose 90-pin leaves broke that limit too.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -110,7 +117,7 @@ while {[llength $items] > 1} {
   }
   puts "repair: scan_en level $level, [llength $next] buffers"
   set items $next
-  set limit 12
+  set limit 6
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   incr level
 }
