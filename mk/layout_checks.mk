@@ -106,3 +106,8 @@ layout_checks_faults:
 	$(call layout_expect,route_missing,does not exist,$(call layout_overflow,$$F/missing.rpt,$$F/missing.rpt,$$F/route_input.odb)) \
 	if [ $$missed -gt 0 ]; then echo "layout check faults: $$missed missed"; exit 1; fi; \
 	echo "layout check faults: all caught"
+
+# the starting utilization alone, for CI once the floorplan stage has run
+.PHONY: layout_utilization
+layout_utilization:
+	$(layout_run_utilization)
