@@ -25,6 +25,16 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous at the block boundary and passes through its own two-flop synchroniser"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the widest writable field is TIMEOUT[14:0], so write data bits 31 to 15 and the strobes of bytes 2 and 3 meet only bits that read as zero and ignore writes (doc/interface.rst, registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register interface answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0 (doc/interface.rst, transfers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

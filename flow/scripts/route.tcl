@@ -33,6 +33,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
+write_guides $report.guides
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $report.slack.rpt
 report_tns -max -digits 1 >> $report.slack.rpt
