@@ -2,10 +2,13 @@ include = "signoff/frx.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
