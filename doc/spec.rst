@@ -528,10 +528,14 @@ and is not known yet.
 Scan and Vt
 -----------
 
-Full scan uses 16 chains, 15 in the core domain and one in the register domain, stitched by placement after the
-flops are replaced by their scan twins. With about 8,700 flops the core chains hold at most about 580 flops
-each (estimate), 2.3 us of shift at 250 MHz. No chain ends on a synchroniser's first stage. ``scan_en`` selects
-shift and opens the clock gates through their test pins. Shift mode runs both clock ports at 4.0 ns.
+Full scan uses 16 chains, 15 in the core domain and one in the register domain. The flops are replaced by
+their scan twins before placement, and the chains are stitched once the clock tree stands. Each core chain
+takes the flops of a stripe of the core, whole leaf clock nets at a time, and walks the leaf nets in columns,
+so that neighbours in a chain mostly share a leaf buffer and the shift paths need few hold buffers. The 9,021
+flops give core chains of 585 to 607 flops and a register chain of 79, 2.4 us of shift at 250 MHz. No chain
+ends on a synchroniser's first stage. ``scan_en`` selects shift and opens the clock gates through their test
+pins, and reaches them through a buffer tree of its own built after placement. Shift mode runs both clock
+ports at 4.0 ns. The chains are flushed in simulation by ``make scan_shift``.
 
 Flops and clock buffers use LVT. SLVT is allowed where setup needs it, up to 35% of the cells, which a
 script of the project counts on the final netlist.
