@@ -38,6 +38,10 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register interface answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0 (doc/interface.rst, transfers)"
 
+[[retimed]]
+registers = ["u_deskew_ctl.order_a", "u_deskew_ctl.lead_a"]
+reason = "synthesis packs each of these ten-entry arrays into five words of two entries, so a flop's indices in the netlist no longer follow the RTL's (order_a[p][b] becomes order_a[p/2][7(p%2)+b])"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
