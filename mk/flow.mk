@@ -78,6 +78,7 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 $(eval $(call flow_stage,10_cts,cts,9_repair))
 $(eval $(call flow_stage,11_stitch,scan_stitch,10_cts))
 $(eval $(call flow_stage,12_route,route,11_stitch))
+$(eval $(call flow_stage,13_eco,eco,12_route))
 
 route: $(FLOW_DIR)/final.gds
 
@@ -93,7 +94,7 @@ clock_report: $(FLOW_DIR)/11_stitch.odb
 # KLayout finds the LEF files relative to the DEF's folder, so the technology file is written for that folder;
 # with wrong paths the GDS loses its vias with only a warning.
 FLOW_PRINT = $$($(FLOW_ORFS) print-$(1) | sed 's/^$(1)://')
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_route.odb
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_eco.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/frx.lyt --reference-dir $(FLOW_DIR) \
 	  --lef-files $(call FLOW_PRINT,TECH_LEF) $(call FLOW_PRINT,SC_LEF) $(call FLOW_PRINT,ADDITIONAL_LEFS)
@@ -103,3 +104,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_route.odb
 	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	! grep -i "warn\|error" $(FLOW_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY" | grep -iE "\bvias?\b|\blef\b|not found|unable"
 	mv $(FLOW_DIR)/final.partial.gds $@
+
+# picture of the routed layout, metals M2 to M7
+.PHONY: layout_image
+layout_image: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds
+	klayout -zz -r flow/scripts/layout_image.py -rd gds=$< \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$@
