@@ -32,8 +32,17 @@ Views
    * - SDC
      - the block's functional and shift constraints
 
-The memory model behind the views has only a typical timing view, so its arcs carry a 10% derate. The views
-are built by make from the routed database, and until the block signs off they come from its best routed
+The memory model has only a typical timing view, so the block's constraints derate its arcs by 10%. The
+Liberty views carry no derate of their own (``write_timing_model`` applies none), and no path between a
+port and a register passes through a memory pin, so the derate reaches the top only through the handed-off
+SDC. Each Liberty view gives one clock-to-output table per output, from the latest path, so at FF it can be
+up to 47 ps later than the earliest path (``s_axi_arready``; 13.8 ps on ``eg_valid``), and a hold check at
+the top against it is optimistic by that much. Flat timing with the netlist, SPEF and SDC has no such
+error. The LEF leaves a band of 0.096 um open on M7 around each reserved track, and the two SPEF files are
+equal because the platform gives one RC corner. The SDC is written resolved, without the sign-off helper
+that the block's own constraints source, and its port budgets name the clock pins of two registers inside
+the block as reference pins, so it serves only with the block's own netlist. The views are built by ``make views`` from the routed
+database, each read back after it is written, and until the block signs off they come from its best routed
 run, which the README names.
 
 Clocks
