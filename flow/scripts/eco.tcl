@@ -4,10 +4,16 @@ read_sdc flow/frx_func.sdc
 set report $::env(FLOW_DIR)/13_eco
 
 # Timing and slew of the routed design, extracted with the platform's rules as the sign-off reads it. The
-# extraction goes through a SPEF read for each corner, since an extraction in a session of two corners
-# annotated only one of them (hold read -23.8 ps at FF, where the sign-off has +7.4 ps).
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report.spef
+# extraction runs in a session of its own: in this one it rewrote the wires' encoding, and the DEF written
+# afterwards lost six M2 segments that the database kept. Its SPEF is read for each corner, since an
+# extraction in a session of two corners annotated only one of them (hold read -23.8 ps at FF, where the
+# sign-off has +7.4 ps).
+set extraction [open $report.extract.tcl w]
+puts $extraction "read_db $::env(STAGE_INPUT)"
+puts $extraction "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extraction "write_spef $report.spef"
+close $extraction
+exec openroad -exit -no_init -no_splash -threads [sta::thread_count] $report.extract.tcl > $report.extract.log 2>@1
 foreach corner {slow fast} {
   read_spef -corner $corner $report.spef
 }
@@ -28,6 +34,8 @@ proc slew_report {file} {
 # markers in its first pass), so the slew misses are mended in place. The driver of each net over the limit
 # moves to its SLVT twin, which has the same footprint and pins, so that no wire changes.
 set swapped {}
+# a margin of 10 ps under the 320 ps limit, since the sign-off read 0.4 ps more than this session on one pin
+set_max_transition 310 [current_design]
 foreach round {1 2} {
   set text [slew_report $report.before_$round.rpt]
   set drivers {}
