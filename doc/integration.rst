@@ -55,7 +55,7 @@ pins must be at most 10 ps at each corner, and the top must check it at every in
 constraints already add those 10 ps to the uncertainty of its crossing paths. Both pins sit together at the
 middle of the south edge.
 
-The block's core tree has an insertion of about 300 ps at SS (estimate, replaced by the clock tree run) and
+The block's core tree has an insertion of 343 ps at SS and 206 ps at FF (mean over the flops) and
 its ``axi_clk`` tree is padded to match. The top balances its registers on the block's ports against the
 latency that the Liberty views give.
 

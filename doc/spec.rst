@@ -356,7 +356,7 @@ period.
      - structure
    * - core
      - rooted at the ``clk`` pin on the south edge, wires on M5, stage clock gates hanging near their stages,
-       insertion about 300 ps at SS (estimate, replaced by the clock tree run)
+       insertion 343 ps at SS and 206 ps at FF (mean over the flops, full flow in runs/flow.rst)
    * - memories
      - clock pins taken from a tap of the core tree about 60 ps ahead of the flops, connected after clock tree
        synthesis rather than left on a separate macro tree
@@ -522,8 +522,13 @@ on them. Global routing must finish at the frozen outline with zero overflow bef
 The static drop limit is 3% of the supply on each rail, with 2.5 mW for each memory (25 mW for ten, about
 36 mA at 0.7 V). The drops of the top and the block add, so the limit is shared between them. The block
 keeps its own drop, from its M9 pins to the cell rails, within 1%, and the top has 2% from the bumps to those
-pins. The logic power, and so the block's drop, comes from the sign-off power run on the workload's activity
-and is not known yet.
+pins. The sign-off power run on the workload's activity gives 117 mW at 889 ps. With the nine M9 straps of
+each rail taken as ideal supplies the drop is 1.83% on VSS and 1.63% on VDD (runs/signoff.rst), inside the 3%
+limit but over the block's own budget of 1%, so the top has 1.2% left rather than 2%.
+
+The grid stage places M7 straps 5.376 um apart, one track wide. On the routed block that gave 7.2% of drop
+in the memory rows, so the ECO stage adds straps on every fourth period of the free tracks, and an M8 pair over
+the top rows, which the regular M8 pitch leaves 12 um from a strap.
 
 Scan and Vt
 -----------

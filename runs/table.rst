@@ -62,3 +62,39 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - none (aborted)
      - 63,668 cells, 51%
+   * - flow-frozen (flow.rst)
+     - frozen at ae432a2
+     - repaired placement at the fixed outline
+     - +74.7
+     - 0
+     - -18.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 53,949 cells placed, 45.99% start
+   * - flow-frozen (flow.rst)
+     - frozen at ae432a2
+     - tree, stitch by leaf, global and detailed route
+     - +16.3 (stitch), +8.7 (global route)
+     - 0
+     - +12.7 (stitch), +11.6 (global route)
+     - 0
+     - 0 router markers
+     - 61,275 cells, 5,629 hold buffers
+   * - signoff-1 (signoff.rst)
+     - frozen at ae432a2
+     - whole sign-off on the routed database
+     - +22.1 (all modes and corners)
+     - 0
+     - +7.4
+     - 0
+     - drc passed
+     - failed electrical, clocks, ir, record
+   * - signoff-3 (signoff.rst)
+     - frozen at ae432a2
+     - whole sign-off after the ECO stage
+     - +22.1 (all modes and corners)
+     - 0
+     - +7.6
+     - 0
+     - drc passed (54 of 266 windows)
+     - failed clocks only; IR 1.83%

@@ -8,53 +8,61 @@ to the switch core as eight 192-bit beats. It is built as one flat ASAP7 macro f
 doc/interface.rst, the review table in doc/design_review.rst and the notes for the top level in
 doc/integration.rst.
 
-![Placed layout](runs/place.png)
+![Routed layout, metals M2 to M7](runs/final.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), and the
-outline derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. The full-size
-design places and meets the placement timing gate. The stages after placement (clock trees, scan stitch by
-leaf clock net, routing, GDS) are scripted but the routed database and the whole sign-off run are still to
-come.
+The design is **not signed off**. The full-size block is routed to GDS at the fixed outline. The whole
+sign-off run after the ECO stage ended SIGNOFF FAIL with one failed check out of 28: clocks, where 52 of
+8,942 core registers on port paths lie up to 1.7 ps beyond 5% of the period from the clock's mean arrival.
+That item now stands in signoff/pending with the project's own two clock-tree misses, so that all that fails
+is listed. Timing, electrical rules, IR drop, DRC, LVS, routing, equivalence, gate simulation, bench,
+coverage and mutants pass. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) are
+built by `make views` from the same database and read back (doc/integration.rst, views).
 
-Placement figures come from the placement of the frozen RTL at the fixed outline, on the commit that added
-the scan enable tree (runs/placement.rst has the earlier run of commit 533a8e6); bench figures from the sign-off
-command on the commit that added the mutant checks (runs/bench.rst); first-pass figures from the stage scripts
-of commit 1bdc3c1 on the placement of commit 7818f87 (runs/cts_route.rst).
+The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and the outline
+derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. The routed figures
+come from the flow scripts of commit 9d41890 and the ECO stage of commit b4784ec (runs/flow.rst), and the
+sign-off figures from the whole run recorded in runs/signoff.rst and runs/signoff.csv.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | WNS +74.2 ps, TNS 0 (placed, ideal clocks; gate -45 ps) | placement of the frozen RTL |
-| hold | met at FF | +9.4 ps at FF, +25.8 ps at SS after the tree (placement parasitics, first pass, not routed) | runs/cts_route.rst |
-| cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | signoff bench, runs/bench.rst |
-| drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | signoff bench, runs/bench.rst |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +22.1 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
+| hold | met at every corner | hold slack +7.6 ps | runs/signoff.rst |
+| cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
+| drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
 | latency, read address to egress register | at most 10 cycles | 8 cycles (by construction, doc/spec.rst) | |
-| cells | about 50,000 placed | 53,195 placed (53,453 synthesised, FORNEY_UNITS 3) | placement of the frozen RTL |
-| starting utilization | 46% at 1.4:1 | 46.0%, die 183.384 x 130.950 um (fixed at RTL freeze) | placement of the frozen RTL |
-| SLVT share | at most 35% | 4.3% of cells (placed, commit 533a8e6) | runs/placement.rst |
-| scan | full scan, at most 24 chains | 16 chains stitched (first pass, not in CI); shift simulation not run | runs/cts_route.rst |
-| reserved M7 tracks | every third track free | blocked at the power grid; no routing yet | runs/placement.rst |
-| global route overflow | zero | 0 at global route of the first pass (before the outline was fixed) | runs/cts_route.rst |
-| static IR drop | at most 3% | not run yet | |
-| reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI, with its fault run) | |
+| cells | about 50,000 placed | 53,949 placed, 61,275 routed with the clock tree and 5,629 hold buffers (53,443 synthesized) | runs/flow.rst |
+| starting utilization | 46% at 1.4:1 | 45.99%, die 183.384 x 130.950 um, fixed at RTL freeze (`make layout_checks`) | runs/flow.rst |
+| SLVT share | at most 35% | 4.04% (2,477 of 61,275) of standard cells (`make layout_checks`) | runs/flow.rst |
+| scan | full scan, at most 24 chains | 16 chains, 9,021 flops, all 16 flushed by `make scan_shift` on the routed database | runs/flow.rst |
+| reserved M7 tracks | every third track free | 0 block shapes on the 956 reserved tracks of the GDS (`make layout_checks`) | runs/flow.rst |
+| global route overflow | zero | 0 on every layer; congestion map runs/congestion.png | runs/flow.rst |
+| static IR drop | at most 3% | 1.83% on VSS, 1.63% on VDD (7.23% and 5.29% before the ECO stage strengthened the grid) | runs/signoff.rst |
+| power | | 117.09 mW on the workload at 889 ps | runs/signoff.rst |
+| reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI) | |
 
 ## Open items
 
 | item | state |
 |---|---|
-| scan chains | stitched after the clock tree by leaf clock net (scripted, not yet run through routing); the shift simulation through every chain is still to come |
-| routing, GDS | the first pass stopped on memory pins off the M4 tracks, since fixed; the whole sign-off run, IR drop, DRC and LVS wait on routing |
-| hold buffers | 9,129 after the tree in the first pass, mostly on scan inputs; the chains now follow the leaf clock nets to remove most of them |
-| mutants | 28 of 30 and 19 of 20 caught; three survivors change nothing the specification fixes (runs/bench.rst) |
-| protocol models | both pass and follow the design's write-grant rule; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
-| CI time | about 31 minutes, over the 20-minute aim; global placement alone takes 10 |
+| port skew (clocks) | 52 of 8,942 core registers on port paths lie up to 46.1 ps from core_clk's mean at SS, against 44.45 ps; the latest leaves of the plane read registers behind stage clock gates far from them. A tighter tree or moving those flops onto earlier leaves is the fix (signoff/pending) |
+| supply grid | the grid stage still builds M7 straps 5.376 um apart; the ECO stage adds 460 more and an M8 pair in place. Moving them into the grid stage needs a new placement and route |
+| block's own drop | 1.83% from the M9 pins to the rails, over the 1% that the specification keeps for the block (the sign-off limit of 3% is met); the top keeps 1.2% rather than 2% (doc/spec.rst, power and routing) |
+| DRC coverage | the sign-off deck judged 54 of the 266 windows that it drew; other seeds were not run |
+| memory clock taps (R10) | planes 1 to 3 are 31 to 39 ps ahead of the flops at SS and planes 8 and 9 72 ps, against about 60 ps; `make layout_checks` fails on them (signoff/pending) |
+| axi_clk padding (R9) | +14.9 ps from the core mean at SS after the stitch and its repair, against 8 ps; sign-off hold is met (signoff/pending) |
+| ECO by rerouting | an incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage only swaps Vt and adds supply shapes; a repair that moves cells needs a new route |
+| thread count | stages 2 to 11 of the recorded run used 4 threads and the route 8; `make signoff` runs all at 8, so it does not repeat the placement exactly |
+| hold buffers | 5,629 (9,129 in the first pass, when the chains followed placement alone); the worst remaining hold paths run between pipeline stages behind different clock gates |
+| mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
+| protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
+| CI time | about 29 minutes, over the 20-minute aim; global placement alone takes 10 |
 | four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
 
-No whole sign-off run has been made, so signoff/pending holds no rows yet; the items above are the known misses.
 ## Tools
 
-The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off. The flow uses
+The sign-off is the machine's `signoff` command (version 1.6d); only SIGNOFF PASS is signed off. The flow uses
 OpenROAD-flow-scripts for synthesis (`$FLOW_HOME`, platform asap7) and the project's own Tcl stages after it,
 with OpenROAD, Yosys (read_slang), Verilator, Icarus Verilog, KLayout, rumur for the protocol models, and
 Python 3.11 with pytest for the reference model.
@@ -73,5 +81,10 @@ Python 3.11 with pytest for the reference model.
 | `make synth`, `make place` | synthesis, then the stages to a repaired placement, each saving a database in build/flow |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make reset_x`, `make reset_x_fault` | four-state reset simulation of the RTL under Icarus, and its run on a copy with one reset removed |
+| `make route` | the stages after placement: clock tree, scan stitch, routing, ECO, and the GDS (build/flow/final.gds) |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/frx.toml` in full (hours) |
+| `make clock_report`, `make layout_checks`, `make scan_shift` | the own checks: clock skew and insertion at both corners, utilization, clock targets, SLVT share, reserved M7 tracks, overflow; the scan flush; each has a `_fault` or `_faults` target that must catch planted faults |
+| `make congestion_map`, `make layout_image` | the congestion map of the final global route and the picture of the routed metals |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, each read back |
 
 build/ is where every result goes; a stage is redone when the content of its inputs changes.
