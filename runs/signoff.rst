@@ -3,7 +3,8 @@ Whole sign-off runs
 
 ``signoff run signoff/frx.toml`` was run in full, both modes at every corner, with 8 jobs, on the routed
 database of runs/flow.rst (flow scripts of commit 9d41890): first on the database as routed (configuration of
-commit b1d58a1), then after the ECO stage of commit b4784ec, with ``--record``. Each took about 22 minutes.
+commit b1d58a1), then after the ECO stage of commit b4784ec, with ``--record``, and once more with the pending list of
+commit 9694614. Each took 22 to 25 minutes.
 
 First run, routed database
 --------------------------
@@ -127,3 +128,18 @@ stage was changed and run again, and the whole run repeated with ``--record``:
 The ECO stage cleared electrical and ir. The clocks miss grew slightly, from 41 to 52 registers, as the new
 M7 straps add coupling to the clock wires. It is the only failed check, and it stands in signoff/pending
 with the project's two clock-tree misses. The DRC deck judged 54 of the 266 windows that the command drew.
+
+Third run, with the pending list
+--------------------------------
+
+The same database, with signoff/pending listing the clocks item, and runs/signoff.csv to compare against:
+
+.. code-block:: text
+
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.046118 ns (at most 0.04445), ... 52 of 8942 port registers over
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN frx (not signed off): 28 passed; open: clocks;
+           not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of the second run (setup +22.1 ps, hold +7.6 ps, 117.09 mW).

@@ -97,4 +97,4 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - +7.6
      - 0
      - drc passed (54 of 266 windows)
-     - failed clocks only; IR 1.83%
+     - failed clocks only; IR 1.83%; with the pending list SIGNOFF OPEN

@@ -13,10 +13,10 @@ doc/integration.rst.
 ## Status
 
 The design is **not signed off**. The full-size block is routed to GDS at the fixed outline. The whole
-sign-off run after the ECO stage ended SIGNOFF FAIL with one failed check out of 28: clocks, where 52 of
-8,942 core registers on port paths lie up to 1.7 ps beyond 5% of the period from the clock's mean arrival.
-That item now stands in signoff/pending with the project's own two clock-tree misses, so that all that fails
-is listed. Timing, electrical rules, IR drop, DRC, LVS, routing, equivalence, gate simulation, bench,
+sign-off run on it ends **SIGNOFF OPEN**: 28 checks pass and one, clocks, is open in signoff/pending, where
+52 of 8,942 core registers on port paths lie up to 1.7 ps beyond 5% of the period from the clock's mean
+arrival. signoff/pending also holds the project's own two clock-tree misses and the block's drop against its
+own budget. Timing, electrical rules, IR drop, DRC, LVS, routing, equivalence, gate simulation, bench,
 coverage and mutants pass. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) are
 built by `make views` from the same database and read back (doc/integration.rst, views).
 
