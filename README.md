@@ -57,7 +57,7 @@ sign-off figures from the whole run recorded in runs/signoff.rst and runs/signof
 | hold buffers | 5,629 (9,129 in the first pass, when the chains followed placement alone); the worst remaining hold paths run between pipeline stages behind different clock gates |
 | mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
-| CI time | about 29 minutes, over the 20-minute aim; global placement alone takes 10 |
+| CI time | 29 to 31 minutes in dry runs from clean clones with an empty HOME, over the 20-minute aim; the flow to placement alone takes about 21 |
 | four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
 
 ## Tools
