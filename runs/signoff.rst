@@ -143,3 +143,7 @@ The same database, with signoff/pending listing the clocks item, and runs/signof
            not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures are those of the second run (setup +22.1 ps, hold +7.6 ps, 117.09 mW).
+
+A run of ``signoff run signoff/frx.toml --only drc --seed 2`` on the same database drew another 54 windows and
+passed (3 of 3, 30,708 markers in 16 rules that stock blocks break too, not judged). Windows that neither draw
+picked were not checked.

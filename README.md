@@ -49,7 +49,7 @@ sign-off figures from the whole run recorded in runs/signoff.rst and runs/signof
 | port skew (clocks) | 52 of 8,942 core registers on port paths lie up to 46.1 ps from core_clk's mean at SS, against 44.45 ps; the latest leaves of the plane read registers behind stage clock gates far from them. A tighter tree or moving those flops onto earlier leaves is the fix (signoff/pending) |
 | supply grid | the grid stage still builds M7 straps 5.376 um apart; the ECO stage adds 460 more and an M8 pair in place. Moving them into the grid stage needs a new placement and route |
 | block's own drop | 1.83% from the M9 pins to the rails, over the 1% that the specification keeps for the block (the sign-off limit of 3% is met); the top keeps 1.2% rather than 2% (doc/spec.rst, power and routing) |
-| DRC coverage | the sign-off deck judged 54 of the 266 windows that it drew; other seeds were not run |
+| DRC coverage | each sign-off run judges 54 of the 266 windows; the whole run and a run of `--only drc --seed 2` passed, and the windows that neither drew were not checked |
 | memory clock taps (R10) | planes 1 to 3 are 31 to 39 ps ahead of the flops at SS and planes 8 and 9 72 ps, against about 60 ps; `make layout_checks` fails on them (signoff/pending) |
 | axi_clk padding (R9) | +14.9 ps from the core mean at SS after the stitch and its repair, against 8 ps; sign-off hold is met (signoff/pending) |
 | ECO by rerouting | an incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage only swaps Vt and adds supply shapes; a repair that moves cells needs a new route |
