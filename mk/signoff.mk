@@ -2,10 +2,30 @@
 
 SIGNOFF_OUT := build/signoff/full
 
-.PHONY: signoff own_checks
+.PHONY: signoff own_checks ir_budget ir_budget_fault
 own_checks: clock_report scan_shift layout_checks reset_x
 
+# The block's own drop is judged against its 1% budget from the sign-off's ir figures, so it runs after it.
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory -k own_checks; own=$$?; \
 	signoff run signoff/frx.toml -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_OUT); verdict=$$?; \
-	test $$own -eq 0 -a $$verdict -eq 0
+	$(MAKE) --no-print-directory ir_budget; budget=$$?; \
+	test $$own -eq 0 -a $$verdict -eq 0 -a $$budget -eq 0
+
+ir_budget:
+	python3 scripts/layout_checks/ir_budget.py $(SIGNOFF_OUT)/report.json $(FLOW_DIR)/final.odb
+
+# a report whose VSS drop is raised over the budget, and one from another database
+IR_FAULTS := build/layout_checks/ir_faults
+ir_budget_fault:
+	@mkdir -p $(IR_FAULTS)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  items = r["checks"]["ir"]["items"]; \
+	  [i.update(text="1.2000 % (at most 3)") for i in items if i["name"] == "drop/VSS"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/report.json $(IR_FAULTS)/raised.json
+	@missed=0; \
+	if python3 scripts/layout_checks/ir_budget.py $(IR_FAULTS)/raised.json $(FLOW_DIR)/final.odb > $(IR_FAULTS)/raised.log; \
+	  then echo "missed raised: the check passed"; missed=1; else grep -m1 "^FAIL drop_VSS" $(IR_FAULTS)/raised.log || missed=1; fi; \
+	if python3 scripts/layout_checks/ir_budget.py $(SIGNOFF_OUT)/report.json $(FLOW_DIR)/13_eco.hash > $(IR_FAULTS)/other.log; \
+	  then echo "missed other database: the check passed"; missed=1; else grep -m1 "^FAIL current" $(IR_FAULTS)/other.log || missed=1; fi; \
+	test $$missed -eq 0 && echo "ir budget faults: all caught"

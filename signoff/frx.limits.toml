@@ -54,3 +54,10 @@ max = 10.0
 [[goal]]
 figure = "bench_drain_interval_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: 46% starting utilization at 1.4:1 on the frozen netlist with scan twins
+# and the ten memories, die 183.384 x 130.950 um.
+[[goal]]
+figure = "die_area_um2"
+min = 24013.0
+max = 24015.0

@@ -126,8 +126,8 @@ puts "repair: scan_en tree of $level levels over $sink_count pins"
 detailed_placement
 estimate_parasitics -placement
 
-# electrical repair, then setup against ideal clocks
-repair_design
+# electrical repair with a fifth of the slew limit to spare, then setup against ideal clocks
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -26,9 +26,9 @@ report_worst_slack -min -digits 1 >> $report.slack.rpt
 report_tns -min -digits 1 >> $report.slack.rpt
 
 # With routed wire the scan_en tree built at placement breaks the flops' slew limit on its SE pins, so the
-# design is repaired once more against the global route.
+# design is repaired once more against the global route, with 15% of the limits to spare for extraction.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
