@@ -35,10 +35,10 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 
 synth: $(FLOW_DIR)/1_synth.v
 
-# own stages: name, script, earlier stage
+# own stages: name, script, earlier stage, and any script that the stage sources besides open.tcl
 define flow_stage
 $(FLOW_DIR)/$(1).hash: $(FLOW_DIR)/$(3).hash FORCE
-	$$(call update_hash,$(FLOW_DIR)/$(3).hash flow/scripts/$(2).tcl flow/scripts/open.tcl flow/frx_func.sdc)
+	$$(call update_hash,$(FLOW_DIR)/$(3).hash flow/scripts/$(2).tcl flow/scripts/open.tcl flow/frx_func.sdc $(4))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash | $(FLOW_DIR)/$(3).$(if $(filter 1_synth,$(3)),v,odb)
 	FLOW_DIR=$(FLOW_DIR) FLOW_VARS=$(FLOW_DIR)/vars.tcl \
@@ -75,18 +75,33 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # after placement: scan chains, clock trees, routing
-$(eval $(call flow_stage,10_cts,cts,9_repair))
-$(eval $(call flow_stage,11_stitch,scan_stitch,10_cts))
+$(eval $(call flow_stage,10_cts,cts,9_repair,flow/scripts/clock_balance.tcl))
+$(eval $(call flow_stage,11_stitch,scan_stitch,10_cts,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,12_route,route,11_stitch))
 $(eval $(call flow_stage,13_eco,eco,12_route))
 
 route: $(FLOW_DIR)/final.gds
 
-# skew and insertion of both trees, one corner a session
-.PHONY: clock_report
-clock_report: $(FLOW_DIR)/11_stitch.odb
+# skew and insertion of both trees, one corner a session: on the stitched database with placement parasitics,
+# where the trees are built, and on the final database with its own extraction, which the layout checks judge
+.PHONY: clock_report clock_report_stitch
+clock_report_stitch: $(FLOW_DIR)/11_stitch.odb
 	for corner in slow fast; do \
-	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< CLOCK_CORNER=$$corner REPORT=$(FLOW_DIR)/clock_$$corner.rpt \
+	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< CLOCK_CORNER=$$corner REPORT=$(FLOW_DIR)/clock_stitch_$$corner.rpt \
+	    openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_stitch_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/clock_stitch_$$corner.log; exit 1; }; \
+	done
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/13_eco.odb
+	FLOW_VARS=$(FLOW_DIR)/vars.tcl EXTRACT_DB=$< EXTRACT_SPEF=$@.partial \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/extract.tcl > $(FLOW_DIR)/final_spef.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final_spef.log; exit 1; }
+	mv $@.partial $@
+
+clock_report: $(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/final.spef clock_report_stitch
+	for corner in slow fast; do \
+	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< SPEF=$(FLOW_DIR)/final.spef CLOCK_CORNER=$$corner \
+	    REPORT=$(FLOW_DIR)/clock_$$corner.rpt \
 	    openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/clock_$$corner.log; exit 1; }; \
 	done

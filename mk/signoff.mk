@@ -6,10 +6,14 @@ SIGNOFF_OUT := build/signoff/full
 own_checks: clock_report scan_shift layout_checks reset_x
 
 # The block's own drop is judged against its 1% budget from the sign-off's ir figures, so it runs after it.
+# The own checks run beside the sign-off, on two threads against its eight, and their log is shown after it.
 signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory -k own_checks; own=$$?; \
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	{ $(MAKE) --no-print-directory -k own_checks > $(SIGNOFF_OUT).own.log 2>&1; echo $$? > $(SIGNOFF_OUT).own.rc; } & \
 	signoff run signoff/frx.toml -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_OUT); verdict=$$?; \
+	wait; cat $(SIGNOFF_OUT).own.log; own=$$(cat $(SIGNOFF_OUT).own.rc); \
 	$(MAKE) --no-print-directory ir_budget; budget=$$?; \
+	echo "own checks exit $$own, sign-off exit $$verdict, block drop budget exit $$budget"; \
 	test $$own -eq 0 -a $$verdict -eq 0 -a $$budget -eq 0
 
 ir_budget:

@@ -13,12 +13,16 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
+
+# The clock estimate applies only to nets that are clocks when the parasitics are estimated, so the
+# constraints come first. Estimated ahead of them, the clock nets took the signal estimate and axi_clk read
+# 5 ps later against the core mean than in the flow, which pads it.
+read_sdc flow/frx_func.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
-read_sdc flow/frx_func.sdc
 
 set report [open $::env(REPORT) w]
 puts $report "corner $corner, database $::env(CLOCK_DB)"

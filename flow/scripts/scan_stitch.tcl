@@ -205,23 +205,43 @@ set lengths [lmap chain [lrange $chains 0 end-1] {llength $chain}]
 puts $report "core chains [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, register chain [llength [lindex $chains end]]"
 close $report
 
-# the new port buffers and long scan nets
+# The new port buffers and long scan hops are repaired with a fifth of the slew limit to spare, since
+# extraction after routing read up to 15% more than this estimate on the long nets.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 check_constraints
 
-# timing repair against the tree: setup, then hold with a margin for routing and extraction
+# The trees are trimmed again once the stitch has moved cells, and timing is then repaired against them.
+source flow/scripts/clock_balance.tcl
+set log [open $::env(FLOW_DIR)/11_stitch.clock.rpt w]
+core_spread $log "after the stitch"
+balance_gates 10 3 $log
+find_memory_taps
+trim_memory_taps 4 4 $log
+pad_axi $log
+
 set report $::env(FLOW_DIR)/11_stitch
 report_worst_slack -max -digits 1 > $report.slack.rpt
 report_worst_slack -min -digits 1 >> $report.slack.rpt
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
+estimate_parasitics -placement
+
+# legalizing moves the taps and pads a little, so the last trim comes after it
+core_spread $log "after repair"
+trim_memory_taps 4 2 $log
+pad_axi $log
+repair_timing -hold -hold_margin 15
+detailed_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+core_spread $log "stage end"
+close $log
 
 # reports
 estimate_parasitics -placement
@@ -234,6 +254,50 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report.hold.rpt
 report_clock_skew -digits 1 > $report.skew.rpt
+# where the hold buffers lie, by the pin at the end of each string of them
+set places {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set load ""
+  set net [[$inst findITerm Y] getNet]
+  while {$load eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match hold* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        set load $iterm
+      }
+    }
+    if {$load eq "" && $next eq ""} break
+    if {$load eq ""} {
+      set net $next
+    }
+  }
+  if {$load eq ""} {
+    dict incr places "port"
+    continue
+  }
+  set target [$load getInst]
+  set master [[$target getMaster] getName]
+  regexp {^(g_plane\\?\[\d\\?\]\.\w+|g_column\\?\[\d\\?\]|u_\w+|[^.]+)} [$target getName] -> unit
+  regsub -all {\\?\[\d\\?\]} $unit {[*]} unit
+  if {[string match SDFH* $master]} {
+    dict incr places "$unit [[$load getMTerm] getName]"
+  } elseif {[[$target getMaster] isBlock]} {
+    dict incr places "$unit memory"
+  } else {
+    dict incr places "logic"
+  }
+}
+set channel [open $report.hold_buffers.rpt w]
+puts $channel "[tcl::mathop::+ {*}[dict values $places]] hold buffers, by the pin they end on"
+foreach {place count} [lsort -stride 2 -index 1 -integer -decreasing $places] {
+  puts $channel [format "%6d  %s" $count $place]
+}
+close $channel
+
 report_design_area > $report.area.rpt
 report_cell_usage -verbose -file $report.cells.json
 

@@ -1,0 +1,5 @@
+# openroad -exit -no_init scripts/extract.tcl, with FLOW_VARS, EXTRACT_DB (database) and EXTRACT_SPEF (output)
+source $::env(FLOW_VARS)
+read_db $::env(EXTRACT_DB)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
