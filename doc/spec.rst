@@ -355,27 +355,38 @@ period.
    * - tree
      - structure
    * - core
-     - rooted at the ``clk`` pin on the south edge, wires on M5, stage clock gates hanging near their stages,
-       insertion 343 ps at SS and 206 ps at FF (mean over the flops, full flow in runs/flow.rst)
+     - rooted at the ``clk`` pin on the south edge, wires on M5, stage clock gates next to their flops, each
+       gate group trimmed to the core mean after the tree is built (below)
    * - memories
-     - clock pins taken from a tap of the core tree about 60 ps ahead of the flops, connected after clock tree
-       synthesis rather than left on a separate macro tree
+     - a branch for each memory, built after clock tree synthesis: a BUFx12f tap beside the clock pins, fed by
+       a chain of delay stages from a net of the free tree above the leaves, trimmed to 60 ps ahead of the
+       flops' mean at SS
    * - ``axi_clk``
-     - small tree for the control and status block, padded at its root to the core tree's insertion
+     - small tree for the control and status block, padded at its root with SLVT buffers to the core tree's
+       mean at SS and FF
+
+The tree builder balances a gated branch against the free tree coarsely. On this block whole gate groups
+landed up to 45 ps before or after the free tree (10 to 15 levels deep), while each group kept its own spread
+under 15 ps and every gate stood within a few microns of its flops. The tree stage therefore trims each gate
+group to the core mean in rounds. A late gate climbs over the buffers just above it (no further than 20 um), a
+lone buffer under a late gate is removed and the gate becomes ICGx3, and an early gate gets a BUFx4f in front
+of its clock pin. The builder keeps its own clustering search (20 sinks, 50 um). Smaller clusters of 12 sinks
+within 30 um gave the same skew with 95 more buffers, and its ``-balance_levels`` option is obsolete. The
+stitch stage repeats the trims after it has moved cells, and pads ``axi_clk`` again after its timing repair.
 
 Synthesis infers a clock gate for each shared register enable. For the 448 flops of the status counters it
 later reduces the enable to a tie cell, and OpenSTA passes no edge through a gate whose enable is held at 1,
 so those flops would be untimed in the flow. The floorplan stage removes these 14 gates and puts their flops
 on the gate's input clock, which changes no function.
 
-The memories need about 50 ps of hold at each corner on some 800 input pins. The early tap covers that
-without hold buffers, which would otherwise number 2 to 5 per pin, and the memory paths have several hundred
-picoseconds of setup to spare (see Memory timing).
+The memories need about 50 ps of hold at each corner on some 800 input pins. Clocking them ahead of the flops
+covers most of it, and the memory paths have several hundred picoseconds of setup to spare (see Memory
+timing).
 
-ASAP7 has one RC set, so wire delay does not scale with the corner while buffer delay does. A tree padded with
-buffers to match at SS is then early at FF by about 0.42 W, where W is the wire part of the core tree's
-insertion (about 25 ps at W = 60 ps, estimate). The padding is therefore checked at both SS and FF, and hold
-repair is budgeted on the paths between the domains.
+ASAP7 has one RC set, so wire delay does not scale with the corner while buffer delay does. The padding of
+``axi_clk`` is therefore judged at SS and FF. LVT pads lose 43% of their delay from SS to FF against the core
+tree's 40%, which left FF 11 ps behind SS. The pads are therefore SLVT, whose share is nearer the core tree's,
+and the ECO stage moves pads between SLVT and LVT, or takes one out, on the extracted parasitics.
 
 The top must deliver ``clk`` and ``axi_clk`` to the pins within 10 ps of each other. The constraints add those
 10 ps to the uncertainty of the paths between the domains, 37 ps for setup and 18 ps for hold, so such a
@@ -509,9 +520,8 @@ recorded in its run record.
 Power and routing
 -----------------
 
-The supply pins are on M9. The grid runs from the M1 and M2 rails through straps on M5 and M6 to M8 and M9,
-with macro grids of M5 straps over the memories' M4 supply pins. The stacks from M6 to M8 pass through M7
-only on tracks that are not reserved. Signals route on M2 to M7.
+The supply pins are on M9. The grid runs from the M1 and M2 rails through straps on M5 and M6 to M7, M8 and
+M9, with macro grids over the memories' M4 supply pins. Signals route on M2 to M7.
 
 Every third M7 track is reserved for routes of the top that cross the block. The M7 tracks lie at an offset
 of 0.016 um and a pitch of 0.064 um from the die origin, and the reserved ones are the first and every third
@@ -519,16 +529,59 @@ after it, at x = 0.016 + 0.192k um. The block loses a third of its M7 capacity. 
 signal and power shapes off those tracks, and a script of the project checks the final layout for any shape
 on them. Global routing must finish at the frozen outline with zero overflow before detailed routing.
 
-The static drop limit is 3% of the supply on each rail, with 2.5 mW for each memory (25 mW for ten, about
-36 mA at 0.7 V). The drops of the top and the block add, so the limit is shared between them. The block
-keeps its own drop, from its M9 pins to the cell rails, within 1%, and the top has 2% from the bumps to those
-pins. The sign-off power run on the workload's activity gives 117 mW at 889 ps. With the nine M9 straps of
-each rail taken as ideal supplies the drop is 1.83% on VSS and 1.63% on VDD (runs/signoff.rst), inside the 3%
-limit but over the block's own budget of 1%, so the top has 1.2% left rather than 2%.
+The static drop limit is 3% of the supply on each rail. The drops of the top and the block add, so the limit
+is shared between them: the block keeps its own drop, from its M9 pins to the cell rails, within 1%, and the
+top has 2% from the bumps to those pins. The sign-off power run on the workload's activity gives 117 mW at
+889 ps, 167 mA a rail at 0.7 V. The memories draw 6.2 mW each on that workload rather than the 2.5 mW first
+assumed, 8.9 mA over 8.36 x 33.6 um (31.6 uA/um2), and the cells 55 mW (3.8 uA/um2 on average).
 
-The grid stage places M7 straps 5.376 um apart, one track wide. On the routed block that gave 7.2% of drop
-in the memory rows, so the ECO stage adds straps on every fourth period of the free tracks, and an M8 pair over
-the top rows, which the regular M8 pitch leaves 12 um from a strap.
+The grid stage builds the whole grid. Every metal from M5 to M9 has 0.34 to 0.46 ohm a square, so a one-track
+M7 strap has 12.5 ohm/um. An M7 strap collects J p7 per micron and carries it at most p8/2 to an M8 strap of
+its rail, which drops J p7 r7 p8^2 / 8. With M8 pairs every 21.6 um this term alone exceeds the budget in the
+memory rows, so M8 pairs stand every 5.4 um. Over the cells the M7 pitch of 5.376 um then drops 0.9 mV. Over a
+memory it would drop 7.7 mV, so each memory has M7 straps every 0.768 um (1.1 mV). M8 carries its current at
+most 5.4 um to M9 (0.5 mV in the memory rows). A cell beside a memory's halo draws its current along the dead
+end of its rails and through a single-cut V2 to V4 stack (46 ohm), so the M5 pitch is a third of the memory
+columns' pitch and puts a pair just outside each halo edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - extent
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.667, a third of the memory columns' pitch; 1.8 over the memories
+     - core
+   * - M6
+     - 0.288
+     - 5.4
+     - core
+   * - M7
+     - 0.032, one track
+     - 5.376 (28 track periods) over the cells, 0.768 (4 periods) over the memories
+     - free tracks only
+   * - M8
+     - 1.6
+     - 5.4, 24 pairs
+     - whole core
+   * - M9
+     - 1.6
+     - 10.8, 17 pairs, the supply pins
+     - whole core
+
+The M7 straps take 178 of the 1,910 free M7 tracks (9.3%): 68 over the full height and 110 over the memory
+columns only, 5.7% of the free tracks' length. A strap wider than one track would need the 0.072 um spacing
+of wide M7 from the top's wires, which the 0.16 um between reserved wires cannot give. Before placement,
+``make grid_ir`` puts this grid on the routed database of an earlier run and runs the sign-off's ir check on
+it: 0.74% on VSS and 0.79% on VDD, against 7.23% and 5.29% for the former grid.
 
 Scan and Vt
 -----------

@@ -1,6 +1,8 @@
 # the whole sign-off: every stage to GDS, the project's own checks, then the sign-off command on all of it
 
 SIGNOFF_OUT := build/signoff/full
+# --record renews runs/signoff.csv from the run, after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks ir_budget ir_budget_fault
 own_checks: clock_report scan_shift layout_checks reset_x
@@ -10,7 +12,7 @@ own_checks: clock_report scan_shift layout_checks reset_x
 signoff: $(FLOW_DIR)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	{ $(MAKE) --no-print-directory -k own_checks > $(SIGNOFF_OUT).own.log 2>&1; echo $$? > $(SIGNOFF_OUT).own.rc; } & \
-	signoff run signoff/frx.toml -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_OUT); verdict=$$?; \
+	signoff run signoff/frx.toml -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	wait; cat $(SIGNOFF_OUT).own.log; own=$$(cat $(SIGNOFF_OUT).own.rc); \
 	$(MAKE) --no-print-directory ir_budget; budget=$$?; \
 	echo "own checks exit $$own, sign-off exit $$verdict, block drop budget exit $$budget"; \

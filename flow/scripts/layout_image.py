@@ -1,5 +1,6 @@
 # klayout -zz -r flow/scripts/layout_image.py -rd gds=FILE -rd layers=LYP -rd image=PNG
 import re
+import sys
 import pya
 
 # drawn routing layers, numbered as the platform's layer properties name them ("20 / 0 M2 drawing")
@@ -10,8 +11,10 @@ with open(layers) as source:
         if name in colours:
             sources[name] = f"{number}/{datatype}"
 missing = set(colours) - set(sources)
+# KLayout ends with status 0 on SystemExit with a message, so print it and exit with 1
 if missing:
-    raise SystemExit(f"layout_image: no layer number for {sorted(missing)} in {layers}")
+    print(f"layout_image: no layer number for {sorted(missing)} in {layers}", file=sys.stderr)
+    sys.exit(1)
 
 view = pya.LayoutView()
 view.load_layout(gds, False)
