@@ -1,28 +1,40 @@
 source flow/scripts/open.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc flow/frx_func.sdc
 set report $::env(FLOW_DIR)/13_eco
 
-# Timing and slew of the routed design, extracted with the platform's rules as the sign-off reads it. The
+# Timing and slew of a routed database, extracted with the platform's rules as the sign-off reads it. The
 # extraction runs in a session of its own: in this one it rewrote the wires' encoding, and the DEF written
 # afterwards lost six M2 segments that the database kept. Its SPEF is read for each corner, since an
 # extraction in a session of two corners annotated only one of them (hold read -23.8 ps at FF, where the
 # sign-off has +7.4 ps).
-set extraction [open $report.extract.tcl w]
-puts $extraction "read_db $::env(STAGE_INPUT)"
-puts $extraction "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $extraction "write_spef $report.spef"
-close $extraction
-exec openroad -exit -no_init -no_splash -threads [sta::thread_count] $report.extract.tcl > $report.extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $report.spef
+proc extract {database name} {
+  set script [open $name.extract.tcl w]
+  puts $script "read_db $database"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $name.spef"
+  close $script
+  exec openroad -exit -no_init -no_splash -threads [sta::thread_count] $name.extract.tcl > $name.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $name.spef
+  }
 }
 
-proc slew_report {file} {
+proc worst_slack {side} {
+  set text [sta::worst_slack_cmd $side]
+  return [expr {[sta::time_sta_ui $text]}]
+}
+
+proc timing_report {file} {
   utl::redirectStringBegin
   report_worst_slack -max -digits 1
+  report_tns -max -digits 1
   report_worst_slack -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [utl::redirectStringEnd]
   set channel [open $file w]
   puts $channel $text
@@ -30,244 +42,461 @@ proc slew_report {file} {
   return $text
 }
 
-# An incremental route of a few repaired nets made the router take up the whole block again (0.8 million
-# markers in its first pass), so the slew misses are mended in place. The driver of each net over the limit
-# moves to its SLVT twin, which has the same footprint and pins, so that no wire changes.
-set swapped {}
-# a margin of 10 ps under the 320 ps limit, since the sign-off read 0.4 ps more than this session on one pin
-set_max_transition 310 [current_design]
-foreach round {1 2} {
-  set text [slew_report $report.before_$round.rpt]
-  set drivers {}
+# pins over a limit, as report_check_types lists them
+proc violators {text} {
+  set pins {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set iterm [$block findITerm $inst_name/$pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        dict set drivers [[$driver getInst] getName] 1
-      }
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
     }
   }
-  if {![dict size $drivers]} break
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+  return $pins
+}
+
+extract $::env(STAGE_INPUT) $report
+
+# Nothing may end within 10% of the library's 320 ps limit: the sign-off's extraction reads some pins a few
+# tenths of a picosecond above this session's.
+set slew_limit 288
+set slack_margin 5
+set_max_transition $slew_limit [current_design]
+set text [timing_report $report.before.rpt]
+
+# cells and connections before the repair
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} base
+  return [list $base [$master getWidth] [$master getHeight]]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+}
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_terms $net]
+}
+
+# The global router follows the changes from here, so that the nets they change get new guides. The other
+# nets keep the guides and wires of the route stage.
+global_route -start_incremental
+
+# The clock trims of the tree stage are checked on the extracted parasitics. Pads of the register clock move
+# between SLVT and LVT, or one comes out, and memory branches move a stage between them.
+source flow/scripts/eco_clock.tcl
+set clock_log [open $report.clock.rpt w]
+set clock_nets [trim_axi_pads $clock_log]
+trim_memory_flavours $clock_log
+close $clock_log
+
+set misses [violators [timing_report $report.trimmed.rpt]]
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+puts "eco: [llength $misses] electrical misses, setup $setup_slack ps, hold $hold_slack ps"
+if {![llength $misses] && $setup_slack >= $slack_margin && $hold_slack >= $slack_margin && ![llength $clock_nets]} {
+  puts "eco: nothing to repair or route"
+  write_db $::env(FLOW_DIR)/final.odb
+  write_def $::env(FLOW_DIR)/final.def
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
+# The driver of each net over the limit moves to its SLVT twin first. The twin has the same footprint and
+# pins, so its wires stay as they are.
+set swapped {}
+foreach pin_name $misses {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
     set twin_master [[ord::get_db] findMaster $twin]
     if {$twin_master eq "NULL"} continue
     $inst swapMaster $twin_master
-    dict set swapped $name "$master -> $twin"
+    dict set swapped [$inst getName] "$master $twin"
   }
-  puts "eco: round $round, [dict size $swapped] drivers on SLVT"
 }
-set channel [open $report.swapped.rpt w]
+puts "eco: [dict size $swapped] drivers moved to SLVT"
+
+# Slew and capacitance go first, then setup and hold, each only while missed.
+repair_design -cap_margin 10
+if {[worst_slack max] < $slack_margin} {
+  repair_timing -setup -setup_margin $slack_margin -repair_tns 100
+}
+if {[worst_slack min] < $slack_margin} {
+  repair_timing -hold -hold_margin $slack_margin
+}
+
+# Only new and resized cells are placed again. Every other cell is locked for the legalizer and gets its own
+# status back afterwards.
+set replaced {}
+set added 0
+set resized 0
+set remaining 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set replaced $name added
+    incr added
+  } else {
+    incr remaining
+    if {[footprint [$inst getMaster]] ne [lindex [dict get $cells_before $name] 0]} {
+      dict set replaced $name resized
+      incr resized
+    }
+  }
+}
+set removed [expr {[dict size $cells_before] - $remaining}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+if {[dict size $replaced] || $removed} {
+  remove_fillers
+  set status {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $replaced [$inst getName]]} {
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $replaced $name]} continue
+    lassign [dict get $cells_before $name] shape location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      dict set replaced $name moved
+    }
+  }
+}
+
+# nets whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $replaced] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+set channel [open $report.changes.rpt w]
 dict for {name change} $swapped {
-  puts $channel "$name $change"
+  puts $channel "swapped $name [join $change { -> }]"
+}
+dict for {name change} $replaced {
+  set inst [$block findInst $name]
+  puts $channel "$change $name [[$inst getMaster] getName]"
+}
+foreach name [dict keys $touched] {
+  puts $channel "net $name"
 }
 close $channel
-slew_report $report.after.rpt
 
-# The routed block leaves M7 almost free (tens of microns of signal wire) and has no signal on M8, so the grid
-# is strengthened in place: more M7 straps on the free tracks, and an M8 pair over the top rows, which the
-# regular M8 pitch leaves 12 um from the nearest strap. The static drop was worst in the memory rows, where
-# current reaches M6 only through the M7 straps, one track wide and 5.376 um apart.
-set m7_first 0.016
-set m7_pitch 0.064
-set m7_width 0.032
-set period [expr {3 * $m7_pitch}]
-set step [expr {4 * $period}]
+# The detailed router routes every net of the block again in its first pass, also after an ECO: with 8 new
+# buffers it kept the pace of the full route and passed 15 GB on 4 threads before a fifth of that pass. Every
+# other net is therefore held while it runs. A held net is made special, its wire is copied into special wires
+# that the router takes as fixed shapes, and its wire and guides are set aside, since the router's writer
+# left special nets without their wires. It is released afterwards with its wire as it was. The path iterator
+# skips the router's patches, so they are read from a DEF of the database.
+proc read_patches {file} {
+  set point {\( (-?\d+) (-?\d+) \)}
+  set offsets {\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+  set pattern "(?:NEW|ROUTED) (\\S+)(?: TAPER| TAPERRULE \\S+)? $point RECT $offsets"
+  set patches {}
+  set def [open $file]
+  set in_nets 0
+  set name ""
+  while {[gets $def line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name] || [string first RECT $line] < 0} continue
+    if {![regexp $pattern $line -> layer x y x0 y0 x1 y1]} {
+      error "eco: patch not understood: $line"
+    }
+    set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    dict lappend patches $name [list $layer {*}$box]
+  }
+  close $def
+  return $patches
+}
 
-# the grid's own shapes, by net and layer, and the vias that join them
-proc grid_shapes {net} {
-  set found {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} continue
-        dict set found via [$via getName] $via
+# A net with a wire on M1 or M2 over a new or moved cell is not held, since the new pins may need that room.
+proc hold_net {net patches clear} {
+  set boxes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend boxes [list $via [$point getX] [$point getY]]
       } else {
-        dict lappend found [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend boxes [list [$shape getTechLayer] {*}$box]
+      }
+      if {$level <= 2 && [overlaps $box $clear]} {
+        return 0
       }
     }
   }
-  return $found
+  foreach patch $patches {
+    lassign $patch layer x0 y0 x1 y1
+    set layer [$::tech findLayer $layer]
+    if {[$layer getRoutingLevel] <= 2 && [overlaps [list $x0 $y0 $x1 $y1] $clear]} {
+      return 0
+    }
+    lappend boxes [list $layer $x0 $y0 $x1 $y1]
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire {*}$box NONE
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  dict set ::held [$net getName] [list $wire $guides]
+  return 1
 }
 
-proc via_named {shapes prefix} {
-  foreach {name via} [dict get $shapes via] {
-    if {[string match $prefix* $name]} {
-      return $via
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other left bottom right top
+    if {$x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
+      return 1
     }
   }
-  error "grid: no $prefix via in the grid"
+  return 0
 }
 
-# Signal wires on M7 and the vias onto it, which a new strap keeps clear of by a spacing and a pitch. The
-# Tcl interface gives no access to a wire's shapes, so each net's path is followed through a DEF of the
-# database, where a point's * repeats the last coordinate and a via changes the layer.
-set keepout {}
-set spacing [to_dbu 0.032]
-set margin [expr {$spacing + [to_dbu $m7_pitch]}]
-proc keep_out {x0 x1} {
-  lappend ::keepout [list [expr {min($x0, $x1) - $::margin}] [expr {max($x0, $x1) + $::margin}]]
-}
-write_def $report.signal.def
-set def [open $report.signal.def]
-set in_nets 0
-set statement ""
-while {[gets $def line] >= 0} {
-  if {[string match "NETS *" $line]} {
-    set in_nets 1
-    continue
+proc release_net {name} {
+  set net [$::block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
   }
-  if {[string match "END NETS*" $line]} break
-  if {!$in_nets} continue
-  append statement " " $line
-  if {![string match "*;*" $line]} continue
-  if {[string match "* M7 *" $statement] || [string match "*VIA67*" $statement] || [string match "*VIA78*" $statement]} {
-    set layer ""
-    set x ""
-    set y ""
-    set tokens [regexp -all -inline {\(|\)|[^\s()]+} $statement]
-    for {set i 0} {$i < [llength $tokens]} {incr i} {
-      set token [lindex $tokens $i]
-      if {$token in {ROUTED NEW}} {
-        incr i
-        set layer [lindex $tokens $i]
-        set x ""
-      } elseif {$token eq "RECT"} {
-        if {$layer eq "M7"} {
-          keep_out [expr {$x - [to_dbu 1.0]}] [expr {$x + [to_dbu 1.0]}]
+  $net clearSpecial
+  lassign [dict get $::held $name] wire guides
+  $wire attach $net
+  foreach saved $guides {
+    lassign $saved layer via_layer box congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+  dict unset ::held $name
+}
+
+# The router writes its access points into the database at its end, and crashed there (in
+# dbITerm::setAccessPoint) while the database still held those of the route stage. With them cleared it ends
+# normally.
+proc clear_access_points {} {
+  set indices {}
+  foreach inst [$::block getInsts] {
+    dict set indices [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict unset indices -1
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach index [dict keys $indices] {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+
+# nets at the router's markers, and those of pins without an access point (DRT-1231)
+proc router_nets {log drc} {
+  set nets {}
+  foreach line [split $log \n] {
+    if {![string match "*DRT-1231*" $line]} continue
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
+      error "eco: no net found for the router's line: $line"
+    }
+    set iterm [$::block findITerm $inst_name/$pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net found for the router's line: $line"
+    }
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  if {[file exists $drc]} {
+    set channel [open $drc]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)} $source -> name] && [$::block findNet $name] ne "NULL"} {
+            dict set nets $name 1
+          }
         }
-        set i [expr {[lsearch -start $i $tokens ")"]}]
-      } elseif {$token eq "("} {
-        set new_x [lindex $tokens $i+1]
-        set new_y [lindex $tokens $i+2]
-        if {$new_x eq "*"} {
-          set new_x $x
-        }
-        if {$layer eq "M7" && $x ne ""} {
-          keep_out $x $new_x
-        }
-        set x $new_x
-        set i [lsearch -start $i $tokens ")"]
-      } elseif {[regexp {^VIA(\d)(\d)} $token -> lower upper]} {
-        if {"$lower$upper" in {67 78} && $x ne ""} {
-          keep_out $x $x
-        }
-        set layer [expr {$layer eq "M$lower" ? "M$upper" : "M$lower"}]
       }
     }
+    close $channel
   }
-  set statement ""
+  return [dict keys $nets]
 }
-close $def
-file delete $report.signal.def
-puts "grid: [llength $keepout] signal shapes on M7 and its vias"
 
-# Each net keeps the free track that its own straps use, and a new strap keeps a period away from every
-# existing one.
-set die [$block getDieArea]
-set vdd [$block findNet VDD]
-set vss [$block findNet VSS]
-set occupied {}
-foreach net [list $vdd $vss] {
-  set centres [lmap box [dict get [grid_shapes $net] M7] {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
-  set track [expr {round(([lindex $centres 0] / double($dbu) - $m7_first) / $m7_pitch) % 3}]
-  if {$track == 0} {
-    error "grid: [$net getName] straps lie on reserved M7 tracks"
+proc count_markers {drc} {
+  set markers 0
+  if {[file exists $drc]} {
+    set channel [open $drc]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $channel
   }
-  dict set offsets [$net getName] [expr {$track * $m7_pitch}]
-  foreach centre $centres {
-    lappend occupied [list [expr {$centre - [to_dbu $period]}] [expr {$centre + [to_dbu $period]}]]
-  }
+  return $markers
 }
-set added_straps 0
-set added_vias 0
-foreach net [list $vdd $vss] {
-  set offset [dict get $offsets [$net getName]]
-  set shapes [grid_shapes $net]
-  set swire [lindex [$net getSWires] 0]
-  set m7 [dict get $shapes M7]
-  set m6 [dict get $shapes M6]
-  set m8 [dict get $shapes M8]
-  set via67 [via_named $shapes via6_7]
-  set via78 [via_named $shapes via7_8]
-  lassign [lindex $m7 0] x0 y_low x1 y_high
 
-  for {set x [expr {$m7_first + $offset}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $step}]} {
-    set centre [to_dbu $x]
-    set left [expr {$centre - [to_dbu [expr {$m7_width / 2}]]}]
-    set right [expr {$centre + [to_dbu [expr {$m7_width / 2}]]}]
-    if {$left < [$die xMin] + $spacing || $right > [$die xMax] - $spacing} continue
-    set clear 1
-    foreach span [concat $keepout $occupied] {
-      if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
-        set clear 0
-        break
-      }
-    }
-    if {!$clear} continue
+if {[dict size $touched]} {
+  set route_report [open $report.route.rpt w]
+  puts $route_report "$added cells added, $resized resized, $removed removed, [dict size $swapped] drivers on SLVT"
 
-    # a strap beyond the ends of the M6 straps, at the die's edges, would join nothing
-    set crossed 0
-    foreach box $m6 {
-      if {$left > [lindex $box 0] && $right < [lindex $box 2]} {
-        incr crossed
-      }
-    }
-    if {!$crossed} continue
-
-    odb::dbSBox_create $swire [$tech findLayer M7] $left $y_low $right $y_high STRIPE
-    incr added_straps
-    foreach box $m6 {
-      lassign $box bx0 by0 bx1 by1
-      if {$left > $bx0 && $right < $bx1} {
-        odb::dbSBox_create $swire $via67 $centre [expr {($by0 + $by1) / 2}] STRIPE
-        incr added_vias
-      }
-    }
-    foreach box $m8 {
-      lassign $box bx0 by0 bx1 by1
-      set middle [expr {($by0 + $by1) / 2}]
-      if {$left > $bx0 && $right < $bx1 && $middle > $y_low && $middle < $y_high} {
-        odb::dbSBox_create $swire $via78 $centre $middle STRIPE
-        incr added_vias
-      }
+  set clear {}
+  set margin [to_dbu 0.1]
+  foreach name [dict keys $replaced] {
+    set box [[$block findInst $name] getBBox]
+    lappend clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  write_def $report.held.def
+  set patches [read_patches $report.held.def]
+  file delete $report.held.def
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} {
+      incr wired
     }
   }
+  set held {}
+  set beside {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+    if {![hold_net $net $net_patches $clear]} {
+      lappend beside [$net getName]
+      dict set touched [$net getName] 1
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $route_report "[dict size $held] nets held, [llength $beside] beside the new cells routed again:"
+  puts $route_report "  [join $beside { }]"
+
+  # The router keeps its design between calls and does not see a net that is released later, so there is a
+  # single round. A marker that remains, or a pin without an access point (DRT-1231), stops the stage with the
+  # nets involved.
+  clear_access_points
+  set drc $report.drc.rpt
+  file delete $drc
+  set start [clock seconds]
+  set failed [catch {
+    tee -file $report.route.log [list detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1]
+  } message]
+  set seconds [expr {[clock seconds] - $start}]
+  set channel [open $report.route.log]
+  set log [read $channel]
+  close $channel
+  set iterations [regexp -all -inline {Number of violations = (\d+)} $log]
+  set peak 0
+  foreach {match megabytes} [regexp -all -inline {peak = ([\d.]+) \(MB\)} $log] {
+    set peak [expr {max($peak, $megabytes)}]
+  }
+  set markers [count_markers $drc]
+  if {[llength $iterations]} {
+    set markers [expr {max($markers, [lindex $iterations end])}]
+  }
+  puts $route_report "[dict size $touched] nets routed in $seconds s, peak [format %.0f $peak] MB"
+  puts $route_report "violations by iteration: [join [lmap {match count} $iterations {set count}] {, }]"
+  puts $route_report "markers at the end: $markers[expr {$failed ? ", stopped: $message" : ""}]"
+  if {$failed || $markers} {
+    puts $route_report "nets involved: [join [router_nets $log $drc] { }]"
+    close $route_report
+    error "eco: the router ends with $markers markers[expr {$failed ? " ($message)" : ""}], see $report.route.rpt"
+  }
+  close $route_report
+  foreach name [dict keys $held] {
+    release_net $name
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed != $wired} {
+    error "eco: $routed nets have wires after the route, $wired before"
+  }
+
+  # fill, then the supplies of the new cells
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 }
-puts "grid: $added_straps M7 straps and $added_vias vias added"
-
-# the M8 pair over the top rows, joined to every M9 strap above and M7 strap below of its net
-set added_vias 0
-foreach net [list $vdd $vss] centre [list 121.9 124.3] {
-  set shapes [grid_shapes $net]
-  set swire [lindex [$net getSWires] 0]
-  set via78 [via_named $shapes via7_8]
-  set via89 [via_named $shapes via8_9]
-  lassign [lindex [dict get $shapes M8] 0] x_low y0 x_high y1
-  set middle [to_dbu $centre]
-  set half [expr {($y1 - $y0) / 2}]
-  odb::dbSBox_create $swire [$tech findLayer M8] $x_low [expr {$middle - $half}] $x_high [expr {$middle + $half}] STRIPE
-  foreach box [dict get $shapes M9] {
-    lassign $box bx0 by0 bx1 by1
-    odb::dbSBox_create $swire $via89 [expr {($bx0 + $bx1) / 2}] $middle STRIPE
-    incr added_vias
-  }
-  foreach box [dict get $shapes M7] {
-    lassign $box bx0 by0 bx1 by1
-    if {$middle + $half < $by1} {
-      odb::dbSBox_create $swire $via78 [expr {($bx0 + $bx1) / 2}] $middle STRIPE
-      incr added_vias
-    }
-  }
-}
-puts "grid: M8 pair over the top rows with $added_vias vias"
 
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_db $::env(STAGE_OUTPUT)
+
+# the repaired design, extracted again
+extract $::env(STAGE_OUTPUT) $report.after
+set text [timing_report $report.after.rpt]
+set misses [violators $text]
+puts "eco: after the repair [llength $misses] electrical misses under $slew_limit ps,\
+  setup [worst_slack max] ps, hold [worst_slack min] ps"
