@@ -3,61 +3,82 @@ Presteigne-FRX integration
 
 Presteigne-FRX is handed to the top level as a hard macro, one instance per fabric port and 32 in the switch
 ASIC. Its ports and registers are specified in *Presteigne-FRX interface*, and its floorplan and budgets in
-*Presteigne-FRX specification*. These notes list what the top must provide and what it may rely on.
+*Presteigne-FRX specification*. These notes give what the top must provide and what it may rely on.
 
 The macro is built with ``FORNEY_UNITS`` at 3. The parameter sets no port, and a cell with more than three
 erased data planes leaves as a lost cell.
 
-Views
------
+Figures that come from a build are collected under Build figures at the end, each with the run that made it,
+so that a new database changes only that table. The sections before it give the rules, which do not change
+with the database.
+
+Outline and pins
+----------------
+
+The macro is 183.384 um wide and 130.950 um tall, with its origin at the lower left corner. Every signal pin
+sits on the die edge, 0.096 um deep. The outline and the pin edges are fixed. The pin positions below are
+those of the database named under Build figures, and the top check holds the LEF to them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 12 10 56
 
-   * - view
-     - content
-   * - GDS
-     - the routed block with the memories' layout
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 that leave the reserved M7 tracks open, and the supply
-       pins on M9
-   * - Liberty, SS and FF
-     - timing models at the two sign-off corners, each written in its own session from constraints without
-       driving cells, so that no arc holds a port driver
-   * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics of the routed block at each corner, for flat timing at the top
-   * - SDC
-     - the block's functional and shift constraints
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``plP_data``, ``plP_valid``, ``plP_sos``
+     - west
+     - M4
+     - in plane order from north to south, each plane's 34 pins within a band of 12.8 um (plane 0 at
+       y = 118.0 to 130.8 um, plane 9 at y = 0.2 to 12.9 um)
+   * - ``eg_*``
+     - east
+     - M4
+     - 212 pins from y = 0.3 to 130.6 um
+   * - ``scan_in``, ``scan_en``, ``rst_n``
+     - south
+     - M5
+     - x = 1.5 to 53.5 um
+   * - ``clk``, ``axi_clk``
+     - south
+     - M5
+     - next to each other at x = 89.9 and 93.5 um
+   * - ``axi_rst_n``, ``s_axi_*``
+     - south
+     - M5
+     - x = 101.2 to 164.7 um, in front of the control and status block
+   * - ``scan_out``
+     - south
+     - M5
+     - x = 165.6 to 182.8 um
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - supply straps (see Supplies)
 
-The memory model has only a typical timing view, so the block's constraints derate its arcs by 10%. The
-Liberty views carry no derate of their own (``write_timing_model`` applies none), and no path between a
-port and a register passes through a memory pin, so the derate reaches the top only through the handed-off
-SDC. Each Liberty view gives one clock-to-output table per output, from the latest path, so at FF it can be
-up to 47 ps later than the earliest path (``s_axi_arready``; 13.8 ps on ``eg_valid``), and a hold check at
-the top against it is optimistic by that much. Flat timing with the netlist, SPEF and SDC has no such
-error. The LEF leaves a band of 0.096 um open on M7 around each reserved track, and the two SPEF files are
-equal because the platform gives one RC corner. The SDC is written resolved, without the sign-off helper
-that the block's own constraints source, and its port budgets name the clock pins of two registers inside
-the block as reference pins, so it serves only with the block's own netlist. The views are built by ``make views`` from the routed
-database, each read back after it is written, and until the block signs off they come from its best routed
-run, which the README names.
+The link receivers of the top must abut the west edge beside their plane's pins. The switch core lies across
+the die from the east edge, and the AXI4-Lite master, the clock controller and the reset and test logic are
+reached from the south edge.
 
 Clocks
 ------
 
 ``clk`` (1.125 GHz) and ``axi_clk`` (562.5 MHz) must both come from the top's clock controller, from the same
 source, with ``axi_clk`` rising with every second rising edge of ``clk``. The block has no divider and treats
-paths between the two clocks as paths of one core period. The skew between the ``clk`` and ``axi_clk``
-pins must be at most 10 ps at each corner, and the top must check it at every instance. The block's
-constraints already add those 10 ps to the uncertainty of its crossing paths. Both pins sit together at the
-middle of the south edge.
+paths between the two clocks as paths of one core period. The skew between the ``clk`` and ``axi_clk`` pins
+must be at most 10 ps at every corner, and the top must check it at every instance. The block's constraints
+already add those 10 ps to the uncertainty of its paths between the domains (37 ps for setup, 18 ps for
+hold).
 
-The block's core tree has an insertion of 343 ps at SS and 206 ps at FF (mean over the flops) and
-its ``axi_clk`` tree is padded to match. The top balances its registers on the block's ports against the
-latency that the Liberty views give.
+Each clock pin drives a tree of its own inside the block, and the ``axi_clk`` tree is padded at its root to
+the insertion delay of the core tree. The insertion delays at SS and FF are given under Build figures, as the
+mean over the flops and as the least and greatest arrival at any sink. The Liberty views carry the least and
+greatest as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, and OpenROAD's
+``clock_tree_synthesis`` takes them as the macro's insertion delay unless ``-no_insertion_delay`` is given.
+The top balances the registers that talk to the block's ports against the arrival at the ``clk`` pin plus the
+block's mean insertion, because the block's port budgets count from that mean. A register of the top that
+is off that balance by some amount takes it from its own part of the port budget.
 
 Resets
 ------
@@ -67,7 +88,12 @@ at the pin, and each passes through a two-flop synchroniser inside the block. Ea
 least four cycles of its clock. They may be released in either order, and either may be applied alone in
 operation. The register interface takes no transfer while either domain is in reset, and it stays silent
 rather than answering with an error. A core reset stops it from the first ``axi_clk`` edge at least four
-``clk`` edges after ``rst_n`` is sampled low, as the interface specification gives under Clocks and resets.
+``clk`` edges after ``rst_n`` is sampled low, as *Presteigne-FRX interface*, Clocks and resets, gives.
+
+In the block's constraints the reset pins are timed only by a bound of 445 ps from the pin to the first
+synchroniser stage, with no hold check, and the top needs no timing relation between a reset and either
+clock. The Liberty views still give each reset pin the plain setup check of that stage against its clock
+pin, which a top that drives the resets from unrelated logic leaves out of its timing.
 
 Port timing
 -----------
@@ -84,45 +110,306 @@ registers. The top must meet the external part.
      - external delay
    * - ``plP_data``, ``plP_valid``, ``plP_sos``
      - ``clk``
-     - inputs arrive at most 355 ps after the edge (link receivers abut the west edge)
+     - inputs arrive at most 355 ps after the edge
    * - ``eg_data``, ``eg_seq``, ``eg_lost``, ``eg_last``, ``eg_valid``
      - ``clk``
-     - outputs are valid 444 ps after the edge, leaving 445 ps for the route to the switch core across the
-       die
+     - outputs are valid 444 ps after the edge, leaving 445 ps for the route to the switch core
    * - ``eg_ready``
      - ``clk``
      - arrives at most 445 ps after the edge
    * - ``s_axi_*``
      - ``axi_clk``
      - 890 ps in each direction, of the 1,778 ps period
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - shift clock
-     - 2.0 ns, half of the 4.0 ns shift period
+   * - ``scan_in``, ``scan_out``
+     - own clock of the chain
+     - 444.5 ps in functional mode, 2.0 ns in shift mode
+   * - ``scan_en``
+     - ``clk``
+     - 88.9 ps in functional mode, where it changes only between shift and capture
 
 Hold is met with a minimum external delay of 0. Each output comes straight from a register, and no input
-reaches an output through logic alone. The drivers and loads assumed at the ports are given in the
-specification's table of drivers and loads.
+reaches an output through logic alone.
 
-Physical
+The block was closed with the drivers and loads below, which stand for the neighbours (*Presteigne-FRX
+specification*, Drivers and loads). A driver weaker than the one given, or a load larger, moves the port's
+timing and must be checked at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 36
+
+   * - ports
+     - driver
+     - load
+     - stands for
+   * - ``plP_*``
+     - BUFx2
+     - 3.5 fF
+     - link receiver abutting the west edge
+   * - ``eg_*`` outputs
+     -
+     - 53 fF
+     - 300 um of wire and a BUFx4 input
+   * - ``eg_ready``
+     - BUFx4
+     - 52 fF
+     - the same wire, driven by the switch core
+   * - ``s_axi_*`` inputs, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``
+     - BUFx2
+     - 17 fF
+     - 100 um of wire
+   * - ``s_axi_*`` outputs, ``scan_out``
+     -
+     - 18 fF
+     - 100 um of wire and a BUFx2 input
+   * - ``clk``, ``axi_clk``
+     - BUFx4
+     - 3.5 fF
+     - leaf of the top's clock tree at the pin
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track is reserved for the top's routes across the block. Counted from the block's origin, the
+reserved tracks lie at x = 0.016 + 0.192k um, the first M7 track (offset 0.016 um, pitch 0.064 um) and every
+third after it, 956 tracks in all. The block keeps its own signal and supply shapes off them, and the LEF
+leaves a band of 0.096 um open on M7 around each (the track's wire and the M7 spacing on either side). The
+top must place the block in its own orientation (R0), at an x origin that is a multiple of 0.192 um in the
+top's coordinates, with the top's M7 tracks at the same offset and pitch, so that these tracks fall on the
+top's own reserved tracks.
+
+Below M7 and on M8 the LEF obstructs the whole outline. M9 holds only the supply pins.
+
+Supplies
 --------
 
-The plane pins are on the west edge in plane order from north to south, the egress pins on the east edge, and
-the AXI4-Lite, clock, reset and scan pins on the south edge. The top's link receivers must abut the west edge
-next to their plane's pins.
+The block has one supply, ``VDD`` and ``VSS``, on M9 straps over the whole block, where the top connects its
+grid. M8 and M9 carry power only.
 
-The block leaves every third M7 track free for the top's routes across it. The reserved tracks lie at
-x = 0.016 + 0.192k um from the block's origin, the first of the M7 tracks (offset 0.016 um, pitch 0.064 um)
-and every third after it. The top must place the block, unmirrored in x, at an origin that puts these tracks
-on the top's reserved tracks.
-
-M8 and M9 carry power. The block's supply pins are on M9, where the top connects its grid to them.
-The static drop limit of 3% per rail is shared between the levels because their drops add. The block keeps its
-own drop, from its M9 pins to the cell rails, within 1%, with 2.5 mW assumed for each memory. The top must
-keep the drop from its bumps to the block's M9 pins within 2%.
+The static drop limit of 3% per rail is shared between the levels, because their drops add. The
+specification keeps 1% for the block, from its M9 pins to the cell rails, with 2.5 mW assumed for each memory,
+and 2% for the top, from its bumps to those pins. The block's own drop is over that share (see Build
+figures), so until the block is mended the top has only the rest of the 3% on each rail (1.17% on VSS).
 
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[14:0]`` and ``scan_out[14:0]`` in the core domain and
-``scan_in[15]`` and ``scan_out[15]`` in the register domain, with ``scan_en`` common to all. The top drives
-``scan_en`` low in functional operation. In shift mode both clock pins run at 4.0 ns.
+The block has full scan in 16 chains. Chains 0 to 14 hold the core domain's flops and shift on ``clk``, and
+chain 15 holds the register domain's flops and shifts on ``axi_clk``. ``scan_in[c]`` and ``scan_out[c]`` are
+the ends of chain c, and ``scan_en`` is common to all.
+
+In shift mode the top holds ``scan_en`` high, which selects the scan input of every flop and opens every
+clock gate through its test pin, and runs both clock pins at 4.0 ns, rising together. Every stage takes the inverted output of the stage ahead of it (the scan
+flop has only QN), so a chain of odd length delivers the complement of what entered it. The chains were
+stitched after the clock tree and their order changes with every database. The lengths under Build figures
+belong to the current one. No test patterns are delivered. ``make scan_shift`` flushes every chain of a
+stitched database in simulation, with both resets held high.
+
+In operation ``scan_en`` must be low.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - the routed block with the memories' layout
+   * - LEF (views/frx.lef)
+     - abstract with pins, obstructions on M1 to M8 that leave the reserved M7 tracks open, and the supply
+       pins on M9
+   * - Liberty, SS and FF (views/frx_slow.lib, views/frx_fast.lib)
+     - timing models at the two sign-off corners, each written in its own session
+   * - netlist
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF, SS and FF
+     - parasitics of the routed block, for flat timing at the top. The two files are equal, because the
+       platform gives one RC corner.
+   * - SDC (views/frx_func.sdc, views/frx_shift.sdc)
+     - the block's functional and shift constraints, resolved
+
+The LEF, the two Liberty views and the two SDC files are kept under views/. Each begins with a comment
+naming the script that made it. The GDS, netlist and SPEF are built from the database and not committed.
+
+Timing models
+~~~~~~~~~~~~~
+
+The slow view serves setup at the top and the fast view serves hold. Each output has one clock-to-output
+table against its clock pin. In the slow view it holds the latest path of the output at SS, and in the fast
+view the earliest path at FF, so that neither check at the top is optimistic. Each input has a setup and a
+hold constraint against each clock pin whose registers it reaches, in both views, from the latest data path
+for setup and the earliest for hold. The fast view's clock-to-output is too early for a setup check at FF and
+the slow view's too late for a hold check at SS, so those two checks at the outputs are left to flat timing.
+
+The views include the block's derate of 5%. The slow view's clock-to-output is the latest path with the late
+derate throughout and the fast view's the earliest with the early derate, and each setup and hold constraint
+takes its data path and the capturing clock path inside the block with the derates that flat timing gives
+them. The top must therefore not derate the block's arcs again, and sets the cell derate of each frx instance
+to 1.0. A top that derates them anyway is pessimistic by another 5% on the outputs, never optimistic. The memory model has only a typical view, so the block's constraints derate the
+memories by 10%. No path between a port and a register passes through a memory, which the session that
+writes each view checks, so that derate reaches no table of the views. It reaches the top only through flat
+timing with the handed-off SDC.
+
+The tables come from a script of the project (flow/scripts/views/tables.tcl) rather than from
+``write_timing_model`` alone. OpenSTA's ``write_timing_model`` gives each output its latest path at every
+corner and applies no derate. It also keeps the parasitics that it reduced before setting each load, so its
+clock-to-output grows too little with the load (12 ps short at 184 fF on ``eg_valid`` at FF). The script keeps
+the model's structure and its load index for each output, and times each output again at every load of the
+index, on parasitics read after the load is set. The setup and hold constraints are single values, so each
+is taken for the input edge that errs on the safe side. Hold is taken for an ideal edge. Setup is taken with
+the driver of Port timing on the input, and because OpenSTA places a driver's delay on the path rather than
+on the port's arrival, it also holds that delay, a few ps, which the top then counts twice. A driver much
+weaker than that of Port timing makes setup optimistic. Without derates and drivers the script's constraints
+must equal the model's within 0.5 ps, and its clock-to-output at the smallest load of each output the
+model's within 1.5 ps (the model's own error there is under 1 ps). The view session checks both before it
+writes the view.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC is written resolved, without the sign-off helper that the block's own constraints source. Its port
+budgets name the clock pins of two registers inside the block as reference pins, so it serves only with the
+block's own netlist, for flat timing at the top.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` builds every view from the routed database, one corner a session, and reads each back: the
+Liberty views against the netlist's ports and against the paths of the session that wrote them, the
+netlist with both SPEF files and the SDC against the flow's own slacks, the LEF against the pins, the
+obstructions and the reserved tracks, and the GDS against the LEF's outline. ``make views_fault`` plants a
+fault in each view and shows that its check fails. ``make views_commit`` copies the checked LEF, Liberty and
+SDC files to views/, and the whole sign-off run compares the committed files with the ones that ``make
+signoff`` builds again (signoff/frx.toml, rebuilt).
+
+``make top_check`` reads the views as the top would. A top with one frx instance from its LEF and Liberty and
+one port on each of its pins is timed at SS and at FF, each corner in a session of its own, with the drivers,
+loads and budgets of Port timing and no uncertainty. The same constraints are then applied to the block's
+netlist with its SPEF and its own derates. For setup at SS and for hold at FF, the slack from the views may
+lie at most 1 ps above the flat slack at any port and at most 5 ps below it. The budgets of this check count
+from the clock pins rather than from the mean arrival, so its slacks are no sign-off figures and only their
+differences count. The top also places the block at an origin on the reserved tracks' period and
+checks that every pin of the LEF lies where the routed block has it and on the edge that the interface gives.
+``make top_check_fault`` shows it failing on the slow view handed off as the fast one and on a pin of the LEF
+moved by 2 um.
+
+Build figures
+-------------
+
+The figures below come from build/flow_b, the routed database made by the flow scripts of the tree of commit
+38455c9, unless the last column names a run record. The views and the top check were built from it with
+``make views`` and ``make top_check`` (FLOW_DIR=build/flow_b). A new database changes all of them, and they
+are refreshed from the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - ``core_clk`` insertion, mean over its flops
+     - 300.8 ps
+     - 187.2 ps
+     - work/frx_slow.clocks and work/frx_fast.clocks in the views' folder
+   * - ``axi_clk`` insertion, mean over its flops
+     - 334.1 ps
+     - 192.6 ps
+     - the same
+   * - ``clk`` pin, least and greatest sink arrival (rising, no derate)
+     - 229.3 and 357.4 ps
+     - 143.2 and 220.3 ps
+     - clock tree path arcs of the Liberty views
+   * - ``axi_clk`` pin, least and greatest sink arrival (rising, no derate)
+     - 324.1 and 343.8 ps
+     - 187.2 and 198.3 ps
+     - the same
+   * - ``eg_valid`` clock-to-output at 2.88 fF, earliest and latest
+     - 419.4 and 492.0 ps
+     - 251.0 and 291.8 ps
+     - work/frx_slow.paths and work/frx_fast.paths in the views' folder
+   * - ``s_axi_arready`` clock-to-output at 2.88 fF, earliest and latest
+     - 444.4 and 585.5 ps
+     - 249.1 and 324.7 ps
+     - the same
+   * - block's own static drop, VSS and VDD
+     - 1.83% and 1.63%
+     -
+     - runs/signoff.rst
+   * - power on the workload at 889 ps
+     - 117.09 mW
+     -
+     - runs/signoff.rst
+
+The clock-to-output figures include the 5% derate. The view holds the latest at SS and the earliest at FF,
+where ``write_timing_model`` alone gave 277.7 ps for ``eg_valid`` and 308.9 ps for ``s_axi_arready`` (the
+latest path, without derate). The earliest path without derate is 264.2 ps and 262.2 ps, so a hold check at
+the top against the model alone would have been optimistic by up to 13.8 ps and 47.0 ps on these two
+outputs, before the derate.
+
+The scan chains of the same database are stitched as below. A chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 7
+     - ``clk``
+     - 590, 603, 596, 592, 603, 585, 607, 598
+   * - 8 to 14
+     - ``clk``
+     - 594, 595, 595, 597, 600, 587, 600
+   * - 15
+     - ``axi_clk``
+     - 79
+
+``make top_check`` on the same views gives the differences below, in ps, as the slack from the views less the
+flat slack (positive where the views are optimistic), over the ports of each group. Setup is judged at SS and
+hold at FF. The other two columns show why each view serves one check only. The clock and reset pins, the
+19 write data inputs that no register reads and the two constant response bits have no path and are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - ports
+     - count
+     - setup, SS
+     - hold, FF
+     - hold, SS
+     - setup, FF
+   * - ``plP_*`` inputs
+     - 340
+     - -4.8 to -1.7
+     - -1.4 to -0.9
+     - -3.5 to -1.8
+     - -2.8 to -1.0
+   * - ``eg_ready``, ``s_axi_*`` and scan inputs
+     - 56
+     - -4.0 to -1.5
+     - -1.1 to -0.5
+     - -2.5 to -1.3
+     - -2.5 to -0.9
+   * - ``eg_*`` outputs
+     - 211
+     - -0.7 to -0.1
+     - 0.0 to 0.6
+     - 69.7 to 78.4
+     - 38.2 to 43.1
+   * - ``s_axi_*`` and ``scan_out`` outputs
+     - 55
+     - -0.7 to 0.0
+     - -0.1 to 0.5
+     - 66.1 to 126.7
+     - 34.7 to 72.0
+
+With the views that ``write_timing_model`` gave alone, the same check found the slow view optimistic for
+setup by up to 43.8 ps on the inputs and 31.2 ps on the outputs, and the fast view optimistic for hold by up
+to 16.3 ps on the inputs and 57.1 ps on ``s_axi_arready``.

@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks ir_budget ir_budget_fault
-own_checks: clock_report scan_shift layout_checks reset_x
+own_checks: clock_report scan_shift layout_checks reset_x top_check
 
 # The block's own drop is judged against its 1% budget from the sign-off's ir figures, so it runs after it.
 # The own checks run beside the sign-off, on two threads against its eight, and their log is shown after it.

@@ -37,10 +37,10 @@ $(VIEWS_DIR)/work/netlist.hash: FORCE
 
 # views
 $(VIEWS_DIR)/frx_%.lib $(VIEWS_DIR)/frx_%.spef $(VIEWS_DIR)/work/frx_%.driven.lib: $(VIEWS_DIR)/work/database.hash \
-  $(VIEWS_SCRIPTS)/open.tcl $(VIEWS_SCRIPTS)/corner.tcl flow/frx_func.sdc
+  $(VIEWS_SCRIPTS)/open.tcl $(VIEWS_SCRIPTS)/corner.tcl $(VIEWS_SCRIPTS)/tables.tcl flow/frx_func.sdc
 	$(call views_session,corner_$*,VIEWS_CORNERS=$*,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/corner.tcl)
 
-$(VIEWS_DIR)/frx.lef $(VIEWS_DIR)/frx.v $(VIEWS_DIR)/work/frx.abstract.lef &: $(VIEWS_DIR)/work/database.hash \
+$(VIEWS_DIR)/frx.lef $(VIEWS_DIR)/frx.v $(VIEWS_DIR)/work/frx.abstract.lef $(VIEWS_DIR)/work/frx.pins &: $(VIEWS_DIR)/work/database.hash \
   $(VIEWS_SCRIPTS)/open.tcl $(VIEWS_SCRIPTS)/design.tcl
 	$(call views_session,design,VIEWS_CORNERS=,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/design.tcl)
 
@@ -113,6 +113,7 @@ views_fault: views_build $(VIEWS_PORTS)
 	$(call views_expect,liberty_truncated,frx_slow.lib.*(syntax|error|line),$(call views_check_liberty,$$F/truncated_liberty)) \
 	$(call views_expect,liberty_driven,^FAIL slow_no_driver ,$(call views_check_liberty,$$F/driven_liberty)) \
 	$(call views_expect,liberty_mixed_corners,^FAIL fast_below_slow ,$(call views_check_liberty,$$F/mixed_corners)) \
+	$(call views_expect,liberty_latest_at_fast,^FAIL fast_earliest .*eg_valid,$(call views_check_liberty,$$F/latest_at_fast)) \
 	$(call views_expect,spef_missing_net,^FAIL slow_parasitics .*nets missing,$(call views_check_func,$$F/missing_net)) \
 	$(call views_expect,sdc_unresolved,^FAIL func_standalone ,$(call views_check_func,$$F/unresolved_sdc)) \
 	$(call views_expect,lef_abstract,^FAIL reserved_m7 ,$(call views_check_lef,$$F/abstract_lef)) \
@@ -120,3 +121,18 @@ views_fault: views_build $(VIEWS_PORTS)
 	$(call views_expect,gds_truncated,frx.gds cannot be read,$(call views_check_gds,$$F/truncated_gds)) \
 	if [ $$missed -gt 0 ]; then echo "view faults: $$missed missed"; exit 1; fi; \
 	echo "view faults: all caught"
+
+# The views that the top reads are committed under views/, and the whole sign-off compares them with the ones
+# that make signoff builds again (signoff/frx.toml, rebuilt). The GDS, netlist and SPEF stay in the build,
+# since the repository keeps no layout, netlist or parasitics.
+VIEWS_COMMITTED := frx.lef frx_slow.lib frx_fast.lib frx_func.sdc frx_shift.sdc
+
+.PHONY: views_commit views_signoff
+views_commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	@echo "views/ holds the views of $(VIEWS_DB)"
+
+signoff: views_signoff
+views_signoff: $(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory views

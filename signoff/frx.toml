@@ -119,3 +119,16 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.890]
 output_ns = [0.0, 0.890]
+
+# hand-off views that the top reads, committed by make views_commit and built again by make views
+[[rebuilt]]
+committed = "views/frx.lef"
+built = "build/views/frx.lef"
+
+[[rebuilt]]
+committed = "views/frx_*.lib"
+built = "build/views/frx_*.lib"
+
+[[rebuilt]]
+committed = "views/frx_*.sdc"
+built = "build/views/frx_*.sdc"

@@ -61,15 +61,41 @@ foreach corner $::env(VIEWS_CORNERS) {
   check ${corner}_supplies [expr {[lsort $supplies] eq {{VDD primary_power} {VSS primary_ground}}}] \
     "supply pins [join $supplies {, }]"
 
-  # The driven reference was written with the SDC's port drivers. A view that kept them would match it.
-  set arcs($corner) [output_arcs $library]
+  # The driven reference was written with the SDC's port drivers. A model that kept them would match it.
+  set model [output_arcs [view $views/work/frx_$corner.model.lib]]
   set driven [output_arcs [view $views/work/frx_$corner.driven.lib]]
   set key {eg_valid clk cell_rise}
-  if {[dict exists $arcs($corner) $key] && [dict exists $driven $key]} {
+  if {[dict exists $model $key] && [dict exists $driven $key]} {
     puts [format "note %-22s %s ps from clk at the smallest load, %s ps with the SDC's drivers" ${corner}_eg_valid \
-      [lindex [dict get $arcs($corner) $key] 0] [lindex [dict get $driven $key] 0]]
+      [lindex [dict get $model $key] 0] [lindex [dict get $driven $key] 0]]
   }
-  faster ${corner}_no_driver $arcs($corner) $driven 1.0
+  faster ${corner}_no_driver $model $driven 1.0
+
+  # At the smallest load each clock-to-output table holds the earliest path at the fast corner and the latest
+  # at the slow one, as the session that wrote the view measured them.
+  set arcs($corner) [output_arcs $library]
+  set side [dict get {fast earliest slow latest} $corner]
+  set stream [open [view $views/work/frx_$corner.paths]]
+  gets $stream
+  set wrong {}
+  set count 0
+  while {[gets $stream line] >= 0} {
+    lassign $line pin related type edge earliest latest
+    if {$type ne "rising_edge"} {
+      continue
+    }
+    incr count
+    set key [list $pin $related cell_$edge]
+    set expected [expr {$side eq "earliest" ? $earliest : $latest}]
+    if {![dict exists $arcs($corner) $key]} {
+      lappend wrong "[join $key /] missing"
+    } elseif {abs([lindex [dict get $arcs($corner) $key] 0] - $expected) > 0.01} {
+      lappend wrong "[join $key /] [lindex [dict get $arcs($corner) $key] 0], $side $expected"
+    }
+  }
+  close $stream
+  check ${corner}_$side [expr {$count && ![llength $wrong]}] \
+    "$count clock-to-output tables against the $side paths[expr {[llength $wrong] ? ": " : ""}][join [lrange $wrong 0 2] {, }]"
 }
 
 # The fast view must be faster everywhere, which a session with both corners loaded would spoil.

@@ -13,15 +13,34 @@ folder() {
   done
 }
 
-folder truncated_liberty frx_fast.lib work/frx_slow.driven.lib work/frx_fast.driven.lib
+liberty_work="work/frx_slow.driven.lib work/frx_fast.driven.lib work/frx_slow.model.lib work/frx_fast.model.lib
+  work/frx_slow.paths work/frx_fast.paths"
+
+folder truncated_liberty frx_fast.lib $liberty_work
 head -n $(($(wc -l < "$good/frx_slow.lib") / 2)) "$good/frx_slow.lib" > "$faults/truncated_liberty/frx_slow.lib"
 
-folder driven_liberty frx_fast.lib work/frx_slow.driven.lib work/frx_fast.driven.lib
-cp "$good/work/frx_slow.driven.lib" "$faults/driven_liberty/frx_slow.lib"
+# a model written with the SDC's drivers
+folder driven_liberty frx_slow.lib frx_fast.lib $liberty_work
+rm "$faults/driven_liberty/work/frx_slow.model.lib"
+cp "$good/work/frx_slow.driven.lib" "$faults/driven_liberty/work/frx_slow.model.lib"
 
 # the slow view handed off as the fast one, as a session with both corners loaded gives it
-folder mixed_corners frx_slow.lib work/frx_slow.driven.lib work/frx_fast.driven.lib
+folder mixed_corners frx_slow.lib $liberty_work
 sed 's/^library (frx_slow)/library (frx_fast)/' "$good/frx_slow.lib" > "$faults/mixed_corners/frx_fast.lib"
+
+# the fast view with the clock-to-output of eg_valid from its latest path, as write_timing_model gives it
+folder latest_at_fast frx_slow.lib $liberty_work
+awk -v model="$good/work/frx_fast.model.lib" '
+  BEGIN {
+    while ((getline line < model) > 0) {
+      if (line ~ /pin\("eg_valid"\)/) found = 1
+      if (found && line ~ /^ *values/ && latest == "") latest = line
+    }
+  }
+  /pin\("eg_valid"\)/ { held = 1 }
+  held && /^ *values/ { print latest; held = 0; next }
+  { print }
+' "$good/frx_fast.lib" > "$faults/latest_at_fast/frx_fast.lib"
 
 # the first net with a load left out of the slow parasitics
 folder missing_net frx.v frx_fast.spef frx_func.sdc work/frx_func.slack
