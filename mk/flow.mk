@@ -78,7 +78,8 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 $(eval $(call flow_stage,10_cts,cts,9_repair,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,11_stitch,scan_stitch,10_cts,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,12_route,route,11_stitch))
-$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl))
+$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/strap_ends.tcl))
 
 route: $(FLOW_DIR)/final.gds
 

@@ -88,6 +88,9 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_terms $net]
 }
 
+source flow/scripts/strap_ends.tcl
+puts "eco: [lengthen_strap_ends] M7 strap ends lengthened past their V7 arrays"
+
 # The global router follows the changes from here, so that the nets they change get new guides. The other
 # nets keep the guides and wires of the route stage.
 global_route -start_incremental
@@ -419,10 +422,10 @@ if {[dict size $touched]} {
   write_def $report.held.def
   set patches [read_patches $report.held.def]
   file delete $report.held.def
-  set wired 0
+  set wired {}
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} {
-      incr wired
+      dict set wired [$net getName] 1
     }
   }
   set held {}
@@ -474,14 +477,25 @@ if {[dict size $touched]} {
   foreach name [dict keys $held] {
     release_net $name
   }
-  set routed 0
+  # every net that had a wire, or was to be routed, must have one; a net that the router wired besides is
+  # listed in the route report
+  set lost {}
+  set gained {}
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      incr routed
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      if {[dict exists $wired $name]} {
+        lappend lost $name
+      }
+    } elseif {![dict exists $wired $name]} {
+      lappend gained $name
     }
   }
-  if {$routed != $wired} {
-    error "eco: $routed nets have wires after the route, $wired before"
+  set route_report [open $report.route.rpt a]
+  puts $route_report "nets wired by the router besides those routed: [llength $gained] [lrange $gained 0 19]"
+  close $route_report
+  if {[llength $lost]} {
+    error "eco: [llength $lost] nets lost their wires in the route: [lrange $lost 0 19]"
   }
 
   # fill, then the supplies of the new cells
