@@ -80,6 +80,7 @@ $(eval $(call flow_stage,11_stitch,scan_stitch,10_cts,flow/scripts/clock_balance
 $(eval $(call flow_stage,12_route,route,11_stitch))
 $(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/strap_ends.tcl))
+$(eval $(call flow_stage,14_names,names,13_eco))
 
 route: $(FLOW_DIR)/final.gds
 
@@ -93,13 +94,13 @@ clock_report_stitch: $(FLOW_DIR)/11_stitch.odb
 	    || { tail -20 $(FLOW_DIR)/clock_stitch_$$corner.log; exit 1; }; \
 	done
 
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/13_eco.odb
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/14_names.odb
 	FLOW_VARS=$(FLOW_DIR)/vars.tcl EXTRACT_DB=$< EXTRACT_SPEF=$@.partial \
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/extract.tcl > $(FLOW_DIR)/final_spef.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/final_spef.log; exit 1; }
 	mv $@.partial $@
 
-clock_report: $(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/final.spef clock_report_stitch
+clock_report: $(FLOW_DIR)/14_names.odb $(FLOW_DIR)/final.spef clock_report_stitch
 	for corner in slow fast; do \
 	  FLOW_VARS=$(FLOW_DIR)/vars.tcl CLOCK_DB=$< SPEF=$(FLOW_DIR)/final.spef CLOCK_CORNER=$$corner \
 	    REPORT=$(FLOW_DIR)/clock_$$corner.rpt \
@@ -110,7 +111,7 @@ clock_report: $(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/final.spef clock_report_stitch
 # KLayout finds the LEF files relative to the DEF's folder, so the technology file is written for that folder;
 # with wrong paths the GDS loses its vias with only a warning.
 FLOW_PRINT = $$($(FLOW_ORFS) print-$(1) | sed 's/^$(1)://')
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_eco.odb
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/14_names.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/frx.lyt --reference-dir $(FLOW_DIR) \
 	  --lef-files $(call FLOW_PRINT,TECH_LEF) $(call FLOW_PRINT,SC_LEF) $(call FLOW_PRINT,ADDITIONAL_LEFS)
