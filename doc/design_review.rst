@@ -111,14 +111,14 @@ a run that does not exist yet, the first full pass through clock tree and routin
      - The padding is checked at SS and FF, and hold repair is budgeted on the crossing paths. The memories'
        clock is a tap of the core tree.
      - the project's clock skew script at both corners, sign-off hold at FF
-     - to come
+     - open: +26.7 and +17.9 ps on the final database, see P3
    * - R10
      - The memories' 800 input pins need about 50 ps of hold at FF, two to five hold buffers each, 1,600 to
        4,000 cells outside the estimate, adding delay on write and address paths.
      - minor
      - The memories are clocked about 60 ps ahead of the flops, which their setup slack allows.
      - clock tree run record (hold buffers on memory pins)
-     - to come
+     - now: 55.7 to 64.6 ps ahead at SS on the final database; 418 hold buffers end on memory pins
    * - R11
      - The locked cell ceiling of 100,000 is twice the estimate, so a netlist 40% over plan passes the size
        check.
@@ -185,3 +185,121 @@ a run that does not exist yet, the first full pass through clock tree and routin
      - sign-off setup and hold of the crossing paths at SS and FF on the routed design, the top's skew check
        at each instance
      - to come
+
+Closure findings
+----------------
+
+A reading of the first routed block (SIGNOFF OPEN, clocks failing) and of its views gave findings P1 to P11.
+Each row names the run that shows it closed, or what is left. Figures at the stitch are from ``make
+clock_report`` (placement parasitics, one corner a session); figures after routing are from the whole sign-off
+run named in runs/signoff.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 23 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - Core tree skew was 93.1 ps at SS, and 52 of 8,942 port registers lay beyond 5% of the period from
+       core_clk's mean at sign-off (worst 46.1 ps against 44.45 ps). The reading blamed stage clock gates
+       placed far from their flops. That part was wrong: every gate stood within a few microns of its flops
+       and each gate group kept its own spread under 15 ps. Whole gate groups landed 45 ps before or after
+       the free tree, because the tree builder balances a gated branch against the free tree coarsely (depth
+       10 to 15 levels).
+     - serious
+     - After the tree is built, each gate group is trimmed to the core mean: a late gate climbs over the
+       buffers just above it (within 20 um), a lone buffer under a late gate is removed and the gate resized,
+       and an early gate gets a delay buffer, in rounds. Clustering stays with the builder's own search (20
+       sinks, 50 um), since 12 sinks and 30 um gave the same skew with 95 more buffers, and the builder's
+       -balance_levels option is obsolete and changed nothing.
+     - ``make clock_report`` on the stitched database, sign-off clocks (port skew)
+     - closed: 40.2 ps of skew at SS on the stitched database, 41.6 ps on the final one; sign-off clocks pass, worst register 21.0 ps from the mean against 44.45 ps (runs/signoff.rst)
+   * - P2
+     - Memory taps picked an existing tree net, leaving planes 1 to 3 only 31 to 39 ps ahead of the flops at
+       SS and planes 8 and 9 72 ps ahead, against 50 to 70 ps.
+     - minor
+     - Each memory has a branch of its own: a BUFx12f tap beside its clock pins, fed by a chain of delay
+       stages from a net of the free tree above the leaves, trimmed a stage and a size at a time to 60 ps
+       ahead at SS, at the tree stage and again after the stitch and its repair.
+     - ``make clock_report`` on the stitched database, ``make layout_checks``
+     - closed: 54.8 to 64.0 ps ahead at SS on the stitched database, 55.7 to 64.6 ps on the final one (runs/flow.rst)
+   * - P3
+     - The axi_clk padding was measured before the stitch and its repair and drifted to +14.9 ps at SS.
+     - minor
+     - The padding is redone after the last repair of the core tree and judged at SS and FF. The pads are
+       SLVT, whose delay falls from SS to FF by the core tree's share, where LVT pads left FF 11 ps behind.
+       The clock report now estimates its clock nets after reading the constraints, as the flow does (before,
+       they took the signal estimate and read axi_clk 5 ps later).
+     - ``make clock_report`` at SS and FF, ``make layout_checks``
+     - open: +5.3 and +9.2 ps at SS and FF on the stitched database; on the final database +26.7 and +17.9 ps, because the ECO stage judged the pads on an extraction that left their nets without parasitics (runs/flow.rst)
+   * - P4
+     - The grid stage built M7 straps 5.376 um apart and no M8 over the top 16 um of the core. The ECO stage
+       added 460 M7 straps and an M8 pair after routing, and the block's own drop was still 1.83%.
+     - serious
+     - The grid stage builds the whole grid, sized from the workload's current (Power and routing in the
+       specification). The ECO stage adds no supply shape.
+     - ``make grid_ir`` before placement, sign-off ir, ``make ir_budget``
+     - closed: 0.74% and 0.79% from make grid_ir before placement; 0.70% and 0.79% at sign-off. The ECO stage still lengthens 233 M7 strap ends by 40 nm past their V7 arrays, which the grid stage should do itself (runs/flow.rst)
+   * - P5
+     - 20 pins were over the 320 ps slew limit after routing, patched by SLVT swaps.
+     - minor
+     - repair_design keeps 20% of the slew limit at placement and at the stitch (where the scan hops are
+       repaired) and 15% at global route.
+     - sign-off electrical, the ECO stage's slew report
+     - closed: no pin over 288 ps after the ECO stage, worst 284.9 ps at sign-off; the stitch repaired 20 slew misses and the global route 5
+   * - P6
+     - 5,629 hold buffers, 9% of the routed cells.
+     - minor
+     - Expected to fall with P1, which it did not: balancing the gate groups left the count about where it was.
+       The strings follow input ports (the plane links and the register interface have a minimum input delay
+       of 0 against the mean clock arrival) and flop outputs on scan hops and on the plane receivers' own
+       registers. No change was made.
+     - ``11_stitch.hold_buffers.rpt``
+     - open: 5,986 hold buffers (9.7% of 61,833 cells); 2,291 follow input ports, 2,682 flop outputs (runs/flow.rst)
+   * - P7
+     - An incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage
+       could only swap Vt.
+     - minor
+     - The stage holds every untouched net as fixed special wiring while the detailed router routes the
+       changed nets and those with M1 or M2 wire beside a new cell, then gives the held nets their wires and
+       guides back and checks that no net lost its wire.
+     - ``13_eco.route.rpt``
+     - closed: on the final route, 11 cells added and 71 nets routed in 541 s, 0 markers (runs/flow.rst)
+   * - P8
+     - The recorded route ran stages 2 to 11 on 4 threads and the route on 8, and the recorded sign-off came
+       from a database that ``make signoff`` does not rebuild.
+     - minor
+     - Every stage runs on 8 threads (FLOW_THREADS), in CI's ``make place`` and in ``make signoff``, and the
+       figures come from one ``make signoff`` run.
+     - runs/flow.rst, runs/signoff.rst
+     - closed: runs/flow.rst, runs/signoff.rst
+   * - P9
+     - runs/final.png shows only metal.
+     - minor
+     - ``make unit_image`` draws the final database with the cells coloured by unit, the memories, and the
+       clock gates and tree buffers marked (runs/final_units.png).
+     - runs/final_units.png
+     - closed: runs/final_units.png
+   * - P10
+     - Each Liberty view gave one clock-to-output table per output from the latest path. At FF that was up to
+       47 ps later than the earliest path (s_axi_arready; 13.8 ps on eg_valid), so a hold check at the top
+       against it was optimistic.
+     - serious
+     - The corner sessions time every output at each load of its table: the earliest path in the FF view,
+       which the top uses for hold, and the latest in the SS view, with setup and hold of each input from
+       STA. The views include the block's 5% derate (doc/integration.rst).
+     - ``make top_check`` (views against flat timing at SS and FF), ``make views_fault``
+     - open: hold at FF within tolerance at every port; setup at SS 5.1 to 5.7 ps pessimistic on three plane inputs against the 5 ps allowed (runs/signoff.rst)
+   * - P11
+     - Each whole sign-off run judges 54 of the die's 266 DRC windows.
+     - minor
+     - The draw depends only on the seed. Seeds 1 to 94 were probed for their draws, and 15 of them draw
+       every window that any of them drew (scripts/drc_seeds.txt). ``make drc_windows`` runs those seeds on
+       the final GDS.
+     - ``make drc_windows``
+     - open: on the final GDS seed 9 drew one window other than recorded and found one M3.S.6 miss; the other 14 seeds were not run (runs/signoff.rst)

@@ -581,7 +581,10 @@ The M7 straps take 178 of the 1,910 free M7 tracks (9.3%): 68 over the full heig
 columns only, 5.7% of the free tracks' length. A strap wider than one track would need the 0.072 um spacing
 of wide M7 from the top's wires, which the 0.16 um between reserved wires cannot give. Before placement,
 ``make grid_ir`` puts this grid on the routed database of an earlier run and runs the sign-off's ir check on
-it: 0.74% on VSS and 0.79% on VDD, against 7.23% and 5.29% for the former grid.
+it: 0.74% on VSS and 0.79% on VDD, against 7.23% and 5.29% for the former grid. The sign-off run on the final
+block reads 0.70% and 0.79% (runs/signoff.rst), so the top keeps its 2%. The grid stage ends some M7 straps at
+the edge of the bottom M8 strap with 4 nm of M7 past the last V7 cut, against 11 nm, and the ECO stage
+lengthens those 233 ends by 40 nm along their own free track.
 
 Scan and Vt
 -----------

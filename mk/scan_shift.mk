@@ -1,6 +1,6 @@
-# scan shift through every chain of a stitched database, and the same check on injected faults
+# scan shift through every chain of the final database, and the same check on injected faults
 
-SCAN_DB ?= $(FLOW_DIR)/11_stitch.odb
+SCAN_DB ?= $(FLOW_DIR)/final.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/11_stitch.chains
 SCAN_THREADS ?= 4
 SCAN_DIR = build/scan_shift/$(subst /,_,$(patsubst build/%,%,$(basename $(SCAN_DB))))

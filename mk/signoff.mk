@@ -7,6 +7,9 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff own_checks ir_budget ir_budget_fault
 own_checks: clock_report scan_shift layout_checks reset_x top_check
 
+# the layout checks read the clock reports
+layout_checks: | clock_report
+
 # The block's own drop is judged against its 1% budget from the sign-off's ir figures, so it runs after it.
 # The own checks run beside the sign-off, on two threads against its eight, and their log is shown after it.
 signoff: $(FLOW_DIR)/final.gds

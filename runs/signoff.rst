@@ -1,149 +1,109 @@
-Whole sign-off runs
-===================
+Whole sign-off run
+==================
 
-``signoff run signoff/frx.toml`` was run in full, both modes at every corner, with 8 jobs, on the routed
-database of runs/flow.rst (flow scripts of commit 9d41890): first on the database as routed (configuration of
-commit b1d58a1), then after the ECO stage of commit b4784ec, with ``--record``, and once more with the pending list of
-commit 9694614. Each took 22 to 25 minutes.
-
-First run, routed database
---------------------------
-
-.. code-block:: text
-
-   FAIL  electrical   11 of 13 items passed
-           fail slew/func/SS: 20 pins over; worst place2580/A 0.3642 ns (at most 0.32), _48873_/A 0.3572 ns
-           fail slew/shift/SS: 20 pins over (the same pins)
-   FAIL  clocks       15 of 16 items passed
-           fail port_skew/func/SS/core_clk: 0.045821 ns (at most 0.04445),
-                g_plane[2].u_plane_rd.symbol_data[9]$_SDFF_PP0_/CLK at 0.3768, mean 0.3309;
-                41 of 8942 port registers over
-   FAIL  ir           0 of 2 items passed
-           fail drop/VSS: 7.2277 % (at most 3), 50.6 mV at g_plane[3].u_sram.u_macro_clock_tap (75.222, 127.98)
-           fail drop/VDD: 5.2926 % (at most 3), 37 mV at g_plane[3].u_sram.u_macro_clock_tap (75.222, 127.71)
-   ERROR record       runs/signoff.csv has no row for frx
-   SIGNOFF FAIL frx (not signed off): 25 passed; failed: ir, clocks, electrical, record;
-           not applicable: frozen, antenna, rebuilt, levels, faults
-
-Every other check passed: lock, placement, size, structure, design, equiv, rtl, crossings, grid, macros,
-parasitics, routing, lvs, drc, slack (36 of 36: setup and hold in func and shift at SS, TT and FF), corners,
-sdc, constrained, exceptions, bench, coverage, mutants, gatesim, power and goals.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - setup slack, worst over modes and corners
-     - +22.1 ps
-   * - hold slack, worst over modes and corners
-     - +7.4 ps
-   * - power on the workload at 889 ps
-     - 117.07 mW
-   * - synthesized cells
-     - 53,443
-   * - cell area, core area, die area
-     - 8,800 um2, 23,340 um2, 24,014 um2
-   * - wire length
-     - 405,800 um
-   * - timed endpoints
-     - 47,603
-
-Failures by class
------------------
-
-Electrical. Twenty pins exceed the 320 ps slew limit at SS by up to 44 ps. They are scan hops between far
-leaf clock groups (QN of one plane read register flop to SI of the next in its chain, in planes 1 and 5) and
-a few placement buffers on long nets. Their slew was within the limit with the estimated parasitics that the
-repairs used, and routing lengthened them. The ECO stage (``13_eco``) mended them by moving their drivers to
-SLVT (second run below).
-
-Clocks. Port budgets count from the mean arrival of core_clk at the registers (330.9 ps at SS), and every
-register on a port path must lie within 5% of the period (44.45 ps) of it. 41 of 8,942 lie up to 1.4 ps
-beyond, the latest leaves of the plane read registers, whose stage clock gate sits far from them. The tree's
-skew over all flops is 93 ps at SS. A tighter tree (more balanced gated branches) or moving those flops onto
-earlier leaves is the fix. Not done in this pass.
-
-IR drop. The static drop is 7.2% on VSS and 5.3% on VDD against 3%, with the supplies fed over the nine M9
-straps of each net. The drop is worst in the memory rows (39 to 51 mV on VSS between y = 90 and 130 um, and
-26 to 29 mV below y = 40 um) and low in the band between them (6 to 11 mV). The memories and the cells in
-their channels reach M8 only through the M7 straps, which are one track wide (0.032 um) and 5.376 um apart
-so as to leave the reserved tracks free, and the top 16 um of the core has no M8 strap. Denser M7 straps on
-the free tracks and an M8 pair over the top rows are the fix. The ECO stage added the straps in place instead, since the routed block leaves M7
-almost free and M8 empty (second run below).
-
-Record. runs/signoff.csv did not exist. It is written by the next run with ``--record``.
-
-Second run, after the ECO stage
--------------------------------
-
-A run between the two, on the first version of the ECO stage, passed ir (2 of 2) and failed routing and lvs,
-because extract_parasitics in the stage's session had dropped the router's patches (runs/flow.rst, ECO). The
-stage was changed and run again, and the whole run repeated with ``--record``:
+The block was built from the frozen RTL to GDS in an empty build/flow by make at 8 threads, with the flow scripts
+of commit 97b8029 (runs/flow.rst). The stages ran as they were ready, in several make calls (place, cts,
+scan_stitch, the route, the GDS, the views), and ``make signoff SIGNOFF_ARGS=--record`` then found them current,
+read back the views and ran ``signoff run signoff/frx.toml --record`` in full, both modes at every corner, with
+8 jobs. signoff/pending was empty for this run, and now lists its routing misses. The project's own checks ran beside it, and
+the block's drop budget after it. runs/signoff.csv was renewed from this run. A single ``make signoff`` from a
+clean checkout has not been run.
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _31567_ and clknet_3_6_0__48805_ at 74.082 17.991 um
+           fail rules/Corner_Spacing/M3: 8 in .../routing/violations.txt: _03146_ and _03156_ at 12.087 20.820 um,
+                _06578_ and _06580_ at 72.963 5.263 um, _06714_ and _06717_ at 54.711 12.319 um and 5 more
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
            note: the deck ran on 54 of the die's 266 windows; --seed draws others
-           note: 34769 markers lie in 15 rules that stock blocks break too, and are not judged
-   PASS  ir           2 of 2 items passed
-           drop/VSS: 1.8316 % (at most 3), 12.8 mV at g_plane[9].u_sram.u_macro_clock_tap (92.232, 32.94)
-           drop/VDD: 1.6313 % (at most 3), 11.4 mV at g_plane[4].u_sram.u_macro_clock_tap (92.232, 127.71)
-   FAIL  clocks       15 of 16 items passed
-           fail port_skew/func/SS/core_clk: 0.046118 ns (at most 0.04445),
-                g_plane[2].u_plane_rd.symbol_data[9]$_SDFF_PP0_/CLK at 0.378, mean 0.3318;
-                52 of 8942 port registers over
+   PASS  goals        4 of 4 items passed
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL frx (not signed off): 27 passed; failed: clocks;
-           not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL frx (not signed off): 28 passed; failed: routing;
+           not applicable: frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - routed
-     - after the ECO stage
+     - this run
+     - previous routed block, after its ECO stage
    * - setup slack, worst over modes and corners
+     - +14.1 ps (u_deskew_ctl.release_ptr[1] to head_stamp_a[4], func, SS)
      - +22.1 ps
-     - +22.1 ps (eg_ready to the ENA pin of a stage clock gate, func, SS)
    * - hold slack, worst over modes and corners
-     - +7.4 ps
+     - +5.3 ps (a plane receiver's word_data to wr_data, FF)
      - +7.6 ps
-   * - slew over the 320 ps limit
-     - 20 pins, worst 364 ps
-     - none
+   * - port registers beyond 5% of the period from core_clk's mean, SS
+     - none, worst 21.0 ps against 44.45 ps
+     - 52, worst 46.1 ps
+   * - worst slew, SS
+     - 284.9 ps against 320 ps
+     - 318 ps
    * - static IR drop, VSS and VDD
-     - 7.23% and 5.29%
+     - 0.70% and 0.79% (4.9 and 5.5 mV)
      - 1.83% and 1.63%
    * - power on the workload at 889 ps
-     - 117.07 mW
+     - 117.67 mW
      - 117.09 mW
-   * - port registers beyond 5% of the period from the core mean, SS
-     - 41, worst 45.8 ps
-     - 52, worst 46.1 ps
+   * - cell area, wire
+     - 8,853.8 um2, 408,100 um
+     - 8,800.0 um2, 405,805 um
+   * - routing rule misses (corner spacing)
+     - 9
+     - 0
 
-The ECO stage cleared electrical and ir. The clocks miss grew slightly, from 41 to 52 registers, as the new
-M7 straps add coupling to the clock wires. It is the only failed check, and it stands in signoff/pending
-with the project's two clock-tree misses. The DRC deck judged 54 of the 266 windows that the command drew.
+The run ends SIGNOFF FAIL on one check, routing. Its nine corner-spacing misses lie between wires that the ECO
+stage routed again and their neighbours: _03146_, _06578_ and _06714_, for example, are among the 49 nets
+beside the new hold buffers that the stage routed with every other net held as fixed special wiring
+(``13_eco.route.rpt``). The detailed router ended that route with 0 markers, so it did not judge corner spacing
+against the held wiring as the sign-off does. Nothing in the full route broke the rule. The misses are open and
+are listed in signoff/pending for the next run. A further ECO round would route the same nets with the same
+blind spot, so the fix belongs in the ECO stage (route the nets beside a new cell in an ordinary incremental
+route, or hold fewer nets round them); it was not tried.
 
-Third run, with the pending list
---------------------------------
+Every other check passed. Clocks passed at every corner in both modes: the worst core register lies 21.0 ps
+from core_clk's mean at SS, against 44.45 ps (the previous block missed by 1.7 ps on 52 registers). The block's
+own drop is 0.70% on VSS and 0.79% on VDD, inside the specification's 1% for the block, and ``make ir_budget``
+passed on this report. goals passed, the frozen die area among them. The record check compared nothing, since
+``--record`` wrote runs/signoff.csv from this run.
 
-The same database, with signoff/pending listing the clocks item, and runs/signoff.csv to compare against:
+The DRC deck judged the 54 windows of this run's draw. A run of ``signoff run signoff/frx.toml --only drc --seed
+9`` on the same GDS (``make drc_windows``, stopped after its first seed) drew 54 others and failed on one
+M3.S.6 corner-to-corner miss at (73.83, 22.88) um, beside net2498, another net that the ECO stage routed
+again. That seed drew 53 of the windows recorded for it on the previous GDS and one other (window 244 for 15),
+so the draw depends on the GDS after all and the recorded seed list no longer covers the die as recorded. The
+other 14 seeds of the list were not run, and windows that neither draw picked are unchecked.
 
-.. code-block:: text
+Own checks beside the run (``build/signoff/full.own.log``, with ``make scan_shift`` and ``make layout_checks``
+run again after two faults of the make files were fixed, see below):
 
-   OPEN  clocks       15 of 16 items passed
-           fail port_skew/func/SS/core_clk: 0.046118 ns (at most 0.04445), ... 52 of 8942 port registers over
-   PASS  record       17 of 17 items passed
-   SIGNOFF OPEN frx (not signed off): 28 passed; open: clocks;
-           not applicable: frozen, antenna, rebuilt, levels, faults
+.. list-table::
+   :header-rows: 1
 
-The figures are those of the second run (setup +22.1 ps, hold +7.6 ps, 117.09 mW).
+   * - check
+     - result
+   * - ``make clock_report`` (final database, own extraction)
+     - core skew 41.6 ps at SS, memories 55.7 to 64.6 ps ahead, axi_clk +26.7 ps at SS and +17.9 ps at FF
+   * - ``make layout_checks``
+     - fails on axi_clk (at most 8 ps from the core mean at SS and FF); utilization, outline, memory leads,
+       SLVT share (4.05%), reserved M7 tracks (0 shapes on the 956 tracks of the GDS) and overflow pass
+   * - ``make scan_shift`` (final database)
+     - 16 of 16 chains flushed, 9,021 flops, 670 shift cycles
+   * - ``make reset_x``
+     - passed
+   * - ``make views`` and its read-back
+     - passed, after the stage 14_names renamed the 20 pad nets that bore their pad's name
+   * - ``make top_check``
+     - hold at FF within tolerance at every port; setup at SS 5.1 to 5.7 ps pessimistic on pl0_data[3],
+       pl1_data[21] and pl2_data[20] against the 5 ps allowed, so the check fails
+   * - ``make ir_budget``
+     - 0.70% and 0.79%, at most 1%
 
-A run of ``signoff run signoff/frx.toml --only drc --seed 2`` on the same database drew another 54 windows and
-passed (3 of 3, 30,708 markers in 16 rules that stock blocks break too, not judged). Windows that neither draw
-picked were not checked.
+Inside ``make signoff`` the layout checks ran before the clock report had written its files, and the scan flush
+read the stitched database, whose pad nets bore their pads' names and stopped the Verilator build; after that,
+its model of the stronger clock gate ICGx3 was missing. The make files now order the layout checks after the
+clock report, the flush reads the final database, and the model has the gate. The two checks were run again on
+the same database with those fixes.
