@@ -187,9 +187,9 @@ The block has one supply, ``VDD`` and ``VSS``, on M9 straps over the whole block
 grid. M8 and M9 carry power only.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. The
-specification keeps 1% for the block, from its M9 pins to the cell rails, with 2.5 mW assumed for each memory,
-and 2% for the top, from its bumps to those pins. The block's own drop is over that share (see Build
-figures), so until the block is mended the top has only the rest of the 3% on each rail (1.17% on VSS).
+specification keeps 1% for the block, from its M9 pins to the cell rails, and 2% for the top, from its bumps
+to those pins. The block's own drop is within its share (see Build figures), so the top has its 2%. The
+memories draw about 6.2 mW each on the workload, more than the 2.5 mW first assumed.
 
 Scan
 ----
@@ -299,10 +299,10 @@ moved by 2 um.
 Build figures
 -------------
 
-The figures below come from build/flow_b, the routed database made by the flow scripts of the tree of commit
-38455c9, unless the last column names a run record. The views and the top check were built from it with
-``make views`` and ``make top_check`` (FLOW_DIR=build/flow_b). A new database changes all of them, and they
-are refreshed from the files named in the last column.
+The figures below come from the make signoff run recorded in runs/signoff.rst (flow scripts of commit
+97b8029), whose routed database is build/flow/final.odb. The views were built from that database with ``make
+views``, and the top check ran with the project's own checks beside the whole sign-off run. A new database
+changes all of them, and they are refreshed from the files named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -313,45 +313,46 @@ are refreshed from the files named in the last column.
      - FF
      - source
    * - ``core_clk`` insertion, mean over its flops
-     - 300.8 ps
-     - 187.2 ps
+     - 314.9 ps
+     - 195.9 ps
      - work/frx_slow.clocks and work/frx_fast.clocks in the views' folder
    * - ``axi_clk`` insertion, mean over its flops
-     - 334.1 ps
-     - 192.6 ps
+     - 358.8 ps
+     - 220.7 ps
      - the same
    * - ``clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 229.3 and 357.4 ps
-     - 143.2 and 220.3 ps
+     - 245.0 and 343.9 ps
+     - 156.5 and 221.4 ps
      - clock tree path arcs of the Liberty views
    * - ``axi_clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 324.1 and 343.8 ps
-     - 187.2 and 198.3 ps
+     - 348.8 and 368.7 ps
+     - 215.1 and 226.7 ps
      - the same
    * - ``eg_valid`` clock-to-output at 2.88 fF, earliest and latest
-     - 419.4 and 492.0 ps
-     - 251.0 and 291.8 ps
+     - 420.0 and 493.1 ps
+     - 249.9 and 290.6 ps
      - work/frx_slow.paths and work/frx_fast.paths in the views' folder
    * - ``s_axi_arready`` clock-to-output at 2.88 fF, earliest and latest
-     - 444.4 and 585.5 ps
-     - 249.1 and 324.7 ps
+     - 469.0 and 612.2 ps
+     - 276.3 and 355.6 ps
      - the same
    * - block's own static drop, VSS and VDD
-     - 1.83% and 1.63%
+     - 0.70% and 0.79%
      -
-     - runs/signoff.rst
+     - ir check in report.json of the whole sign-off run (build/signoff/full)
    * - power on the workload at 889 ps
-     - 117.09 mW
+     - 117.67 mW
      -
-     - runs/signoff.rst
+     - power_mw in the same report
 
 The clock-to-output figures include the 5% derate. The view holds the latest at SS and the earliest at FF,
-where ``write_timing_model`` alone gave 277.7 ps for ``eg_valid`` and 308.9 ps for ``s_axi_arready`` (the
-latest path, without derate). The earliest path without derate is 264.2 ps and 262.2 ps, so a hold check at
-the top against the model alone would have been optimistic by up to 13.8 ps and 47.0 ps on these two
+where ``write_timing_model`` alone gave 276.5 ps for ``eg_valid`` and 338.4 ps for ``s_axi_arready`` (the
+latest path, without derate). The earliest path without derate is 263.1 ps and 290.9 ps, so a hold check at
+the top against the model alone would have been optimistic by up to 13.4 ps and 47.5 ps on these two
 outputs, before the derate.
 
-The scan chains of the same database are stitched as below. A chain of odd length inverts.
+The scan chains of the same database are stitched as below (build/flow/11_stitch.rpt). A chain of odd
+length inverts.
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +363,19 @@ The scan chains of the same database are stitched as below. A chain of odd lengt
      - flops
    * - 0 to 7
      - ``clk``
-     - 590, 603, 596, 592, 603, 585, 607, 598
+     - 593, 595, 597, 602, 590, 601, 598, 593
    * - 8 to 14
      - ``clk``
-     - 594, 595, 595, 597, 600, 587, 600
+     - 594, 600, 590, 595, 606, 590, 598
    * - 15
      - ``axi_clk``
      - 79
 
 ``make top_check`` on the same views gives the differences below, in ps, as the slack from the views less the
-flat slack (positive where the views are optimistic), over the ports of each group. Setup is judged at SS and
-hold at FF. The other two columns show why each view serves one check only. The clock and reset pins, the
-19 write data inputs that no register reads and the two constant response bits have no path and are left out.
+flat slack (positive where the views are optimistic), over the ports of each group. They are taken from the
+slack files of the views and of flat timing in build/views/top_check. Setup is judged at SS and hold at FF.
+The other two columns show why each view serves one check only. The clock and reset pins, the 19 write data
+inputs that no register reads and the two constant response bits have no path and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -387,29 +389,34 @@ hold at FF. The other two columns show why each view serves one check only. The 
      - setup, FF
    * - ``plP_*`` inputs
      - 340
-     - -4.8 to -1.7
-     - -1.4 to -0.9
-     - -3.5 to -1.8
-     - -2.8 to -1.0
+     - -5.7 to -1.6
+     - -1.5 to -0.9
+     - -3.7 to -1.8
+     - -3.3 to -1.0
    * - ``eg_ready``, ``s_axi_*`` and scan inputs
      - 56
-     - -4.0 to -1.5
-     - -1.1 to -0.5
-     - -2.5 to -1.3
-     - -2.5 to -0.9
+     - -4.0 to -1.6
+     - -1.3 to -0.6
+     - -2.5 to -1.5
+     - -2.2 to -0.9
    * - ``eg_*`` outputs
      - 211
-     - -0.7 to -0.1
-     - 0.0 to 0.6
-     - 69.7 to 78.4
-     - 38.2 to 43.1
+     - -0.3 to -0.1
+     - 0.0 to 0.1
+     - 72.6 to 80.3
+     - 39.6 to 43.9
    * - ``s_axi_*`` and ``scan_out`` outputs
      - 55
      - -0.7 to 0.0
-     - -0.1 to 0.5
-     - 66.1 to 126.7
-     - 34.7 to 72.0
+     - -0.1 to 0.6
+     - 68.1 to 128.6
+     - 37.0 to 75.6
 
-With the views that ``write_timing_model`` gave alone, the same check found the slow view optimistic for
-setup by up to 43.8 ps on the inputs and 31.2 ps on the outputs, and the fast view optimistic for hold by up
-to 16.3 ps on the inputs and 57.1 ps on ``s_axi_arready``.
+The check fails at SS on this database. Three plane inputs lie more than the allowed 5 ps below flat timing
+for setup: ``pl0_data[3]`` by 5.1 ps, ``pl1_data[21]`` by 5.2 ps and ``pl2_data[20]`` by 5.7 ps. The slow view
+is pessimistic on these inputs, not optimistic. The check at FF passes.
+
+On the earlier database of commit 38455c9, with the views that ``write_timing_model`` gave alone, the same
+check found the slow view optimistic for setup by up to 43.8 ps on the inputs and 31.2 ps on the outputs,
+and the fast view optimistic for hold by up to 16.3 ps on the inputs and 57.1 ps on ``s_axi_arready``. That
+comparison was not repeated on this database.
