@@ -153,6 +153,19 @@ Global routing ends with zero overflow on every layer (``12_route.grt.rpt``):
    M7              264562           305            0.12%             0 /  0 /  0
    Total          3036548        691906           22.79%             0 /  0 /  0
 
+The congestion map (runs/congestion.png, ``make congestion_map``) counts the router's guides on gcell
+boundaries. It is an estimate, and has no gcell over 100%:
+
+.. code-block:: text
+
+   layer  dir  adjust  capacity    demand   mean    max   >80%  >100%
+   M2     H      0.25    591046    252984    48%   100%   6811      0
+   M3     V      0.25    763253    274490    40%   100%   4689      0
+   M4     H      0.25    578072    100759    19%   100%    286      0
+   M5     V      0.25    617223     35044     6%   100%    294      0
+   M6     H      0.25    400096     36174     9%   100%    744      0
+   M7     V      0.25    274250       335     0%    50%      0      0
+
 Detailed routing took seven iterations (13,591, 1,407, 685, 15, 2, 2 and then 0 violations), 112 minutes on 8
 threads with a peak of 24.3 GB, and left 408,109 um of wire.
 
