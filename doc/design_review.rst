@@ -302,4 +302,4 @@ run named in runs/signoff.rst.
        every window that any of them drew (scripts/drc_seeds.txt). ``make drc_windows`` runs those seeds on
        the final GDS.
      - ``make drc_windows``
-     - open: on the final GDS seed 9 drew one window other than recorded and found one M3.S.6 miss; the other 14 seeds were not run (runs/signoff.rst)
+     - open: 13 seeds and the run's own draw cover 251 of 266 windows on the final GDS, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst)

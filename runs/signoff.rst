@@ -70,12 +70,17 @@ own drop is 0.70% on VSS and 0.79% on VDD, inside the specification's 1% for the
 passed on this report. goals passed, the frozen die area among them. The record check compared nothing, since
 ``--record`` wrote runs/signoff.csv from this run.
 
-The DRC deck judged the 54 windows of this run's draw. A run of ``signoff run signoff/frx.toml --only drc --seed
-9`` on the same GDS (``make drc_windows``, stopped after its first seed) drew 54 others and failed on one
-M3.S.6 corner-to-corner miss at (73.83, 22.88) um, beside net2498, another net that the ECO stage routed
-again. That seed drew 53 of the windows recorded for it on the previous GDS and one other (window 244 for 15),
-so the draw depends on the GDS after all and the recorded seed list no longer covers the die as recorded. The
-other 14 seeds of the list were not run, and windows that neither draw picked are unchecked.
+The DRC deck judged the 54 windows of this run's draw and passed. After the run, 13 seeds of the recorded list
+(9, 77, 57, 89, 93, 63, 64, 60, 37, 46, 38, 51 and 25) were run on the same GDS with ``signoff run
+signoff/frx.toml --only drc --seed N``. With the run's own draw they cover 251 of the 266 windows; windows 6, 8,
+25, 27, 46, 65, 192, 198, 215, 218, 236, 255, 256, 264 and 265 were drawn by none, and seeds 90 and 40 of the
+list were not run. Two seeds passed and eleven failed, all on corner-to-corner spacing (M3.S.6, and M2.S.6 at
+one place), at nine distinct places in their reports: (12.09, 20.82), (16.05, 19.14), (17.59, 17.22),
+(21.16, 18.33), (54.71, 12.32), (72.96, 5.26), (73.83, 22.88), (74.08, 17.99) and (79.95, 78.67) um. Four of
+them are places that the routing check names, and the one at (73.83, 22.88) lies beside net2498, which the ECO
+stage routed again, so the class is the routing check's. No other rule was broken. Seed 9 drew 53 of the
+windows recorded for it on the previous GDS and one other (window 244 for 15), so the draw depends on the GDS
+as well, and ``make drc_windows`` stops on that seed; the list has to be probed again on the final GDS.
 
 Own checks beside the run (``build/signoff/full.own.log``, with ``make scan_shift`` and ``make layout_checks``
 run again after two faults of the make files were fixed, see below):

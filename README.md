@@ -20,7 +20,7 @@ register 21.0 ps from the mean against 44.45 ps), slack, electrical, IR drop, DR
 equivalence, gate simulation, bench, coverage, mutants, rebuilt views and goals. The project's own checks pass
 except two: `make layout_checks` on axi_clk's offset from the core mean (+26.7 ps at SS against 8 ps) and
 `make top_check` on three plane inputs whose setup the SS view reads 5.1 to 5.7 ps pessimistic against 5 ps.
-A DRC run on a second draw of windows found one more corner-spacing miss beside an ECO-routed net.
+DRC runs on 13 further draws of windows found the same class of corner-to-corner misses (runs/signoff.rst).
 
 The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and the outline
 derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. All figures below come
@@ -55,7 +55,7 @@ from one build in build/flow with the flow scripts of commit 97b8029, every stag
 | routing (sign-off) | 9 corner-spacing misses between wires that the ECO stage routed again and their neighbours; the detailed router does not judge corner spacing against the nets that the stage holds as fixed special wiring. The fix belongs in the ECO stage and was not tried (signoff/pending, runs/signoff.rst) |
 | axi_clk padding (R9, P3) | +26.7 ps at SS and +17.9 ps at FF on the final database. The ECO stage judged the pads on an extraction that left their nets (named like the pads) without parasitics; the stage 14_names renames them, but after the ECO stage. Renaming ahead of the ECO stage's extraction is the fix, not run |
 | views against flat timing (P10) | the SS view reads setup on three plane inputs 5.1 to 5.7 ps pessimistic against the check's 5 ps; hold at FF is within tolerance at every port |
-| DRC coverage (P11) | the run judged 54 of 266 windows. A second draw (seed 9) found one M3.S.6 miss beside an ECO-routed net, and drew one window other than recorded, so the recorded seed list does not cover the die as recorded on this GDS; the other 14 seeds were not run |
+| DRC coverage (P11) | 13 more seeds on the final GDS drew 251 of the 266 windows with the run's own draw; eleven failed on corner-to-corner spacing (M3.S.6, one M2.S.6) at nine places, the class of the routing misses; 15 windows were drawn by none. The draw depends on the GDS too, so the recorded seed list must be probed again |
 | clean rebuild | the recorded run built the stages in several make calls before `make signoff` found them current; one `make signoff` from a clean checkout has not been run |
 | hold buffers (P6) | 5,986 (9.7% of cells); they follow input ports (2,291) and flop outputs (2,682), not the gate groups |
 | grid line ends | the grid stage leaves 4 nm of M7 past the last V7 cut at 233 strap ends; the ECO stage lengthens them |
