@@ -4,6 +4,9 @@
 .PHONY: all
 all: help
 
+# a recipe that fails leaves no target behind, so that the next call runs it again
+.DELETE_ON_ERROR:
+
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

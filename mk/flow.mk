@@ -54,7 +54,7 @@ $(eval $(call flow_stage,2_floorplan,floorplan,1_synth))
 $(eval $(call flow_stage,3_macros,macros,2_floorplan))
 $(eval $(call flow_stage,4_pins,pins,3_macros))
 $(eval $(call flow_stage,5_taps,taps,4_pins))
-$(eval $(call flow_stage,6_pdn,pdn,5_taps))
+$(eval $(call flow_stage,6_pdn,pdn,5_taps,flow/scripts/strap_ends.tcl))
 $(eval $(call flow_stage,7_scan,scan,6_pdn))
 $(eval $(call flow_stage,8_place,global_place,7_scan))
 $(eval $(call flow_stage,9_repair,repair,8_place))
@@ -78,8 +78,7 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 $(eval $(call flow_stage,10_cts,cts,9_repair,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,11_stitch,scan_stitch,10_cts,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,12_route,route,11_stitch))
-$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/strap_ends.tcl))
+$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,14_names,names,13_eco))
 
 route: $(FLOW_DIR)/final.gds

@@ -555,7 +555,8 @@ proc add_axi_pad {} {
   set pad [new_stage BUFx4f_ASAP7_75t_SL axi_clk_pad_$index [expr {[$box xMin] / double($::dbu)}] \
     [expr {[$box yMax] / double($::dbu) + 1.0}]]
   set net [$port getNet]
-  set output [odb::dbNet_create $::block "axi_clk_pad_$index"]
+  # the net takes a name of its own: one named like its pad loses its parasitics in the netlist and SPEF
+  set output [odb::dbNet_create $::block "axi_clk_pad_${index}_net"]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
     $iterm disconnect

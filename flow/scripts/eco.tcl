@@ -88,9 +88,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_terms $net]
 }
 
-source flow/scripts/strap_ends.tcl
-puts "eco: [lengthen_strap_ends] M7 strap ends lengthened past their V7 arrays"
-
 # The global router follows the changes from here, so that the nets they change get new guides. The other
 # nets keep the guides and wires of the route stage.
 global_route -start_incremental
@@ -230,188 +227,12 @@ foreach name [dict keys $touched] {
 }
 close $channel
 
-# The detailed router routes every net of the block again in its first pass, also after an ECO: with 8 new
-# buffers it kept the pace of the full route and passed 15 GB on 4 threads before a fifth of that pass. Every
-# other net is therefore held while it runs. A held net is made special, its wire is copied into special wires
-# that the router takes as fixed shapes, and its wire and guides are set aside, since the router's writer
-# left special nets without their wires. It is released afterwards with its wire as it was. The path iterator
-# skips the router's patches, so they are read from a DEF of the database.
-proc read_patches {file} {
-  set point {\( (-?\d+) (-?\d+) \)}
-  set offsets {\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
-  set pattern "(?:NEW|ROUTED) (\\S+)(?: TAPER| TAPERRULE \\S+)? $point RECT $offsets"
-  set patches {}
-  set def [open $file]
-  set in_nets 0
-  set name ""
-  while {[gets $def line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [string match "NETS *" $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} break
-    if {[regexp {^\s*- (\S+)} $line -> name] || [string first RECT $line] < 0} continue
-    if {![regexp $pattern $line -> layer x y x0 y0 x1 y1]} {
-      error "eco: patch not understood: $line"
-    }
-    set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    dict lappend patches $name [list $layer {*}$box]
-  }
-  close $def
-  return $patches
-}
+source flow/scripts/eco_route.tcl
 
-# A net with a wire on M1 or M2 over a new or moved cell is not held, since the new pins may need that room.
-proc hold_net {net patches clear} {
-  set boxes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-        lappend boxes [list $via [$point getX] [$point getY]]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-        lappend boxes [list [$shape getTechLayer] {*}$box]
-      }
-      if {$level <= 2 && [overlaps $box $clear]} {
-        return 0
-      }
-    }
-  }
-  foreach patch $patches {
-    lassign $patch layer x0 y0 x1 y1
-    set layer [$::tech findLayer $layer]
-    if {[$layer getRoutingLevel] <= 2 && [overlaps [list $x0 $y0 $x1 $y1] $clear]} {
-      return 0
-    }
-    lappend boxes [list $layer $x0 $y0 $x1 $y1]
-  }
-
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach box $boxes {
-    odb::dbSBox_create $swire {*}$box NONE
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  dict set ::held [$net getName] [list $wire $guides]
-  return 1
-}
-
-proc overlaps {box boxes} {
-  lassign $box x0 y0 x1 y1
-  foreach other $boxes {
-    lassign $other left bottom right top
-    if {$x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc release_net {name} {
-  set net [$::block findNet $name]
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  lassign [dict get $::held $name] wire guides
-  $wire attach $net
-  foreach saved $guides {
-    lassign $saved layer via_layer box congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-  dict unset ::held $name
-}
-
-# The router writes its access points into the database at its end, and crashed there (in
-# dbITerm::setAccessPoint) while the database still held those of the route stage. With them cleared it ends
-# normally.
-proc clear_access_points {} {
-  set indices {}
-  foreach inst [$::block getInsts] {
-    dict set indices [$inst getPinAccessIdx] 1
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  dict unset indices -1
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      foreach index [dict keys $indices] {
-        $master clearPinAccess $index
-      }
-    }
-  }
-}
-
-# nets at the router's markers, and those of pins without an access point (DRT-1231)
-proc router_nets {log drc} {
-  set nets {}
-  foreach line [split $log \n] {
-    if {![string match "*DRT-1231*" $line]} continue
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
-      error "eco: no net found for the router's line: $line"
-    }
-    set iterm [$::block findITerm $inst_name/$pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net found for the router's line: $line"
-    }
-    dict set nets [[$iterm getNet] getName] 1
-  }
-  if {[file exists $drc]} {
-    set channel [open $drc]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.+)} $source -> name] && [$::block findNet $name] ne "NULL"} {
-            dict set nets $name 1
-          }
-        }
-      }
-    }
-    close $channel
-  }
-  return [dict keys $nets]
-}
-
-proc count_markers {drc} {
-  set markers 0
-  if {[file exists $drc]} {
-    set channel [open $drc]
-    foreach line [split [read $channel] \n] {
-      if {[string match "violation type:*" $line]} {
-        incr markers
-      }
-    }
-    close $channel
-  }
-  return $markers
-}
-
+set routed {}
 if {[dict size $touched]} {
   set route_report [open $report.route.rpt w]
   puts $route_report "$added cells added, $resized resized, $removed removed, [dict size $swapped] drivers on SLVT"
-
   set clear {}
   set margin [to_dbu 0.1]
   foreach name [dict keys $replaced] {
@@ -419,84 +240,7 @@ if {[dict size $touched]} {
     lappend clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
-  write_def $report.held.def
-  set patches [read_patches $report.held.def]
-  file delete $report.held.def
-  set wired {}
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} {
-      dict set wired [$net getName] 1
-    }
-  }
-  set held {}
-  set beside {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-    if {![hold_net $net $net_patches $clear]} {
-      lappend beside [$net getName]
-      dict set touched [$net getName] 1
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts $route_report "[dict size $held] nets held, [llength $beside] beside the new cells routed again:"
-  puts $route_report "  [join $beside { }]"
-
-  # The router keeps its design between calls and does not see a net that is released later, so there is a
-  # single round. A marker that remains, or a pin without an access point (DRT-1231), stops the stage with the
-  # nets involved.
-  clear_access_points
-  set drc $report.drc.rpt
-  file delete $drc
-  set start [clock seconds]
-  set failed [catch {
-    tee -file $report.route.log [list detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1]
-  } message]
-  set seconds [expr {[clock seconds] - $start}]
-  set channel [open $report.route.log]
-  set log [read $channel]
-  close $channel
-  set iterations [regexp -all -inline {Number of violations = (\d+)} $log]
-  set peak 0
-  foreach {match megabytes} [regexp -all -inline {peak = ([\d.]+) \(MB\)} $log] {
-    set peak [expr {max($peak, $megabytes)}]
-  }
-  set markers [count_markers $drc]
-  if {[llength $iterations]} {
-    set markers [expr {max($markers, [lindex $iterations end])}]
-  }
-  puts $route_report "[dict size $touched] nets routed in $seconds s, peak [format %.0f $peak] MB"
-  puts $route_report "violations by iteration: [join [lmap {match count} $iterations {set count}] {, }]"
-  puts $route_report "markers at the end: $markers[expr {$failed ? ", stopped: $message" : ""}]"
-  if {$failed || $markers} {
-    puts $route_report "nets involved: [join [router_nets $log $drc] { }]"
-    close $route_report
-    error "eco: the router ends with $markers markers[expr {$failed ? " ($message)" : ""}], see $report.route.rpt"
-  }
-  close $route_report
-  foreach name [dict keys $held] {
-    release_net $name
-  }
-  # every net that had a wire, or was to be routed, must have one; a net that the router wired besides is
-  # listed in the route report
-  set lost {}
-  set gained {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getWire] eq "NULL"} {
-      if {[dict exists $wired $name]} {
-        lappend lost $name
-      }
-    } elseif {![dict exists $wired $name]} {
-      lappend gained $name
-    }
-  }
-  set route_report [open $report.route.rpt a]
-  puts $route_report "nets wired by the router besides those routed: [llength $gained] [lrange $gained 0 19]"
-  close $route_report
-  if {[llength $lost]} {
-    error "eco: [llength $lost] nets lost their wires in the route: [lrange $lost 0 19]"
-  }
+  set routed [route_held $touched $clear $report $route_report]
 
   # fill, then the supplies of the new cells
   filler_placement $::env(FILL_CELLS)
@@ -504,13 +248,72 @@ if {[dict size $touched]} {
   check_placement -verbose
 }
 
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_db $::env(STAGE_OUTPUT)
+# Rounds: the router's checker reads the routed nets of each round, and the nets at its markers, with their
+# partners, are routed again in a session of their own, with every other net held, up to three times.
+set round 1
+set database $report.round1.odb
+write_db $database
+if {[llength $routed]} {
+  write_def $report.round1.def
+}
+while {[llength $routed]} {
+  set markers [check_routed $database $routed $report.round$round]
+  set channel [open $report.route.rpt a]
+  puts $channel "round $round: the router's checker on [llength $routed] routed nets finds [llength $markers] markers"
+  foreach marker $markers {
+    lassign $marker type nets where
+    puts $channel "  $type: [join $nets { and }] at $where"
+  }
+  close $channel
+  if {![llength $markers]} break
+  if {$round == 3} {
+    error "eco: [llength $markers] markers remain after $round rounds, see $report.route.rpt"
+  }
+  set again {}
+  foreach marker $markers {
+    foreach name [lindex $marker 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set again $name 1
+      }
+    }
+  }
+  incr round
+  set channel [open $report.round$round.nets w]
+  puts $channel [join [dict keys $again] \n]
+  close $channel
+  exec env STAGE_INPUT=$database REROUTE_NETS=$report.round$round.nets REROUTE_TAG=$report.round$round \
+    REROUTE_OUTPUT=$report.round$round.odb openroad -exit -no_init -no_splash -threads [sta::thread_count] \
+    flow/scripts/eco_reroute.tcl > $report.round$round.log 2>@1
+  set database $report.round$round.odb
+  set routed [dict keys $again]
+  # the nets that the round routed besides, beside its held nets
+  set channel [open $report.round$round.route.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^  (\S.*)$} $line -> names]} {
+      lappend routed {*}[split $names " "]
+    }
+  }
+  close $channel
+  set channel [open $report.route.rpt a]
+  puts $channel "round $round: [llength $routed] nets routed again, see $report.round$round.route.rpt"
+  close $channel
+}
 
-# the repaired design, extracted again
-extract $::env(STAGE_OUTPUT) $report.after
+# The database of the last round is the stage's result; the session's own is that of the first round.
+file copy -force $database $::env(FLOW_DIR)/final.odb
+if {$round > 1} {
+  file copy -force $report.round$round.def $::env(FLOW_DIR)/final.def
+} elseif {[llength $routed]} {
+  file copy -force $report.round1.def $::env(FLOW_DIR)/final.def
+} else {
+  write_def $::env(FLOW_DIR)/final.def
+}
+
+# the repaired design, extracted again; the stage's output is written last
+extract $database $report.after
 set text [timing_report $report.after.rpt]
 set misses [violators $text]
 puts "eco: after the repair [llength $misses] electrical misses under $slew_limit ps,\
   setup [worst_slack max] ps, hold [worst_slack min] ps"
+file copy -force $database $::env(STAGE_OUTPUT)

@@ -81,6 +81,10 @@ foreach inst $memories {
 
 pdngen
 
+# The generator ends an M7 strap flush with the last V7 cut that it meets, short of the cut enclosure.
+source flow/scripts/strap_ends.tcl
+puts "pdn: [lengthen_strap_ends] M7 strap ends lengthened past their V7 arrays"
+
 # The reserved tracks are blocked over the whole die once the grid stands, because the generator refuses
 # vias on the straps beside a blockage.
 set layer [$tech findLayer M7]
