@@ -249,7 +249,8 @@ if {[dict size $touched]} {
 }
 
 # Rounds: the router's checker reads the routed nets of each round, and the nets at its markers, with their
-# partners, are routed again in a session of their own, with every other net held, up to three times.
+# partners, are routed again in a session of their own, with every other net held. On the route of the
+# closure nine markers took two further rounds (9, 1, 0), so five are allowed.
 set round 1
 set database $report.round1.odb
 write_db $database
@@ -266,7 +267,7 @@ while {[llength $routed]} {
   }
   close $channel
   if {![llength $markers]} break
-  if {$round == 3} {
+  if {$round == 5} {
     error "eco: [llength $markers] markers remain after $round rounds, see $report.route.rpt"
   }
   set again {}

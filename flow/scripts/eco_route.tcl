@@ -267,8 +267,7 @@ proc route_held {touched clear tag route_report} {
 
 # The router does not judge corner spacing between its own wires and special wiring, so a held neighbour can
 # end too near a corner of a new wire. The router's checker, run on the written database in a session of its
-# own with every net as ordinary wiring, finds those. It runs on the routed nets' guide boxes, 1 um wider,
-# merged where they overlap. Returns the markers that name a routed net: type, nets, box.
+# own with every net as ordinary wiring, finds those. It runs on the routed nets' guide boxes, 1 um wider. Returns the markers that name a routed net: type, nets, box.
 proc check_routed {database nets tag} {
   set margin [to_dbu 1.0]
   set boxes {}
@@ -286,7 +285,9 @@ proc check_routed {database nets tag} {
     lassign $box x0 y0 x1 y1
     lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
-  # merge overlapping boxes until none overlap
+  # Overlapping boxes are merged while the union stays within 60 um a side, since the checker's memory grows
+  # with the box (26 GB for 107 x 83 um, 7 GB for 40 x 40 um).
+  set limit [to_dbu 60.0]
   set merged 1
   while {$merged} {
     set merged 0
@@ -294,8 +295,10 @@ proc check_routed {database nets tag} {
     foreach box $boxes {
       set placed 0
       for {set i 0} {$i < [llength $result]} {incr i} {
-        if {[overlaps $box [list [lindex $result $i]]]} {
-          lset result $i [expand [lindex $result $i] $box]
+        set union [expand [lindex $result $i] $box]
+        lassign $union x0 y0 x1 y1
+        if {[overlaps $box [list [lindex $result $i]]] && $x1 - $x0 <= $limit && $y1 - $y0 <= $limit} {
+          lset result $i $union
           set placed 1
           set merged 1
           break

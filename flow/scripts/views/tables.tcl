@@ -153,6 +153,30 @@ proc input_constraints {} {
   return $constraints
 }
 
+# latest arrival at the load pins of each input, in ps: {pin edge} to a list in the order of the loads
+proc load_arrivals {} {
+  set arrivals {}
+  sta::find_requireds
+  dict for {pin related} $::inputs {
+    set net [[$::block findBTerm $pin] getNet]
+    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![llength $loads]} {
+      error "$pin drives no load pin"
+    }
+    foreach load $loads {
+      set vertex [lindex [[sta::find_pin [get_full_name $load]] vertices] 0]
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+        if {$path eq "NULL"} {
+          error "no max arrival at [get_full_name $load] from $pin ($edge)"
+        }
+        dict lappend arrivals [list $pin $edge] [sta::time_sta_ui [$path arrival]]
+      }
+    }
+  }
+  return $arrivals
+}
+
 # The first load of each index also gives the measurement without derates, and the first load the input
 # checks.
 set derated_by_load {}
@@ -174,9 +198,12 @@ foreach load $loads {
 
   # The input checks are single values, so each is taken for the input edge that errs on the safe side at the
   # top: hold for an ideal edge, setup for the edge of the SDC's driver. OpenSTA puts a driver's delay on the
-  # path and not on the port's arrival, so setup then also holds that delay, a few ps.
+  # wires to the port's loads and not on the port's arrival, so the setup value would also hold the driver,
+  # which the top times again in front of the pin (6 ps at SS). What the driver adds to the arrival at the
+  # loads is taken off, the least of it where an input has several loads.
   if {$load == [lindex $loads 0]} {
     set ideal_inputs [input_constraints]
+    set ideal_arrivals [load_arrivals]
     foreach call $environment {
       if {[lindex $call 0] eq "set_driving_cell"} {
         set ports [lmap port [lindex $call end] {expr {[dict exists $clock_of [get_full_name $port]] ? [continue] : $port}}]
@@ -185,9 +212,18 @@ foreach load $loads {
         }
       }
     }
+    set driven_arrivals [load_arrivals]
     set derated_inputs {}
     dict for {key value} [input_constraints] {
-      dict set derated_inputs $key [expr {[lindex $key 2] eq "setup_rising" ? $value : [dict get $ideal_inputs $key]}]
+      lassign $key pin related type edge
+      if {$type eq "setup_rising"} {
+        set shares [lmap driven [dict get $driven_arrivals [list $pin $edge]] ideal [dict get $ideal_arrivals [list $pin $edge]] {
+          expr {$driven - $ideal}
+        }]
+        dict set derated_inputs $key [expr {$value - [tcl::mathfunc::min {*}$shares]}]
+      } else {
+        dict set derated_inputs $key [dict get $ideal_inputs $key]
+      }
     }
   }
 }
