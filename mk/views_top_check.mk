@@ -16,8 +16,8 @@ $(TOP_CHECK_DIR)/flat_%.slacks: $(VIEWS_DIR)/frx.v $(VIEWS_DIR)/frx_%.spef $(TOP
 	$(TOP_CHECK_ENV) TOP_CORNER=$* TOP_FLAT_VIEWS=$(VIEWS_DIR) $(VIEWS_STA) $(TOP_CHECK_SCRIPTS)/flat.tcl \
 	  > $(TOP_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(TOP_CHECK_DIR)/flat_$*.log; exit 1; }
 
-# the top from the views in a folder, at one corner
-top_check_view = $(TOP_CHECK_ENV) TOP_CORNER=$(2) TOP_VIEWS=$(1) TOP_PINS=$(3) \
+# the top from the views in a folder, at one corner, its slacks and report written to a folder of its own
+top_check_view = $(TOP_CHECK_ENV) TOP_CORNER=$(2) TOP_VIEWS=$(1) TOP_PINS=$(3) TOP_CHECK_OUT=$(4) \
   $(VIEWS_OPENROAD) $(TOP_CHECK_SCRIPTS)/view.tcl
 
 .PHONY: top_check top_check_fault
@@ -26,7 +26,7 @@ top_check: $(TOP_CHECK_DIR)/flat_slow.slacks $(TOP_CHECK_DIR)/flat_fast.slacks $
   $(addprefix $(TOP_VIEWS)/,frx.lef frx_slow.lib frx_fast.lib)
 	@failed=""; \
 	for corner in slow fast; do \
-	  $(call top_check_view,$(TOP_VIEWS),$$corner,$(TOP_PINS)) > $(TOP_CHECK_DIR)/view_$$corner.log 2>&1 \
+	  $(call top_check_view,$(TOP_VIEWS),$$corner,$(TOP_PINS),$(TOP_CHECK_DIR)) > $(TOP_CHECK_DIR)/view_$$corner.log 2>&1 \
 	    || failed="$$failed $$corner"; \
 	  grep -E '^(pass|FAIL|note|check |setup|hold|top_check|error|Error)' $(TOP_CHECK_DIR)/view_$$corner.log; \
 	done; \
@@ -55,7 +55,7 @@ top_check_fault: top_check
 	  $(TOP_VIEWS)/frx.lef > $(TOP_FAULTS)/moved_pin/frx.lef
 	@diff $(TOP_VIEWS)/frx.lef $(TOP_FAULTS)/moved_pin/frx.lef | head -4
 	@missed=0; \
-	$(call top_check_expect,wrong_corner,^FAIL fast_hold ,$(call top_check_view,$(TOP_FAULTS)/wrong_corner,fast,$(TOP_PINS))) \
-	$(call top_check_expect,moved_pin,^FAIL slow_pin_positions .*eg_valid,$(call top_check_view,$(TOP_FAULTS)/moved_pin,slow,$(TOP_PINS))) \
+	$(call top_check_expect,wrong_corner,^FAIL fast_hold ,$(call top_check_view,$(TOP_FAULTS)/wrong_corner,fast,$(TOP_PINS),$(TOP_FAULTS)/wrong_corner)) \
+	$(call top_check_expect,moved_pin,^FAIL slow_pin_positions .*eg_valid,$(call top_check_view,$(TOP_FAULTS)/moved_pin,slow,$(TOP_PINS),$(TOP_FAULTS)/moved_pin)) \
 	if [ $$missed -gt 0 ]; then echo "top check faults: $$missed missed"; exit 1; fi; \
 	echo "top check faults: all caught"

@@ -3,7 +3,8 @@ source scripts/top_check/slacks.tcl
 source $::env(FLOW_VARS)
 set corner $::env(TOP_CORNER)
 set views $::env(TOP_VIEWS)
-set output $::env(TOP_CHECK_DIR)
+set flat $::env(TOP_CHECK_DIR)
+set output $::env(TOP_CHECK_OUT)
 lassign $::env(TOP_CHECK_TOLERANCE) optimism pessimism
 
 # the top: frx from its LEF and Liberty, one port of the top on each of its pins
@@ -86,7 +87,7 @@ check ${corner}_pin_edges [expr {![llength $wrong]}] \
 read_sdc scripts/top_check/frx_top.sdc
 set view_slacks [port_slacks]
 write_slacks $output/view_$corner.slacks $view_slacks
-set stream [open [view $output/flat_$corner.slacks]]
+set stream [open [view $flat/flat_$corner.slacks]]
 set flat_slacks {}
 foreach line [split [read -nonewline $stream] \n] {
   dict set flat_slacks [lindex $line 0] [lrange $line 1 2]
@@ -97,7 +98,7 @@ check ${corner}_ports_timed [expr {![llength $missing] && [dict size $view_slack
   "[dict size $view_slacks] ports timed from the views, [dict size $flat_slacks] flat[expr {[llength $missing] ? ", missing " : ""}][join [lrange $missing 0 4] {, }]"
 
 # The slow view serves setup and the fast view hold, and only that use is judged, the other reported. A view
-# may be pessimistic by a few ps, because its setup checks hold the input driver's delay, but hardly
+# may be pessimistic by a few ps, because its hold checks are taken for an ideal input edge, but hardly
 # optimistic.
 set judged [dict get {slow setup fast hold} $corner]
 set classes {
