@@ -582,9 +582,9 @@ columns only, 5.7% of the free tracks' length. A strap wider than one track woul
 of wide M7 from the top's wires, which the 0.16 um between reserved wires cannot give. Before placement,
 ``make grid_ir`` puts this grid on the routed database of an earlier run and runs the sign-off's ir check on
 it: 0.74% on VSS and 0.79% on VDD, against 7.23% and 5.29% for the former grid. The sign-off run on the final
-block reads 0.70% and 0.79% (runs/signoff.rst), so the top keeps its 2%. The grid stage ends some M7 straps at
-the edge of the bottom M8 strap with 4 nm of M7 past the last V7 cut, against 11 nm, and the ECO stage
-lengthens those 233 ends by 40 nm along their own free track.
+block reads 0.70% and 0.79% (runs/signoff.rst), so the top keeps its 2%. The generator ends some M7 straps at
+the edge of the bottom M8 strap with 4 nm of M7 past the last V7 cut, against the 11 nm of V7.M7.EN.1, so the
+grid stage lengthens those 233 ends by 40 nm along their own free track.
 
 Scan and Vt
 -----------
