@@ -260,9 +260,12 @@ clock-to-output grows too little with the load (12 ps short at 184 fF on ``eg_va
 the model's structure and its load index for each output, and times each output again at every load of the
 index, on parasitics read after the load is set. The setup and hold constraints are single values, so each
 is taken for the input edge that errs on the safe side. Hold is taken for an ideal edge. Setup is taken with
-the driver of Port timing on the input, and because OpenSTA places a driver's delay on the path rather than
-on the port's arrival, it also holds that delay, a few ps, which the top then counts twice. A driver much
-weaker than that of Port timing makes setup optimistic. Without derates and drivers the script's constraints
+the driver of Port timing on the input, so that the input slew is the one the block was closed with. OpenSTA
+places a driver's delay on the wires from the port to its loads rather than on the port's arrival, so a
+setup value taken that way would also hold the driver's delay, about 6 ps at SS, which the top times again
+in front of the pin. The script times each input's loads with and without the driver and takes what the
+driver adds off the setup value, the least of it where an input has several loads. A driver much weaker than
+that of Port timing makes setup optimistic. Without derates and drivers the script's constraints
 must equal the model's within 0.5 ps, and its clock-to-output at the smallest load of each output the
 model's within 1.5 ps (the model's own error there is under 1 ps). The view session checks both before it
 writes the view.
