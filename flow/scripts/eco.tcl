@@ -249,7 +249,8 @@ if {[dict size $touched]} {
 }
 
 # Rounds: the router's checker reads the routed nets of each round, and the nets at its markers, with their
-# partners, are routed again in a session of their own, with every other net held. On the route of the
+# partners, are routed again in a session of their own, with every other net held. A marker that the router
+# itself leaves against a held net is found the same way, and its held partner is routed in the next round. On the route of the
 # closure nine markers took two further rounds (9, 1, 0), so five are allowed.
 set round 1
 set database $report.round1.odb

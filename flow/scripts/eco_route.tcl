@@ -182,7 +182,9 @@ proc count_markers {drc} {
 
 # Routes the nets of the dict touched (whose wires are already destroyed) with every other wired net held.
 # Nets with M1 or M2 wire over a box of the list clear are routed too. Writes $tag.route.rpt, which the caller
-# has opened as the channel route_report, and closes it. Returns the nets routed.
+# has opened as the channel route_report, and closes it. Returns the nets routed. Markers that the router
+# leaves are reported and left to the caller's next round, since a marker against a held net is one that the
+# router cannot mend.
 proc route_held {touched clear tag route_report} {
   write_def $tag.held.def
   set patches [read_patches $tag.held.def]
@@ -208,8 +210,7 @@ proc route_held {touched clear tag route_report} {
   puts $route_report "  [join $beside { }]"
 
   # The router keeps its design between calls and does not see a net that is released later, so a session
-  # routes once. A marker that remains, or a pin without an access point (DRT-1231), stops the stage with the
-  # nets involved.
+  # routes once. A pin without an access point (DRT-1231) stops the stage with the nets involved.
   clear_access_points
   set drc $tag.drc.rpt
   file delete $drc
@@ -235,8 +236,10 @@ proc route_held {touched clear tag route_report} {
   puts $route_report "markers at the end: $markers[expr {$failed ? ", stopped: $message" : ""}]"
   if {$failed || $markers} {
     puts $route_report "nets involved: [join [router_nets $log $drc] { }]"
+  }
+  if {$failed} {
     close $route_report
-    error "eco: the router ends with $markers markers[expr {$failed ? " ($message)" : ""}], see $tag.route.rpt"
+    error "eco: the router stopped ($message), see $tag.route.rpt"
   }
   close $route_report
   foreach name [dict keys $::held] {
