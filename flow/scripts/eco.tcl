@@ -250,8 +250,8 @@ if {[dict size $touched]} {
 
 # Rounds: the router's checker reads the routed nets of each round, and the nets at its markers, with their
 # partners, are routed again in a session of their own, with every other net held. A marker that the router
-# itself leaves against a held net is found the same way, and its held partner is routed in the next round. On the route of the
-# closure nine markers took two further rounds (9, 1, 0), so five are allowed.
+# itself leaves against a held net is found the same way, and its held partner is routed in the next round.
+# On the route of commit 35f27d9 the markers fell 19, 6, 3, 2, 0 over five rounds, so eight are allowed.
 set round 1
 set database $report.round1.odb
 write_db $database
@@ -268,7 +268,7 @@ while {[llength $routed]} {
   }
   close $channel
   if {![llength $markers]} break
-  if {$round == 5} {
+  if {$round == 8} {
     error "eco: [llength $markers] markers remain after $round rounds, see $report.route.rpt"
   }
   set again {}

@@ -259,13 +259,17 @@ proc route_held {touched clear tag route_report} {
       lappend gained $name
     }
   }
+  # The nets that the router wired besides are routed nets too, and the caller's checker must read them.
   set route_report [open $tag.route.rpt a]
-  puts $route_report "nets wired by the router besides those routed: [llength $gained] [lrange $gained 0 19]"
+  puts $route_report "nets wired by the router besides those routed: [llength $gained]"
+  if {[llength $gained]} {
+    puts $route_report "  [join $gained { }]"
+  }
   close $route_report
   if {[llength $lost]} {
     error "eco: [llength $lost] nets lost their wires in the route: [lrange $lost 0 19]"
   }
-  return [dict keys $touched]
+  return [concat [dict keys $touched] $gained]
 }
 
 # The router does not judge corner spacing between its own wires and special wiring, so a held neighbour can
@@ -283,7 +287,13 @@ proc check_routed {database nets tag} {
       set box [expand $box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
     }
     if {![llength $box]} {
-      error "eco: net $name has no guides to check"
+      foreach iterm [$net getITerms] {
+        set rect [[$iterm getInst] getBBox]
+        set box [expand $box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+      }
+    }
+    if {![llength $box]} {
+      error "eco: net $name has neither guides nor instance pins to check"
     }
     lassign $box x0 y0 x1 y1
     lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
