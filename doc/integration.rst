@@ -302,10 +302,10 @@ moved by 2 um.
 Build figures
 -------------
 
-The figures below come from the make signoff run recorded in runs/signoff.rst (flow scripts of commit
-97b8029), whose routed database is build/flow/final.odb. The views were built from that database with ``make
-views``, and the top check ran with the project's own checks beside the whole sign-off run. A new database
-changes all of them, and they are refreshed from the files named in the last column.
+The figures below come from the release build recorded in runs/release.rst, whose routed database is
+build/flow/final.odb. The views were built from that database with ``make views``, and the top check ran with
+the project's own checks beside the whole sign-off run of ``make signoff``. A new database changes all of them,
+and they are refreshed from the files named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -317,42 +317,42 @@ changes all of them, and they are refreshed from the files named in the last col
      - source
    * - ``core_clk`` insertion, mean over its flops
      - 314.9 ps
-     - 195.9 ps
+     - 196.1 ps
      - work/frx_slow.clocks and work/frx_fast.clocks in the views' folder
    * - ``axi_clk`` insertion, mean over its flops
-     - 358.8 ps
-     - 220.7 ps
+     - 331.8 ps
+     - 202.2 ps
      - the same
    * - ``clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 245.0 and 343.9 ps
-     - 156.5 and 221.4 ps
+     - 245.6 and 343.1 ps
+     - 155.7 and 220.6 ps
      - clock tree path arcs of the Liberty views
    * - ``axi_clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 348.8 and 368.7 ps
-     - 215.1 and 226.7 ps
+     - 321.9 and 341.7 ps
+     - 196.6 and 208.4 ps
      - the same
-   * - ``eg_valid`` clock-to-output at 2.88 fF, earliest and latest
-     - 420.0 and 493.1 ps
-     - 249.9 and 290.6 ps
+   * - ``eg_valid`` clock-to-output at the smallest load, earliest and latest
+     - 421.9 and 495.3 ps
+     - 251.1 and 291.8 ps
      - work/frx_slow.paths and work/frx_fast.paths in the views' folder
-   * - ``s_axi_arready`` clock-to-output at 2.88 fF, earliest and latest
-     - 469.0 and 612.2 ps
-     - 276.3 and 355.6 ps
+   * - ``s_axi_arready`` clock-to-output at the smallest load, earliest and latest
+     - 446.6 and 584.3 ps
+     - 260.1 and 336.4 ps
      - the same
    * - block's own static drop, VSS and VDD
      - 0.70% and 0.79%
      -
      - ir check in report.json of the whole sign-off run (build/signoff/full)
    * - power on the workload at 889 ps
-     - 117.67 mW
+     - 117.66 mW (TT)
      -
      - power_mw in the same report
 
-The clock-to-output figures include the 5% derate. The view holds the latest at SS and the earliest at FF,
-where ``write_timing_model`` alone gave 276.5 ps for ``eg_valid`` and 338.4 ps for ``s_axi_arready`` (the
-latest path, without derate). The earliest path without derate is 263.1 ps and 290.9 ps, so a hold check at
-the top against the model alone would have been optimistic by up to 13.4 ps and 47.5 ps on these two
-outputs, before the derate.
+The clock-to-output figures include the 5% derate. The view holds the latest at SS and the earliest at FF.
+Without derate the earliest path at FF is 264.3 ps for ``eg_valid`` and 273.8 ps for ``s_axi_arready``, and
+the latest 277.4 ps and 317.6 ps, so a hold check at the top against a model of the latest path alone, as
+``write_timing_model`` gives, would be optimistic by about 13 ps and 44 ps on these two outputs, before the
+derate.
 
 The scan chains of the same database are stitched as below (build/flow/11_stitch.rpt). A chain of odd
 length inverts.
@@ -392,16 +392,16 @@ inputs that no register reads and the two constant response bits have no path an
      - setup, FF
    * - ``plP_*`` inputs
      - 340
-     - -5.7 to -1.6
+     - 0.1 to 0.2
      - -1.5 to -0.9
-     - -3.7 to -1.8
-     - -3.3 to -1.0
+     - -3.6 to -1.8
+     - 0.1 to 0.1
    * - ``eg_ready``, ``s_axi_*`` and scan inputs
      - 56
-     - -4.0 to -1.6
+     - 0.1 to 0.2
      - -1.3 to -0.6
      - -2.5 to -1.5
-     - -2.2 to -0.9
+     - 0.1 to 0.1
    * - ``eg_*`` outputs
      - 211
      - -0.3 to -0.1
@@ -412,12 +412,13 @@ inputs that no register reads and the two constant response bits have no path an
      - 55
      - -0.7 to 0.0
      - -0.1 to 0.6
-     - 68.1 to 128.6
-     - 37.0 to 75.6
+     - 65.1 to 123.3
+     - 35.2 to 72.3
 
-The check fails at SS on this database. Three plane inputs lie more than the allowed 5 ps below flat timing
-for setup: ``pl0_data[3]`` by 5.1 ps, ``pl1_data[21]`` by 5.2 ps and ``pl2_data[20]`` by 5.7 ps. The slow view
-is pessimistic on these inputs, not optimistic. The check at FF passes.
+The check passes at both corners on this database. On the inputs the slow view is now up to 0.2 ps optimistic
+for setup, within the 1 ps allowed. Before the driver's delay was taken off its setup values, the same check on
+the database of commit 97b8029 found the slow view 1.6 to 5.7 ps pessimistic on the inputs, over the 5 ps
+allowed on three plane inputs.
 
 On the earlier database of commit 38455c9, with the views that ``write_timing_model`` gave alone, the same
 check found the slow view optimistic for setup by up to 43.8 ps on the inputs and 31.2 ps on the outputs,

@@ -1,9 +1,11 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
-The frozen RTL (commit ae432a2) was taken from synthesis to GDS by ``make signoff`` in one build folder, with
-the flow scripts of commit 97b8029. Every stage ran on 8 threads (FLOW_THREADS), as CI's ``make place``
-does. Stage times are from ``build/flow/times.txt``.
+The frozen RTL (commit ae432a2) was taken from synthesis to GDS in an empty build folder of a clean checkout,
+by ``make build/flow/final.gds`` at commit bdec68a and, after the ECO stage stopped on a marker that the router
+left against a held net, at commit 3df0978, which changed only the ECO stage's scripts. ``make signoff`` at the
+release commit then found every stage current (runs/signoff.rst). Every stage ran on 8 threads
+(FLOW_THREADS), as CI's ``make place`` does. Stage times are from ``build/flow/times.txt``.
 
 Stages
 ------
@@ -21,33 +23,35 @@ Stages
      - 53,987
      - +93.8 ps
      - n/a
-     - ideal clocks, TNS 0; repair_design keeps 20% of the slew limit; 13 min placement, 2 min repair
+     - ideal clocks, TNS 0; repair_design keeps 20% of the slew limit; 13 min placement, 3 min repair
    * - 10_cts (tree)
      - 
      - -71.5 ps
      - -68.9 ps
-     - before repair; gate groups, memory branches and register padding trimmed (19 min)
+     - before repair; gate groups, memory branches and register padding trimmed (12 min)
    * - 11_stitch (chains, repair)
-     - 61,503
+     - 61,490
      - +13.4 ps
      - +12.4 ps
-     - 5,667 hold buffers; trims repeated after the stitch and after its repair (17 min)
+     - 5,657 hold buffers; trims repeated after the stitch and after its repair (15 min)
    * - 12_route, global route
-     - 61,822
-     - -3.9 ps
-     - +12.7 ps
-     - after the repair at global route (+8.3 and +2.6 ps before it; 309 hold buffers and 10 slew buffers),
+     - 61,821
+     - +4.1 ps
+     - +13.0 ps
+     - after the repair at global route (+7.4 and +2.9 ps before it; 315 hold buffers and 16 slew buffers),
        zero overflow, no slew, capacitance or fanout miss
    * - 12_route, detailed route
-     - 61,822
+     - 61,821
      - see sign-off
      - see sign-off
-     - 0 router markers after seven iterations, 408,109 um of wire, 112 minutes and 24.3 GB
+     - 0 router markers after five iterations, 408,267 um of wire, 95 minutes and 23.9 GB (104 minutes for
+       the stage)
    * - 13_eco
-     - 61,833
-     - +14.1 ps
+     - 61,826
+     - +17.9 ps
      - +5.3 ps
-     - on the extraction: 4 SLVT swaps and 11 buffers, 71 nets routed again (9 min, 11.5 GB, 0 markers); hold was +3.2 ps before
+     - on the extraction: 5 drivers to SLVT, 1 slew buffer and 6 hold buffers, 2 of the 20 axi_clk pads
+       removed and 4 moved to LVT; five routing rounds (36 min, 10.9 GB); hold was +2.7 ps before
 
 Cell counts are standard cells without the 4,698 taps and the fill and decap cells. Slack is at SS for setup
 and at FF for hold, both corners in one session with placement or global-route parasitics, or with the
@@ -71,40 +75,37 @@ trees are built, and on the final database with its own extraction.
      - final, FF
    * - core_clk mean (min to max)
      - 363.8 ps (345.6 to 385.8)
-     - 217.5 ps (202.5 to 236.3)
-     - 344.9 ps (323.9 to 365.5)
-     - 208.6 ps (191.1 to 229.5)
+     - 217.6 ps (202.5 to 236.2)
+     - 345.0 ps (325.0 to 364.8)
+     - 208.8 ps (191.9 to 228.7)
    * - core_clk skew over 8,942 flops
      - 40.2 ps
      - 33.8 ps
-     - 41.6 ps
-     - 38.4 ps
+     - 39.8 ps
+     - 36.8 ps
    * - axi_clk mean less core_clk mean
      - +5.3 ps
      - +9.2 ps
-     - +26.7 ps
-     - +17.9 ps
+     - -0.5 ps
+     - -0.8 ps
    * - memory clock pins ahead of the core flops' mean
      - 54.8 to 64.0 ps
      - 28.2 to 38.8 ps
-     - 55.7 to 64.6 ps
-     - 28.9 to 36.8 ps
+     - 55.6 to 64.0 ps
+     - 28.7 to 37.8 ps
 
-The tree as built had 74.1 ps of skew over the core flops in the flow's own estimate, with whole clock gate
-groups up to 35 ps late. Five rounds of gate trims (27 gates moved up the tree, 33 given a delay buffer in the
-first round) brought it to 41.0 ps; three gate groups of 71 plane registers stay 24 to 26 ps late, because
-no buffer within 20 um above their gates arrives early enough. The memory branches reached 56 to 63 ps ahead
-in four rounds, and 20 SLVT pads brought axi_clk to the core mean. After the stitch and its repair the trims
-ran again (``11_stitch.clock.rpt``). axi_clk then stood +9.2 ps from the core mean at FF, over the 8 ps that
-the layout checks allow, since the pads' delay falls from SS to FF faster than the core tree's.
+After the stitch the core tree stood at 48.1 ps of skew in the flow's own estimate, with the worst gate group
+16.7 ps late. Three rounds of gate trims (one gate moved up the tree, 29, 30 and 20 delayed) and the repair
+brought it to 41.7 ps. The memory branches reached 56.2 to 63.5 ps ahead in four rounds, and 20 SLVT pads
+brought axi_clk to +3.8 ps at SS and +8.1 ps at FF (``11_stitch.clock.rpt``). FF is over the 8 ps that the
+layout checks allow, since the pads' delay falls from SS to FF faster than the core tree's.
 
-The ECO stage was to settle it on the extracted parasitics, and read -6.5 ps at SS and -0.2 ps at FF there, so
-it moved two pads to LVT (-0.8 and +1.5 ps in its own reading). The final database reads +26.7 ps and
-+17.9 ps. Each pad's net bore its pad's name, and the SPEF reader of the ECO session left those 20 nets without
-parasitics, so the stage saw the pad chain without its wires. The views' own check found the same nets
-unannotated, and the stage 14_names after the ECO renames them, but the ECO stage had already judged the pads.
-The fix is to rename ahead of the ECO stage's extraction. ``make layout_checks`` fails on this figure; the
-core skew, the memory leads and every sign-off clock check pass on the final database.
+The ECO stage settles the pads on its own extraction, where the pad nets now bear names of their own
+(``axi_clk_pad_N_net``) and are annotated. It read +14.7 ps at SS and +12.8 ps at FF there, took out two pads
+and moved four to LVT, which it predicted to give -1.1 and -1.2 ps. Two memories led by 52.6 and 54.0 ps on
+the extraction, and a stage of each moved to SLVT, after which all ten led by 55.7 to 64.0 ps
+(``13_eco.clock.rpt``). The final columns above are read by ``make clock_report`` on the final database with
+its own extraction.
 
 Scan and hold buffers
 ---------------------
@@ -112,27 +113,29 @@ Scan and hold buffers
 Chains are stitched after the tree, whole leaf clock nets at a time: 15 core chains of 590 to 606 flops and the
 register chain of 79 (``11_stitch.rpt``). ``make scan_shift`` flushed all 16 chains (9,021 flops, 670 shift cycles) on the final database.
 
-The stitch's repair added 5,667 hold buffers and the repair at global route 309 more. The reading that they
-sat between pipeline stages behind different clock gates did not hold once the gate groups were balanced: the
-count stayed about where it was. By the driver at the head of each string, 2,291 follow input ports (the plane
-links and the register interface, whose minimum input delay is 0 against the mean clock arrival, so each
-input needs about 30 ps of delay to its flop at FF), 2,682 follow a flop output (most on scan hops and on the
-plane receivers' own registers), and 694 follow other logic. By the pin they end on (``11_stitch.hold_buffers.rpt``):
+The stitch's repair added 5,657 hold buffers, the repair at global route 315 and the ECO stage 6, so the block
+holds 5,978. The reading that they sat between pipeline stages behind different clock gates did not hold once
+the gate groups were balanced: the count stayed about where it was. On the stitched database of the previous
+build (commit 97b8029, 5,667 buffers), the driver at the head of each string was an input port for 2,291 (the
+plane links and the register interface, whose minimum input delay is 0 against the mean clock arrival, so each
+input needs about 30 ps of delay to its flop at FF), a flop output for 2,682 (most on scan hops and on the
+plane receivers' own registers) and other logic for 694. That count by driver was not repeated on this build.
+By the pin they end on (``11_stitch.hold_buffers.rpt``):
 
 .. code-block:: text
 
-   5667 hold buffers, by the pin they end on
-     3451  logic
+   5657 hold buffers, by the pin they end on
+     3447  logic
      1152  g_plane[*].u_plane_rx D
-      418  g_plane[*].u_sram memory
-      188  g_plane[*].u_plane_rx SI
-      177  g_column[*] SI
-      110  g_column[*] D
-       92  u_deskew_ctl SI
-       23  u_egress SI
+      419  g_plane[*].u_sram memory
+      180  g_plane[*].u_plane_rx SI
+      178  g_column[*] SI
+      107  g_column[*] D
+       94  u_deskew_ctl SI
+       24  u_egress SI
        18  u_locator SI
-       16  g_plane[*].u_plane_rd SI
-       11  u_csr SI
+       15  g_plane[*].u_plane_rd SI
+       12  u_csr SI
         9  u_locator D
         1  u_core_rst_sync SI
         1  u_csr D
@@ -145,13 +148,13 @@ Global routing ends with zero overflow on every layer (``12_route.grt.rpt``):
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   M2              530433        250923           47.31%             0 /  0 /  0
-   M3              727724        271017           37.24%             0 /  0 /  0
-   M4              562240         98182           17.46%             0 /  0 /  0
-   M5              561165         35744            6.37%             0 /  0 /  0
-   M6              390424         35735            9.15%             0 /  0 /  0
-   M7              264562           305            0.12%             0 /  0 /  0
-   Total          3036548        691906           22.79%             0 /  0 /  0
+   M2              530442        250510           47.23%             0 /  0 /  0
+   M3              727724        270451           37.16%             0 /  0 /  0
+   M4              562240         99233           17.65%             0 /  0 /  0
+   M5              561165         36113            6.44%             0 /  0 /  0
+   M6              390424         35336            9.05%             0 /  0 /  0
+   M7              264535           383            0.14%             0 /  0 /  0
+   Total          3036530        692026           22.79%             0 /  0 /  0
 
 The congestion map (runs/congestion.png, ``make congestion_map``) counts the router's guides on gcell
 boundaries. It is an estimate, and has no gcell over 100%:
@@ -159,37 +162,58 @@ boundaries. It is an estimate, and has no gcell over 100%:
 .. code-block:: text
 
    layer  dir  adjust  capacity    demand   mean    max   >80%  >100%
-   M2     H      0.25    591046    252984    48%   100%   6811      0
-   M3     V      0.25    763253    274490    40%   100%   4689      0
-   M4     H      0.25    578072    100759    19%   100%    286      0
-   M5     V      0.25    617223     35044     6%   100%    294      0
-   M6     H      0.25    400096     36174     9%   100%    744      0
-   M7     V      0.25    274250       335     0%    50%      0      0
+   M2     H      0.25    591046    252336    48%   100%   6907      0
+   M3     V      0.25    763253    274276    40%   100%   4679      0
+   M4     H      0.25    578072    101745    19%   100%    289      0
+   M5     V      0.25    617223     35234     6%   100%    387      0
+   M6     H      0.25    400096     36006     8%   100%    608      0
+   M7     V      0.25    274232       431     0%    50%      0      0
 
-Detailed routing took seven iterations (13,591, 1,407, 685, 15, 2, 2 and then 0 violations), 112 minutes on 8
-threads with a peak of 24.3 GB, and left 408,109 um of wire.
+Detailed routing took five iterations (13,544, 1,385, 675, 25 and then 0 violations), 95 minutes on 8 threads
+with a peak of 23.9 GB, and left 408,267 um of wire. The previous build's route of the same placement took
+seven iterations (13,591 at the first), so the detailed router does not repeat a route exactly at 8 threads.
 
 ECO
 ---
 
 The ECO stage (``13_eco``, flow/scripts/eco.tcl) extracts the routed database in a session of its own and
-reads the SPEF for both corners. It judged the routed block at setup +14.1 ps and hold +3.2 ps, under its 5 ps
-margin, with 8 pins over 288 ps, 10% under the 320 ps slew limit (``13_eco.before.rpt``). In order, it:
+reads the SPEF for both corners. It judged the routed block at setup +17.0 ps and hold +2.7 ps, under its 5 ps
+margin, with 25 pins over 288 ps, 10% under the 320 ps slew limit, the worst at 313.7 ps
+(``13_eco.trimmed.rpt``). In order, it:
 
-- lengthened 233 M7 strap ends by 40 nm past the V7 array they end on. pdngen ends an M7 strap at the edge of
-  the bottom M8 strap, leaving 4 nm of M7 past the last cut against the 11 nm of V7.M7.EN.1. A DRC run on the
-  stitched database found 87 such misses in its 54 windows, and none once the ends were lengthened.
-- checked the clock trims on the extraction (``13_eco.clock.rpt``). axi_clk stood -6.5 ps from the core mean at
-  SS and -0.2 ps at FF, and two pads moved to LVT (-0.8 and +1.5 ps). Three memories led by only 50.8 to 54.4 ps,
-  and a stage of each moved to SLVT, after which all ten led by 55.8 to 64.6 ps.
-- moved the drivers of the nets over 288 ps to SLVT (4 plane read registers), then ran repair_design and a
-  hold repair inside an incremental global route: 1 buffer for slew and 10 hold buffers.
-- legalized only the 11 new cells, and routed the 22 nets whose pins changed and the 49 whose M1 or M2 wire lay
-  beside a new cell, with the other 62,165 nets held as fixed special wiring: 541 s, peak 11.5 GB, 84, 20,
-  1, 1 and then 0 violations (``13_eco.route.rpt``). The router also wired 28 nets that had no wire before
-  (scan_en tree nets among them); no net lost its wire.
+- checked the clock trims on the extraction (``13_eco.clock.rpt``): axi_clk +14.7 ps at SS and +12.8 ps at FF,
+  settled by taking out two pads and moving four to LVT; two memory branch stages moved to SLVT.
+- moved the drivers of the nets over 288 ps to SLVT (5 drivers), then ran repair_design and a hold repair inside
+  an incremental global route: 1 buffer for slew and 6 hold buffers (``13_eco.changes.rpt``).
+- legalized only the new cells, and routed the 15 nets whose pins changed and the 27 whose M1 or M2 wire lay
+  beside a new cell, with the other 62,185 nets held as fixed special wiring: 476 s, peak 10.7 GB, 146, 12 and
+  then 0 violations (``13_eco.route.rpt``). The router also wired 30 nets that had no wire before (scan_en tree
+  and clock leaf nets among them); no net lost its wire.
+- ran the router's checker on the written database, in a session of its own with every net as ordinary wiring,
+  over the routed nets' guide boxes widened by 1 um, and routed the nets at its markers and their partners
+  again, with every other net held, until it found none.
 
-Extracted again, the block has no pin over 288 ps, setup +14.1 ps and hold +5.3 ps (``13_eco.after.rpt``).
+The detailed router does not judge corner spacing between its own wires and special wiring, so each round can
+leave a corner too near a held neighbour. The checker found them, and the rounds took them to zero:
+
+.. code-block:: text
+
+   round 1: the router's checker on 42 routed nets finds 19 markers
+   round 2: 26 nets routed again      ... finds 6 markers
+   round 3: 10 nets routed again      ... finds 3 markers
+   round 4: 6 nets routed again       ... finds 2 markers
+   round 5: 4 nets routed again       ... finds 0 markers
+
+Every marker was Corner Spacing on M2 or M3. Rounds 2 to 5 took 328, 253, 243 and 151 s. In each of them the
+router itself ended with four markers (M2 spacing and end-of-line) between net3175, which it routed, and
+_44918_, which it held, and the checker on the written database, with both as ordinary wiring, found none
+there. At commit bdec68a such a marker stopped the stage. It now goes to the next
+round, which takes both nets if the checker confirms it. The stage allows five rounds and needed all five, so
+it has no margin left on this route.
+
+Extracted again, the block has no pin over 288 ps, setup +17.9 ps and hold +5.3 ps (``13_eco.after.rpt``). The
+stage adds no supply shape. The grid stage lengthens the 233 M7 strap ends that pdngen leaves with 4 nm of M7
+past the last V7 cut (flow/scripts/strap_ends.tcl).
 
 Pictures
 --------

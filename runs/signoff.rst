@@ -1,13 +1,104 @@
 Whole sign-off run
 ==================
 
+Release build, commit 35f27d9
+-----------------------------
+
+The frozen RTL was built to GDS in an empty build folder of a clean checkout, by ``make build/flow/final.gds``
+at commit bdec68a and, for the ECO stage and after it, at 3df0978 (runs/flow.rst). ``make views`` wrote the
+views, which were committed (35f27d9). ``make signoff SIGNOFF_ARGS=--record`` at 35f27d9 then found every stage
+current by content hash, read back the views, and ran ``signoff run signoff/frx.toml --record`` in full, both
+modes at every corner, with 8 jobs, and the project's own checks beside it. signoff/pending was empty for this
+run. runs/signoff.csv was renewed from it.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1232 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: _04156_ and _10621_ at 21.807 113.467 um,
+                _08263_ and scan_en_tree_0_66 at 38.943 18.427 um
+   PASS  clocks       16 of 16 items passed, 962 s
+   PASS  ir           2 of 2 items passed, 1061 s
+   PASS  drc          3 of 3 items passed, 1399 s
+           note: the deck ran on 54 of the die's 266 windows; --seed draws others
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL frx (not signed off): 27 passed; failed: routing;
+           not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - run of commit 97b8029
+   * - setup slack, worst over modes and corners
+     - +17.9 ps (u_deskew_ctl.release_ptr[1] to head_stamp_a[3], func, SS)
+     - +14.1 ps
+   * - hold slack, worst over modes and corners
+     - +5.3 ps (a plane receiver's word_data to wr_data, FF)
+     - +5.3 ps
+   * - port registers beyond 5% of the period from core_clk's mean, SS
+     - none, worst 20.0 ps against 44.45 ps
+     - none, worst 21.0 ps
+   * - worst slew, SS
+     - 284.1 ps against 320 ps
+     - 284.9 ps
+   * - static IR drop, VSS and VDD
+     - 0.70% and 0.79% (4.9 and 5.5 mV)
+     - 0.70% and 0.79%
+   * - power on the workload at 889 ps (TT)
+     - 117.66 mW
+     - 117.67 mW
+   * - cell area, wire
+     - 8,853.8 um2, 408,276 um
+     - 8,853.8 um2, 408,100 um
+   * - routing rule misses (corner spacing)
+     - 2
+     - 9
+
+The two misses lie between a wire of a net that the ECO stage's router wired besides the nets it was given
+(_10621_ and scan_en_tree_0_66, two of the 30 listed in ``13_eco.route.rpt``) and a held neighbour. The stage's
+checker reads the nets that the stage routed, and these two were not among them, so no round took them up.
+Commit 1961565 gives those nets to the checker with the routed ones and allows eight rounds, since this route
+needed all five that were allowed. Its build restarts at the ECO stage.
+
+Every other check passed. The lock check had no locked copy to compare with in this checkout and reads N/A.
+The project's own checks all passed beside the run (``build/signoff/full.own.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make clock_report`` (final database, own extraction)
+     - core skew 39.8 ps at SS and 36.8 ps at FF, memories 55.6 to 64.0 ps ahead at SS, axi_clk -0.5 ps at SS and
+       -0.8 ps at FF from the core mean
+   * - ``make layout_checks``
+     - passed: utilization 45.987%, outline, memory leads, axi_clk within 8 ps, SLVT share 4.04% (2,498 of
+       61,826), reserved M7 tracks (0 of 5,993 M7, 8,495 V6 and 58,345 V7 shapes on or within 32 nm of a
+       reserved track), global-route overflow 0 on every layer
+   * - ``make scan_shift`` (final database)
+     - 16 of 16 chains flushed, 9,021 flops, 670 shift cycles
+   * - ``make reset_x``
+     - passed
+   * - ``make views`` and its read-back
+     - passed
+   * - ``make top_check``
+     - passed at SS and FF: 0 of 662 timed ports more than 1 ps optimistic or 5 ps pessimistic against flat
+       timing, 687 pins where the layout has them
+   * - ``make ir_budget``
+     - 0.70% and 0.79%, at most 1%
+
+Run of commit 97b8029
+---------------------
+
 The block was built from the frozen RTL to GDS in an empty build/flow by make at 8 threads, with the flow scripts
 of commit 97b8029 (runs/flow.rst). The stages ran as they were ready, in several make calls (place, cts,
 scan_stitch, the route, the GDS, the views), and ``make signoff SIGNOFF_ARGS=--record`` then found them current,
 read back the views and ran ``signoff run signoff/frx.toml --record`` in full, both modes at every corner, with
-8 jobs. signoff/pending was empty for this run, and now lists its routing misses. The project's own checks ran beside it, and
-the block's drop budget after it. runs/signoff.csv was renewed from this run. A single ``make signoff`` from a
-clean checkout has not been run.
+8 jobs. signoff/pending was empty for this run, and then listed its routing misses. The project's own checks ran
+beside it, and the block's drop budget after it. runs/signoff.csv was renewed from this run, and later from
+the release build's run above.
 
 .. code-block:: text
 
@@ -59,10 +150,10 @@ The run ends SIGNOFF FAIL on one check, routing. Its nine corner-spacing misses 
 stage routed again and their neighbours: _03146_, _06578_ and _06714_, for example, are among the 49 nets
 beside the new hold buffers that the stage routed with every other net held as fixed special wiring
 (``13_eco.route.rpt``). The detailed router ended that route with 0 markers, so it did not judge corner spacing
-against the held wiring as the sign-off does. Nothing in the full route broke the rule. The misses are open and
-are listed in signoff/pending for the next run. A further ECO round would route the same nets with the same
-blind spot, so the fix belongs in the ECO stage (route the nets beside a new cell in an ordinary incremental
-route, or hold fewer nets round them); it was not tried.
+against the held wiring as the sign-off does. Nothing in the full route broke the rule. The ECO stage then
+gained rounds in which the router's checker reads the routed nets on the written database and the nets at its
+markers are routed again (commit 9f5be7c). On this route, two further rounds of 17 and 2 nets ended with
+none, and ``signoff run --only routing`` on that result found no rule miss.
 
 Every other check passed. Clocks passed at every corner in both modes: the worst core register lies 21.0 ps
 from core_clk's mean at SS, against 44.45 ps (the previous block missed by 1.7 ps on 52 registers). The block's

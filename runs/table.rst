@@ -98,3 +98,21 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - drc passed (54 of 266 windows)
      - failed clocks only; IR 1.83%; with the pending list SIGNOFF OPEN
+   * - closure (flow.rst, signoff.rst)
+     - frozen at ae432a2, flow scripts of 97b8029
+     - whole sign-off after the ECO stage
+     - +14.1 (all modes and corners)
+     - 0
+     - +5.3
+     - 0
+     - drc passed (54 of 266 windows); routing 9 corner-spacing misses
+     - 61,833 cells; failed routing only; IR 0.70% / 0.79%
+   * - release build (flow.rst, signoff.rst)
+     - frozen at ae432a2, clean checkout, views of 35f27d9
+     - make signoff from an empty build folder
+     - +17.9 (all modes and corners)
+     - 0
+     - +5.3
+     - 0
+     - drc passed (54 of 266 windows); routing 2 corner-spacing misses
+     - 61,826 cells; failed routing only; every own check passed

@@ -1,0 +1,130 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 35f27d9. It was built from a clean checkout in an empty build folder, every stage on 8
+threads: ``make build/flow/final.gds`` built synthesis to the route at commit bdec68a and the ECO stage and
+after it at 3df0978, whose changes since bdec68a touch only the ECO stage's scripts and documents. ``make
+views`` wrote the views, which were committed as 35f27d9. ``make signoff SIGNOFF_ARGS=--record`` at 35f27d9
+found every stage current by content hash, ran the project's own checks and the whole sign-off, and renewed
+runs/signoff.csv (runs/signoff.rst). ``signoff run signoff/frx.toml --release`` then ran once on the same
+database, from a checkout beside the locked limits, so that its lock check compared them.
+
+The release is **not signed off**. Both runs end SIGNOFF FAIL on routing alone:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1297 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: _04156_ and _10621_ at 21.807 113.467 um,
+                _08263_ and scan_en_tree_0_66 at 38.943 18.427 um
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1830 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL frx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, levels, faults
+
+Each miss lies against a net that the ECO stage's router wired besides the nets it was given, which the stage's
+checker did not read (runs/signoff.rst). The miss is listed in signoff/pending, and the release goes ahead with
+it. The fix, at commit 1961565, gives those nets to the checker; its build restarts at the ECO stage.
+
+Targets
+-------
+
+Every target of the requirements against the release build. Timing is at SS with 5% OCV and the specification's
+uncertainty, hold at every corner, both modes, with extracted parasitics. Figures that rest on the memory's
+typical-only model (paths that touch a memory, power, IR drop) are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 30 12
+
+   * - target
+     - required
+     - release build
+     - met
+   * - core clock
+     - 1.125 GHz (889 ps) at SS
+     - setup slack +17.9 ps, worst over func and shift at SS, TT and FF
+     - yes
+   * - AXI4-Lite clock
+     - 562.5 MHz, divided from the core clock, synchronous
+     - 1.778 ns, timed with core_clk; port skew 3.1 ps against 88.9 ps
+     - yes
+   * - uncertainty
+     - setup 27 ps, hold 8 ps
+     - in every timed path of the sign-off
+     - yes
+   * - hold
+     - met at SS and FF
+     - +5.3 ps at FF, +19.0 ps at SS
+     - yes
+   * - plane link input delay
+     - 355 ps
+     - in the constraints of both modes; every path meets setup and hold
+     - yes
+   * - egress output delay
+     - 445 ps
+     - in the constraints; worst output setup slack +84.2 ps at SS, over every output
+     - yes
+   * - AXI4-Lite input and output delay
+     - 890 ps
+     - in the constraints; every path meets setup and hold
+     - yes
+   * - modes
+     - functional, and scan shift at 250 MHz
+     - slack, clocks and electrical pass in both modes at SS, TT and FF
+     - yes
+   * - scan
+     - full scan, at most 24 chains, integrated clock gates
+     - 16 chains, 9,021 flops, all flushed by ``make scan_shift``
+     - yes
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - 4.04% (2,498 of 61,826)
+     - yes
+   * - outline
+     - 1.4:1 at 46% starting utilization, fixed at RTL freeze
+     - 183.384 x 130.950 um (1.4004:1), 45.987%; goals pass on die_area_um2
+     - yes
+   * - pins
+     - plane links west in plane order, egress east, AXI4-Lite, clock and reset south
+     - ``make top_check`` and the floorplan check pass on the LEF and the layout
+     - yes
+   * - layers
+     - M1 to M7 for signals, M8 and M9 for power
+     - routing check: 0 nets above M7, 0 supply above M9
+     - yes
+   * - reserved M7 tracks
+     - every third M7 track free of the block's routing
+     - 0 shapes on or within 32 nm of the 956 reserved tracks in the GDS; 956 open bands in the LEF
+     - yes
+   * - global routing
+     - zero overflow at the frozen outline
+     - 0 on every layer
+     - yes
+   * - static IR drop
+     - at most 3% per rail, 2.5 mW per memory; the block's own 1%
+     - 0.70% VSS, 0.79% VDD
+     - yes
+   * - throughput
+     - one cell every 10 cycles at full link rate, decoder one every 8
+     - 10.0 and 8.0 cycles (bench figures)
+     - yes
+   * - latency
+     - at most 10 cycles, read address to egress register
+     - 8 cycles by construction
+     - yes
+   * - output
+     - bit-exact against the reference model
+     - bench, gate simulation and equivalence pass
+     - yes
+   * - cells
+     - about 50,000 placed (estimate), ten 128x64 two-port memories
+     - 53,987 placed, 61,826 routed; ten memories
+     - yes
+   * - sign-off
+     - signed off at the frozen outline with all targets met
+     - SIGNOFF FAIL on routing (2 corner-spacing misses)
+     - no
+
+Not run on this release: DRC on windows beyond the run's own 54 of 266 (P11 in the review table), and a second
+clean build, which would give another detailed route (runs/flow.rst).

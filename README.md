@@ -12,56 +12,54 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**. The full-size block is routed to GDS at the frozen outline, and the whole
-sign-off run on it ends **SIGNOFF FAIL** on one check, routing: nine corner-spacing misses on M2 and M3 between
-wires that the ECO stage routed again and their neighbours. signoff/pending now lists them for the next run.
-The other 28 checks pass, among them clocks (the port-skew miss of the previous block is closed, worst core
-register 21.0 ps from the mean against 44.45 ps), slack, electrical, IR drop, DRC on the run's 54 windows, LVS,
-equivalence, gate simulation, bench, coverage, mutants, rebuilt views and goals. The project's own checks pass
-except two: `make layout_checks` on axi_clk's offset from the core mean (+26.7 ps at SS against 8 ps) and
-`make top_check` on three plane inputs whose setup the SS view reads 5.1 to 5.7 ps pessimistic against 5 ps.
-DRC runs on 13 further draws of windows found the same class of corner-to-corner misses (runs/signoff.rst).
+The design is **not signed off**. The full-size block is built from a clean checkout to GDS at the frozen
+outline, and the whole sign-off run of `make signoff` on it at commit 35f27d9 ends **SIGNOFF FAIL** on one
+check, routing: two corner-spacing misses on M3, each against a net that the ECO stage's router wired besides
+the nets it was given, which the stage's own checker did not read. signoff/pending lists them. The other 27
+checks pass, among them slack, clocks, electrical, IR drop, DRC on the run's 54 windows, LVS, equivalence, gate
+simulation, bench, coverage, mutants, rebuilt views and goals, and each of the project's own checks passes on the same
+database: clock report, layout checks, scan flush, reset run, views, top check and the block's drop budget.
+Commit 1961565 gives those nets to the checker; its build restarts at the ECO stage and had not ended when
+these figures were written.
 
 The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and the outline
 derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. All figures below come
-from one build in build/flow with the flow scripts of commit 97b8029, every stage on 8 threads, and the
+from the build of commit 35f27d9 in an empty build folder of a clean checkout, every stage on 8 threads, and the
 `make signoff SIGNOFF_ARGS=--record` run on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +14.1 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +17.9 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
 | hold | met at every corner | hold slack +5.3 ps | runs/signoff.rst |
 | cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
 | drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
 | latency, read address to egress register | at most 10 cycles | 8 cycles (by construction, doc/spec.rst) | |
-| cells | about 50,000 placed | 53,987 placed, 61,833 routed with the clock trees and 5,986 hold buffers (53,443 synthesized) | runs/flow.rst |
+| cells | about 50,000 placed | 53,987 placed, 61,826 routed with the clock trees and 5,978 hold buffers (53,443 synthesized) | runs/flow.rst |
 | starting utilization | 46% at 1.4:1 | 45.99%, die 183.384 x 130.950 um, fixed at RTL freeze; goals pass on die_area_um2 | runs/flow.rst, runs/signoff.rst |
-| SLVT share | at most 35% | 4.05% (2,503 of 61,833) of standard cells (`make layout_checks`) | runs/signoff.rst |
-| port skew | within 5% of the period of the mean, SS | worst 21.0 ps against 44.45 ps, every mode and corner | runs/signoff.rst |
-| core clock tree skew | at most 60 ps at SS (aim) | 40.2 ps on the stitched database, 41.6 ps on the final one (`make clock_report`) | runs/flow.rst |
-| memory clock lead (R10) | 50 to 70 ps at SS | 55.7 to 64.6 ps on the final database | runs/flow.rst |
-| axi_clk against the core mean (R9) | within 8 ps at SS and FF | +26.7 ps at SS, +17.9 ps at FF on the final database (**missed**) | runs/flow.rst |
+| SLVT share | at most 35% | 4.04% (2,498 of 61,826) of standard cells (`make layout_checks`) | runs/signoff.rst |
+| port skew | within 5% of the period of the mean, SS | worst 20.0 ps against 44.45 ps, every mode and corner | runs/signoff.rst |
+| core clock tree skew | at most 60 ps at SS (aim) | 40.2 ps on the stitched database, 39.8 ps on the final one (`make clock_report`) | runs/flow.rst |
+| memory clock lead (R10) | 50 to 70 ps at SS | 55.6 to 64.0 ps on the final database | runs/flow.rst |
+| axi_clk against the core mean (R9) | within 8 ps at SS and FF | -0.5 ps at SS, -0.8 ps at FF on the final database | runs/flow.rst |
 | scan | full scan, at most 24 chains | 16 chains, 9,021 flops, all 16 flushed by `make scan_shift` on the final database | runs/signoff.rst |
-| reserved M7 tracks | every third track free | 0 block shapes on the 956 reserved tracks of the GDS; 956 open bands in the abstract LEF | runs/signoff.rst |
-| global route overflow | zero | 0 on every layer | runs/flow.rst |
+| reserved M7 tracks | every third track free | 0 block shapes on or within 32 nm of the 956 reserved tracks in the GDS; 956 open bands in the abstract LEF | runs/signoff.rst |
+| global route overflow | zero | 0 on every layer of the route of the final database | runs/flow.rst |
 | static IR drop | at most 3%, the block's own 1% | 0.70% on VSS, 0.79% on VDD (`make ir_budget`) | runs/signoff.rst |
-| power | | 117.67 mW on the workload at 889 ps | runs/signoff.rst |
+| power | | 117.66 mW on the workload at 889 ps (TT) | runs/signoff.rst |
 | reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI) | |
 
 ## Open items
 
 | item | state |
 |---|---|
-| routing (sign-off) | 9 corner-spacing misses between wires that the ECO stage routed again and their neighbours; the detailed router does not judge corner spacing against the nets that the stage holds as fixed special wiring. The fix belongs in the ECO stage and was not tried (signoff/pending, runs/signoff.rst) |
-| axi_clk padding (R9, P3) | +26.7 ps at SS and +17.9 ps at FF on the final database. The ECO stage judged the pads on an extraction that left their nets (named like the pads) without parasitics; the stage 14_names renames them, but after the ECO stage. Renaming ahead of the ECO stage's extraction is the fix, not run |
-| views against flat timing (P10) | the SS view reads setup on three plane inputs 5.1 to 5.7 ps pessimistic against the check's 5 ps; hold at FF is within tolerance at every port |
-| DRC coverage (P11) | 13 more seeds on the final GDS drew 251 of the 266 windows with the run's own draw; eleven failed on corner-to-corner spacing (M3.S.6, one M2.S.6) at nine places, the class of the routing misses; 15 windows were drawn by none. The draw depends on the GDS too, so the recorded seed list must be probed again |
-| clean rebuild | the recorded run built the stages in several make calls before `make signoff` found them current; one `make signoff` from a clean checkout has not been run |
-| hold buffers (P6) | 5,986 (9.7% of cells); they follow input ports (2,291) and flop outputs (2,682), not the gate groups |
-| grid line ends | the grid stage leaves 4 nm of M7 past the last V7 cut at 233 strap ends; the ECO stage lengthens them |
+| routing (sign-off) | 2 corner-spacing misses on M3 on the build of 35f27d9, each against a net that the ECO stage's router wired besides those it was given (signoff/pending, runs/signoff.rst). Fixed in the ECO stage at 1961565; its build had not ended |
+| release | release 1.0 is commit 35f27d9 with the routing miss listed; `signoff run --release` on its database ends SIGNOFF FAIL on routing alone, 29 checks passing, lock and record among them (runs/release.rst) |
+| repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views; the committed views match this build only. The ECO stage needed all five of its rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the previous GDS 13 more seeds and the run's own draw covered 251, and found corner-to-corner misses of the routing check's class. Further seeds were not run on this GDS |
+| hold buffers (P6) | 5,978 (9.7% of cells); on the previous build most followed input ports and flop outputs, not the gate groups |
 | mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
-| CI time | about 22 minutes in a dry run from a clean clone on a loaded machine, with the flow lane and the check lane side by side, against the 20-minute aim |
+| CI time | 20.7 minutes in a dry run of commit 3df0978 from a clean clone with an empty HOME, beside the views build, against the 20-minute aim; the flow lane (synthesis, placement, early sign-off) sets it |
 | four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
 
 ## Tools
