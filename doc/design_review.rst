@@ -236,7 +236,7 @@ run named in runs/signoff.rst.
        The clock report now estimates its clock nets after reading the constraints, as the flow does (before,
        they took the signal estimate and read axi_clk 5 ps later).
      - ``make clock_report`` at SS and FF, ``make layout_checks``
-     - closed: the pad nets are named apart from their pads (``axi_clk_pad_N_net``), so the ECO stage's extraction annotates them, and the stage settles the pads on it. On the build of commit 35f27d9, -0.5 ps at SS and -0.8 ps at FF on the final database, with ``make layout_checks`` passing (runs/flow.rst). The previous build read +26.7 and +17.9 ps, because its pad nets bore their pads' names and the SPEF reader left them without parasitics
+     - closed: the pad nets are named apart from their pads (``axi_clk_pad_N_net``), so the ECO stage's extraction annotates them, and the stage settles the pads on it. On release 1.0 (commit 8ead088), -0.5 ps at SS and -0.8 ps at FF on the final database, with ``make layout_checks`` passing (runs/flow.rst). The previous build read +26.7 and +17.9 ps, because its pad nets bore their pads' names and the SPEF reader left them without parasitics
    * - P4
      - The grid stage built M7 straps 5.376 um apart and no M8 over the top 16 um of the core. The ECO stage
        added 460 M7 straps and an M8 pair after routing, and the block's own drop was still 1.83%.
@@ -244,7 +244,7 @@ run named in runs/signoff.rst.
      - The grid stage builds the whole grid, sized from the workload's current (Power and routing in the
        specification). The ECO stage adds no supply shape.
      - ``make grid_ir`` before placement, sign-off ir, ``make ir_budget``
-     - closed: 0.74% and 0.79% from make grid_ir before placement; 0.70% and 0.79% at sign-off of the build of commit 35f27d9. The grid stage lengthens the 233 M7 strap ends that pdngen leaves 4 nm past their last V7 cut, and the ECO stage adds no supply shape (runs/flow.rst)
+     - closed: 0.74% and 0.79% from make grid_ir before placement; 0.70% and 0.79% at sign-off of release 1.0 (commit 8ead088). The grid stage lengthens the 233 M7 strap ends that pdngen leaves 4 nm past their last V7 cut, and the ECO stage adds no supply shape (runs/flow.rst)
    * - P5
      - 20 pins were over the 320 ps slew limit after routing, patched by SLVT swaps.
      - minor
@@ -260,7 +260,7 @@ run named in runs/signoff.rst.
        of 0 against the mean clock arrival) and flop outputs on scan hops and on the plane receivers' own
        registers. No change was made.
      - ``11_stitch.hold_buffers.rpt``
-     - open: 5,978 hold buffers (9.7% of 61,826 cells) on the release build; on the previous build 2,291 of 5,667 followed input ports and 2,682 flop outputs (runs/flow.rst)
+     - open: 5,978 hold buffers (9.7% of 61,826 cells) on release 1.0; on the previous build 2,291 of 5,667 followed input ports and 2,682 flop outputs (runs/flow.rst)
    * - P7
      - An incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage
        could only swap Vt.
@@ -271,7 +271,7 @@ run named in runs/signoff.rst.
        against special wiring, its checker then reads the routed nets on the written database, and the nets
        at its markers, with their partners, are routed again in further rounds, up to five.
      - ``13_eco.route.rpt``, sign-off routing
-     - closed: on the release build, 7 cells added, 42 nets routed in 476 s, then rounds of 26, 10, 6 and 4 nets as the checker's markers fell 19, 6, 3, 2, 0 (runs/flow.rst). The stage used all five rounds, so it has no margin on this route
+     - closed: on release 1.0, 7 cells added, 42 nets routed in 414 s and 30 more wired besides, then rounds of 30, 10, 6 and 4 nets as the checker's markers fell 21, 6, 3, 2, 0, and sign-off routing passes (runs/flow.rst, runs/signoff.rst). The checker first read only the nets given to the router, and the sign-off found two misses against nets wired besides (build of 35f27d9). Eight rounds are allowed and five were used
    * - P8
      - The recorded route ran stages 2 to 11 on 4 threads and the route on 8, and the recorded sign-off came
        from a database that ``make signoff`` does not rebuild.
@@ -279,7 +279,7 @@ run named in runs/signoff.rst.
      - Every stage runs on 8 threads (FLOW_THREADS), in CI's ``make place`` and in ``make signoff``, and the
        figures come from one ``make signoff`` run.
      - runs/flow.rst, runs/signoff.rst
-     - closed: runs/flow.rst, runs/signoff.rst
+     - closed: release 1.0 was built from a clean checkout in an empty build folder at 8 threads, and its figures come from the ``make signoff`` run of commit 8ead088 (runs/signoff.rst). The detailed router does not repeat a route exactly at 8 threads, so a second clean build gives another route (runs/flow.rst)
    * - P9
      - runs/final.png shows only metal.
      - minor
@@ -296,7 +296,7 @@ run named in runs/signoff.rst.
        which the top uses for hold, and the latest in the SS view, with setup and hold of each input from
        STA. The views include the block's 5% derate (doc/integration.rst).
      - ``make top_check`` (views against flat timing at SS and FF), ``make views_fault``
-     - closed: the setup values of the slow view no longer hold the delay of the input's driver, which the top times in front of the pin. On the build of commit 35f27d9 ``make top_check`` passes at SS and FF, no port more than 1 ps optimistic or 5 ps pessimistic against flat timing (runs/signoff.rst, doc/integration.rst)
+     - closed: the setup values of the slow view no longer hold the delay of the input's driver, which the top times in front of the pin. On release 1.0 (commit 8ead088) ``make top_check`` passes at SS and FF, no port more than 1 ps optimistic or 5 ps pessimistic against flat timing (runs/signoff.rst, doc/integration.rst)
    * - P11
      - Each whole sign-off run judges 54 of the die's 266 DRC windows.
      - minor
@@ -304,4 +304,4 @@ run named in runs/signoff.rst.
        every window that any of them drew (scripts/drc_seeds.txt). ``make drc_windows`` runs those seeds on
        the final GDS.
      - ``make drc_windows``
-     - open: on the GDS of commit 97b8029, 13 seeds and the run's own draw covered 251 of 266 windows, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst). On the GDS of the release build only the whole run's own 54 windows were judged
+     - open: on the GDS of commit 97b8029, 13 seeds and the run's own draw covered 251 of 266 windows, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst). On the GDS of release 1.0 only the whole run's own 54 windows were judged

@@ -1,11 +1,14 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
-The frozen RTL (commit ae432a2) was taken from synthesis to GDS in an empty build folder of a clean checkout,
-by ``make build/flow/final.gds`` at commit bdec68a and, after the ECO stage stopped on a marker that the router
-left against a held net, at commit 3df0978, which changed only the ECO stage's scripts. ``make signoff`` at the
-release commit then found every stage current (runs/signoff.rst). Every stage ran on 8 threads
-(FLOW_THREADS), as CI's ``make place`` does. Stage times are from ``build/flow/times.txt``.
+The frozen RTL (commit ae432a2) was taken from synthesis to GDS in an empty build folder of a clean checkout.
+``make build/flow/final.gds`` built synthesis to the route at commit bdec68a. The ECO stage and those after it
+were built at 3df0978, and the whole sign-off run of commit 35f27d9 on that build failed routing
+(runs/signoff.rst). They were built again at 1961565, which changed only the ECO stage's scripts, so the
+earlier stages stood by their content hashes. ``make signoff`` at
+the release commit then found every stage current (runs/signoff.rst). Every stage ran on 8 threads
+(FLOW_THREADS), as CI's ``make place`` does. Stage times are from ``build/flow/times.txt``. The ECO figures
+below are those of the build at 1961565.
 
 Stages
 ------
@@ -51,7 +54,7 @@ Stages
      - +17.9 ps
      - +5.3 ps
      - on the extraction: 5 drivers to SLVT, 1 slew buffer and 6 hold buffers, 2 of the 20 axi_clk pads
-       removed and 4 moved to LVT; five routing rounds (36 min, 10.9 GB); hold was +2.7 ps before
+       removed and 4 moved to LVT; five routing rounds (39 min, 10.7 GB); hold was +2.7 ps before
 
 Cell counts are standard cells without the 4,698 taps and the fill and decap cells. Slack is at SS for setup
 and at FF for hold, both corners in one session with placement or global-route parasitics, or with the
@@ -186,30 +189,34 @@ margin, with 25 pins over 288 ps, 10% under the 320 ps slew limit, the worst at 
 - moved the drivers of the nets over 288 ps to SLVT (5 drivers), then ran repair_design and a hold repair inside
   an incremental global route: 1 buffer for slew and 6 hold buffers (``13_eco.changes.rpt``).
 - legalized only the new cells, and routed the 15 nets whose pins changed and the 27 whose M1 or M2 wire lay
-  beside a new cell, with the other 62,185 nets held as fixed special wiring: 476 s, peak 10.7 GB, 146, 12 and
+  beside a new cell, with the other 62,185 nets held as fixed special wiring: 414 s, peak 10.5 GB, 146, 12 and
   then 0 violations (``13_eco.route.rpt``). The router also wired 30 nets that had no wire before (scan_en tree
   and clock leaf nets among them); no net lost its wire.
 - ran the router's checker on the written database, in a session of its own with every net as ordinary wiring,
-  over the routed nets' guide boxes widened by 1 um, and routed the nets at its markers and their partners
-  again, with every other net held, until it found none.
+  over the guide boxes of the 72 routed nets (those it was given and those it wired besides) widened by 1 um,
+  and routed the nets at its markers and their partners again, with every other net held, until it found none.
 
 The detailed router does not judge corner spacing between its own wires and special wiring, so each round can
 leave a corner too near a held neighbour. The checker found them, and the rounds took them to zero:
 
 .. code-block:: text
 
-   round 1: the router's checker on 42 routed nets finds 19 markers
-   round 2: 26 nets routed again      ... finds 6 markers
+   round 1: the router's checker on 72 routed nets finds 21 markers
+   round 2: 30 nets routed again      ... finds 6 markers
    round 3: 10 nets routed again      ... finds 3 markers
    round 4: 6 nets routed again       ... finds 2 markers
    round 5: 4 nets routed again       ... finds 0 markers
 
-Every marker was Corner Spacing on M2 or M3. Rounds 2 to 5 took 328, 253, 243 and 151 s. In each of them the
+Every marker was Corner Spacing on M2 or M3. Rounds 2 to 5 took 355, 270, 238 and 161 s. In each of them the
 router itself ended with four markers (M2 spacing and end-of-line) between net3175, which it routed, and
 _44918_, which it held, and the checker on the written database, with both as ordinary wiring, found none
-there. At commit bdec68a such a marker stopped the stage. It now goes to the next
-round, which takes both nets if the checker confirms it. The stage allows five rounds and needed all five, so
-it has no margin left on this route.
+there. At commit bdec68a such a marker stopped the stage. It now goes to the next round, which takes both nets
+if the checker confirms it.
+
+The build at 3df0978 gave the checker only the 42 nets that the router was given. Its rounds fell 19, 6, 3, 2
+and 0, and the whole sign-off run then found two corner-spacing misses against _10621_ and scan_en_tree_0_66,
+two of the 30 nets wired besides. At 1961565 the checker reads those too: its first round found the same 19
+markers and those two, and the rounds took all of them to zero. Eight rounds are allowed, and five were used.
 
 Extracted again, the block has no pin over 288 ps, setup +17.9 ps and hold +5.3 ps (``13_eco.after.rpt``). The
 stage adds no supply shape. The grid stage lengthens the 233 M7 strap ends that pdngen leaves with 4 nm of M7

@@ -1,35 +1,38 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 35f27d9. It was built from a clean checkout in an empty build folder, every stage on 8
-threads: ``make build/flow/final.gds`` built synthesis to the route at commit bdec68a and the ECO stage and
-after it at 3df0978, whose changes since bdec68a touch only the ECO stage's scripts and documents. ``make
-views`` wrote the views, which were committed as 35f27d9. ``make signoff SIGNOFF_ARGS=--record`` at 35f27d9
-found every stage current by content hash, ran the project's own checks and the whole sign-off, and renewed
-runs/signoff.csv (runs/signoff.rst). ``signoff run signoff/frx.toml --release`` then ran once on the same
-database, from a checkout beside the locked limits, so that its lock check compared them.
-
-The release is **not signed off**. Both runs end SIGNOFF FAIL on routing alone:
+Release 1.0 is commit 8ead088. It was built from a clean checkout in an empty build folder, every stage on 8
+threads: ``make build/flow/final.gds`` built synthesis to the route at commit bdec68a, and the ECO stage and
+those after it at 1961565, whose changes since bdec68a touch only the ECO stage's scripts, the views and
+documents, so the earlier stages stood by their content hashes. ``make views`` wrote the views, which were
+committed as 8ead088 with an empty signoff/pending. ``make signoff SIGNOFF_ARGS=--record`` at 8ead088 found every
+stage current, ran the project's own checks and the whole sign-off, and renewed runs/signoff.csv
+(runs/signoff.rst). ``signoff run signoff/frx.toml --release`` then ran once on the same database, from the same
+checkout beside the locked limits, so that its lock check compared them.
 
 .. code-block:: text
 
-   FAIL  routing      5 of 6 items passed, 1297 s
-           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: _04156_ and _10621_ at 21.807 113.467 um,
-                _08263_ and scan_en_tree_0_66 at 38.943 18.427 um
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  rebuilt      5 of 5 items passed, 1 s
-   PASS  mutants      2 of 2 items passed, 1830 s
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF FAIL frx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, levels, faults
+   make signoff SIGNOFF_ARGS=--record
+   SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   own checks exit 0, sign-off exit 0, block drop budget exit 0
 
-Each miss lies against a net that the ECO stage's router wired besides the nets it was given, which the stage's
-checker did not read (runs/signoff.rst). The miss is listed in signoff/pending, and the release goes ahead with
-it. The fix, at commit 1961565, gives those nets to the checker; its build restarts at the ECO stage.
+   signoff run signoff/frx.toml -D flow=build/flow --release -j 6
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed, 1578 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run ran beside the last half of the ``make signoff`` run, on 6 jobs against its 8. Later commits
+on main change only documents and records.
+
+An earlier candidate, commit 35f27d9, built at 3df0978, ended SIGNOFF FAIL in both runs on two corner-spacing
+misses against nets that the ECO stage's router wired besides those it was given (runs/signoff.rst).
 
 Targets
 -------
 
-Every target of the requirements against the release build. Timing is at SS with 5% OCV and the specification's
+Every target of the requirements against release 1.0. Timing is at SS with 5% OCV and the specification's
 uncertainty, hold at every corner, both modes, with extracted parasitics. Figures that rest on the memory's
 typical-only model (paths that touch a memory, power, IR drop) are estimates.
 
@@ -39,7 +42,7 @@ typical-only model (paths that touch a memory, power, IR drop) are estimates.
 
    * - target
      - required
-     - release build
+     - release 1.0
      - met
    * - core clock
      - 1.125 GHz (889 ps) at SS
@@ -123,8 +126,8 @@ typical-only model (paths that touch a memory, power, IR drop) are estimates.
      - yes
    * - sign-off
      - signed off at the frozen outline with all targets met
-     - SIGNOFF FAIL on routing (2 corner-spacing misses)
-     - no
+     - SIGNOFF PASS in ``make signoff`` and in the release run; every own check passes
+     - yes
 
-Not run on this release: DRC on windows beyond the run's own 54 of 266 (P11 in the review table), and a second
-clean build, which would give another detailed route (runs/flow.rst).
+Not run on this release: DRC on windows beyond the 54 of 266 that a run draws (P11 in the review table),
+and a second clean build, which would give another detailed route and so other views (runs/flow.rst).

@@ -13,4 +13,4 @@ frx,power_mw,117.658
 frx,setup_slack_ns,0.017935
 frx,synth_cells,53443
 frx,timed_endpoints,47603
-frx,wire_length_um,408276
+frx,wire_length_um,408277

@@ -1,8 +1,43 @@
 Whole sign-off run
 ==================
 
-Release build, commit 35f27d9
+Release build, commit 8ead088
 -----------------------------
+
+The frozen RTL was built to GDS in an empty build folder of a clean checkout: synthesis to the route at commit
+bdec68a, and the ECO stage and those after it at 1961565 (runs/flow.rst). ``make views`` wrote the views, which
+were committed with an empty signoff/pending as 8ead088. ``make signoff SIGNOFF_ARGS=--record`` at 8ead088 found
+every stage current by content hash, read back the views, and ran ``signoff run signoff/frx.toml --record`` in
+full, both modes at every corner, with 8 jobs, from a checkout beside the locked limits, and the project's own
+checks beside it. runs/signoff.csv was renewed from this run.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 54 of the die's 266 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   own checks exit 0, sign-off exit 0, block drop budget exit 0
+
+Every figure of the run equals that of the run of 35f27d9 below, on the same route, except the two routing
+misses, now gone, and 1 um more wire (408,277 um). The ECO stage's checker read the 30 nets that its router
+wired besides, found the two misses in its first round, and its rounds took them to zero. The own checks gave the
+same figures as in the table below: core skew 39.8 ps at SS, memories 55.6 to 64.0 ps ahead at SS, axi_clk -0.5
+and -0.8 ps from the core mean at SS and FF, SLVT share 4.04%, 16 of 16 chains flushed, the top check within
+tolerance at SS and FF, and the block's drop 0.70% and 0.79% against its 1%.
+
+The DRC deck judged the 54 windows of the run's draw. No further seed was run on this GDS.
+
+Build of commit 35f27d9
+-----------------------
 
 The frozen RTL was built to GDS in an empty build folder of a clean checkout, by ``make build/flow/final.gds``
 at commit bdec68a and, for the ECO stage and after it, at 3df0978 (runs/flow.rst). ``make views`` wrote the
@@ -61,6 +96,9 @@ The two misses lie between a wire of a net that the ECO stage's router wired bes
 checker reads the nets that the stage routed, and these two were not among them, so no round took them up.
 Commit 1961565 gives those nets to the checker with the routed ones and allows eight rounds, since this route
 needed all five that were allowed. Its build restarts at the ECO stage.
+
+A ``signoff run signoff/frx.toml --release`` on the same database, from a checkout beside the locked limits,
+ended the same way: SIGNOFF FAIL on routing alone, with 29 checks passing, lock and record among them.
 
 Every other check passed. The lock check had no locked copy to compare with in this checkout and reads N/A.
 The project's own checks all passed beside the run (``build/signoff/full.own.log``):

@@ -116,3 +116,12 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - drc passed (54 of 266 windows); routing 2 corner-spacing misses
      - 61,826 cells; failed routing only; every own check passed
+   * - release 1.0 (flow.rst, signoff.rst, release.rst)
+     - frozen at ae432a2, ECO stage of 1961565, views of 8ead088
+     - make signoff on the same clean build
+     - +17.9 (all modes and corners)
+     - 0
+     - +5.3
+     - 0
+     - drc passed (54 of 266 windows); routing clean
+     - 61,826 cells; SIGNOFF PASS; every own check passed

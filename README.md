@@ -12,20 +12,19 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**. The full-size block is built from a clean checkout to GDS at the frozen
-outline, and the whole sign-off run of `make signoff` on it at commit 35f27d9 ends **SIGNOFF FAIL** on one
-check, routing: two corner-spacing misses on M3, each against a net that the ECO stage's router wired besides
-the nets it was given, which the stage's own checker did not read. signoff/pending lists them. The other 27
-checks pass, among them slack, clocks, electrical, IR drop, DRC on the run's 54 windows, LVS, equivalence, gate
-simulation, bench, coverage, mutants, rebuilt views and goals, and each of the project's own checks passes on the same
-database: clock report, layout checks, scan flush, reset run, views, top check and the block's drop budget.
-Commit 1961565 gives those nets to the checker; its build restarts at the ECO stage and had not ended when
-these figures were written.
+The design is **signed off**. From a clean checkout and an empty build folder, the block is built to GDS at the
+frozen outline, and the whole sign-off run of `make signoff` on it at commit 8ead088 ends **SIGNOFF PASS**: 29
+checks pass, among them lock, slack, clocks, electrical, routing, IR drop, DRC on the run's 54 windows, LVS,
+equivalence, gate simulation, bench, coverage, mutants, rebuilt views and goals, and four have nothing to judge
+(frozen, antenna, levels, faults). Each of the project's own checks passes on the same database: clock report,
+layout checks, scan flush, reset run, views, top check and the block's drop budget. signoff/pending is empty.
+Release 1.0 is commit 8ead088, and `signoff run signoff/frx.toml --release` on the same database also ends
+SIGNOFF PASS, with 30 checks passing, record among them (runs/release.rst).
 
 The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and the outline
 derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. All figures below come
-from the build of commit 35f27d9 in an empty build folder of a clean checkout, every stage on 8 threads, and the
-`make signoff SIGNOFF_ARGS=--record` run on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
+from that build, every stage on 8 threads, and the `make signoff SIGNOFF_ARGS=--record` run of commit 8ead088
+on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -52,10 +51,8 @@ from the build of commit 35f27d9 in an empty build folder of a clean checkout, e
 
 | item | state |
 |---|---|
-| routing (sign-off) | 2 corner-spacing misses on M3 on the build of 35f27d9, each against a net that the ECO stage's router wired besides those it was given (signoff/pending, runs/signoff.rst). Fixed in the ECO stage at 1961565; its build had not ended |
-| release | release 1.0 is commit 35f27d9 with the routing miss listed; `signoff run --release` on its database ends SIGNOFF FAIL on routing alone, 29 checks passing, lock and record among them (runs/release.rst) |
-| repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views; the committed views match this build only. The ECO stage needed all five of its rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
-| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the previous GDS 13 more seeds and the run's own draw covered 251, and found corner-to-corner misses of the routing check's class. Further seeds were not run on this GDS |
+| repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views, and its whole sign-off run fails rebuilt until its views are committed; the committed views match this build only. The ECO stage used five of its eight rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the GDS of commit 97b8029, 13 more seeds and the run's own draw covered 251, and found corner-to-corner misses of the routing check's class. Further seeds were not run on this GDS |
 | hold buffers (P6) | 5,978 (9.7% of cells); on the previous build most followed input ports and flop outputs, not the gate groups |
 | mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
