@@ -129,5 +129,7 @@ typical-only model (paths that touch a memory, power, IR drop) are estimates.
      - SIGNOFF PASS in ``make signoff`` and in the release run; every own check passes
      - yes
 
-Not run on this release: DRC on windows beyond the 54 of 266 that a run draws (P11 in the review table),
-and a second clean build, which would give another detailed route and so other views (runs/flow.rst).
+DRC ran on 257 of the 266 windows of the release GDS over the whole run's draw and 15 further seeds, all
+passing; windows 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none (P11 in the review table,
+runs/signoff.rst). Not run on this release: a second clean build, which would give another detailed route and
+so other views (runs/flow.rst).

@@ -34,7 +34,21 @@ same figures as in the table below: core skew 39.8 ps at SS, memories 55.6 to 64
 and -0.8 ps from the core mean at SS and FF, SLVT share 4.04%, 16 of 16 chains flushed, the top check within
 tolerance at SS and FF, and the block's drop 0.70% and 0.79% against its 1%.
 
-The DRC deck judged the 54 windows of the run's draw. No further seed was run on this GDS.
+The DRC deck judged the 54 windows of the run's draw. After the run, the 15 seeds of the recorded list (9, 77,
+57, 89, 93, 46, 90, 40, 63, 64, 37, 60, 38, 51 and 25) were run on the same GDS with ``signoff run
+signoff/frx.toml --only drc --seed N -j 3``, five at a time, 19 to 22 minutes each, and their window files read
+by ``scripts/drc_windows.py drawn`` and ``summary``. Every seed passed. With the run's own draw they cover 257
+of the 266 windows. Windows 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none, so DRC there is
+unchecked. On this GDS seeds 9, 57, 93 and 89 drew one or two windows other than those recorded for them on the
+GDS of the list's probe, so ``make drc_windows``, which holds each seed to its recorded draw, stops on them;
+the list was not probed again.
+
+.. code-block:: text
+
+   drawn by some seed: 257 of 266
+   undrawn: 8 27 46 65 198 215 236 255 264
+   failed seeds: none
+
 
 Build of commit 35f27d9
 -----------------------

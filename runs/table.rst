@@ -123,5 +123,5 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - +5.3
      - 0
-     - drc passed (54 of 266 windows); routing clean
+     - drc passed (54 of 266 windows, 257 with 15 more seeds); routing clean
      - 61,826 cells; SIGNOFF PASS; every own check passed

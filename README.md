@@ -52,7 +52,7 @@ on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
 | item | state |
 |---|---|
 | repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views, and its whole sign-off run fails rebuilt until its views are committed; the committed views match this build only. The ECO stage used five of its eight rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
-| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the GDS of commit 97b8029, 13 more seeds and the run's own draw covered 251, and found corner-to-corner misses of the routing check's class. Further seeds were not run on this GDS |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release GDS the 15 seeds of the recorded list all passed, and with the run's own draw they cover 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked. Four seeds drew a window or two other than recorded, so `make drc_windows` stops on them until the list is probed again (runs/signoff.rst) |
 | hold buffers (P6) | 5,978 (9.7% of cells); on the previous build most followed input ports and flop outputs, not the gate groups |
 | mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
@@ -85,7 +85,7 @@ and Python 3.11 with pytest for the reference model.
 | `make signoff` | everything from a clean checkout to GDS, the views, the project's own checks beside `signoff run signoff/frx.toml` in full, then the block's drop budget (hours); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make clock_report`, `make layout_checks`, `make scan_shift`, `make ir_budget` | the own checks: clock skew and insertion at both corners on the stitched and the final database, utilization, clock targets, SLVT share, reserved M7 tracks, overflow; the scan flush; the block's own drop; each has a `_fault` or `_faults` target that must catch planted faults |
 | `make views`, `make views_commit`, `make top_check` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, each read back; their copy into views/; a top that reads them, timed against flat timing |
-| `make drc_windows`, `make drc_seeds` | DRC on the windows of the recorded seed list, which together draw 259 of the die's 266 windows; the probe that made the list |
+| `make drc_windows`, `make drc_seeds` | DRC on the windows of the recorded seed list, which drew 259 of the die's 266 windows on the GDS it was probed on; the probe that made the list |
 | `make congestion_map`, `make layout_image`, `make unit_image` | the congestion map of the final global route, the picture of the routed metals, and the picture of the final database by unit |
 
 build/ is where every result goes; a stage is redone when the content of its inputs changes.
