@@ -14,10 +14,11 @@ FLOW_OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 .PHONY: synth floorplan place FORCE
 
 # Each stage keeps a hash of its input files and settings, rewritten only when it changes, so a stage reruns
-# when the content of its scripts or of an earlier stage changes, never for a touched file.
+# when the content of its scripts or of an earlier stage changes, never for a touched file. Files are named
+# from the checkout's root, so that checkouts at other paths share a build.
 define update_hash
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -26,12 +27,15 @@ $(FLOW_DIR)/1_synth.hash: FORCE
 	$(call update_hash,flow/config.mk flow/scripts/synth.tcl \
 	  $$($(FLOW_ORFS) print-VERILOG_FILES | sed 's/^VERILOG_FILES://'),$(FLOW_DONT_USE))
 
+# Yosys marks cells and wires with their source lines under the path from the flow's folder to the checkout.
+# Those marks are taken out, so that the netlist is the same from any checkout.
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_TIMED) $(FLOW_ORFS) synth
 	$(FLOW_ORFS) vars
 	sed 's|$$::env(FLOW_HOME)|$(FLOW_HOME)|g' $(FLOW_DIR)/orfs/objects/asap7/frx/base/vars.tcl > $(FLOW_DIR)/vars.tcl
-	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+	sed -E 's/\(\* src = "[^"]*" \*\) *//g' $(FLOW_ORFS_RESULTS)/1_2_yosys.v > $@.partial
+	mv $@.partial $@
 
 synth: $(FLOW_DIR)/1_synth.v
 

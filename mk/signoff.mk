@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks ir_budget ir_budget_fault
-own_checks: clock_report scan_shift layout_checks reset_x top_check
+own_checks: clock_report scan_shift layout_checks reset_x top_check stage_digests
 
 # the layout checks read the clock reports
 layout_checks: | clock_report

@@ -80,8 +80,9 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
-foreach net [lsort -unique $spent] {
-  odb::dbNet_destroy $net
+# by name, since the order of handles follows their addresses and decides which ids the new nets reuse
+foreach name [lsort -unique [lmap net $spent {$net getName}]] {
+  odb::dbNet_destroy [$block findNet $name]
 }
 puts "repair: $removed buffers taken off scan_en"
 set level 0

@@ -36,7 +36,10 @@ proc clocked_flops {port} {
     }
     set frontier $next
   }
-  return [lsort -unique $found]
+
+  # Sorted by name: an object's handle holds its address, which changes from run to run.
+  set names [lsort -unique [lmap inst $found {$inst getName}]]
+  return [lmap name $names {$::block findInst $name}]
 }
 
 set core_flops [clocked_flops clk]
