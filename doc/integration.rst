@@ -228,10 +228,11 @@ Views
    * - SPEF, SS and FF
      - parasitics of the routed block, for flat timing at the top. The two files are equal, because the
        platform gives one RC corner.
-   * - SDC (views/frx_func.sdc, views/frx_shift.sdc)
-     - the block's functional and shift constraints, resolved
+   * - SDC, each mode at SS and FF (views/frx_func_slow.sdc, views/frx_func_fast.sdc,
+       views/frx_shift_slow.sdc, views/frx_shift_fast.sdc)
+     - the block's functional and shift constraints, with the port budgets counted from the clock ports
 
-The LEF, the two Liberty views and the two SDC files are kept under views/. Each begins with a comment
+The LEF, the two Liberty views and the four SDC files are kept under views/. Each begins with a comment
 naming the script that made it. The GDS, netlist and SPEF are built from the database and not committed.
 
 Timing models
@@ -273,20 +274,72 @@ writes the view.
 Constraints
 ~~~~~~~~~~~
 
-The SDC is written resolved, without the sign-off helper that the block's own constraints source. Its port
-budgets name the clock pins of two registers inside the block as reference pins, so it serves only with the
-block's own netlist, for flat timing at the top.
+The constraints are handed off as one SDC file for each mode and corner. Each is written by ``write_sdc``
+from the block's own constraints in a session that holds that corner alone. Clocks, uncertainty, case
+analysis, loads, drivers, derates and exceptions are as ``write_sdc`` gives them, and each exception follows
+the comment that gives its reason in the block's constraints. The files need no sign-off helper and name no
+object inside the block, so they serve with the LEF and Liberty views as well as with the netlist.
+
+A port budget counts from the mean clock arrival M at the registers of its clock (see Port timing). In the
+files it counts from the clock port instead, with M added to every input delay and taken off every output
+delay, on the ``-max`` and the ``-min`` side alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - delay
+     - block's constraints
+     - handed-off files
+   * - input
+     - budget after the clock arrival at the reference register
+     - budget + M
+   * - output
+     - budget before the clock arrival at the reference register
+     - budget - M
+
+A plane input, for example, has ``-max`` 355 ps + M and ``-min`` M, and an egress output has ``-max``
+445 ps - M and ``-min`` -M. M is the sign-off helper's ``mean_clock_arrival`` of the clock at that corner in
+that mode, which averages over the clock's registers the midpoint between each register's early and late
+arrival under the derates of the constraints. It is measured with the driver that the constraints place on
+the clock pin, whose delay OpenSTA counts on the wire into the block, so it is larger than the insertion
+delay under Build figures, which is taken without that driver. The second line of each file gives M for both
+clocks.
+
+The numbers change with the clock tree, never the register. A new database moves M, and every port delay of
+that clock moves with it, while the same database always gives the same files. The block's own
+constraints place each budget on a reference pin instead, the clock pin of the register whose arrival lies
+nearest the mean, which the helper picks again in every session and which changes from one build to the
+next.
+
+OpenSTA starts an input delay at the clock arrival on its reference pin and ends an output delay there. It
+takes the pin's late arrival on the ``-max`` side (setup) and its early arrival on the ``-min`` side (hold),
+for inputs and outputs alike. The files take M on both sides. Against the block's constraints, their setup
+and hold slacks are therefore larger at every input and smaller at every output, by the offset of the
+reference register's late or early arrival from M, which is about half the spread that the derates put
+between the two. Sign-off times the block with its own constraints.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` builds every view from the routed database, one corner a session, and reads each back: the
 Liberty views against the netlist's ports and against the paths of the session that wrote them, the
-netlist with both SPEF files and the SDC against the flow's own slacks, the LEF against the pins, the
+netlist and each SDC with the SPEF of the SDC's corner as described below, the LEF against the pins, the
 obstructions and the reserved tracks, and the GDS against the LEF's outline. ``make views_fault`` plants a
 fault in each view and shows that its check fails. ``make views_commit`` copies the checked LEF, Liberty and
-SDC files to views/, and the whole sign-off run compares the committed files with the ones that ``make
-signoff`` builds again (signoff/frx.toml, rebuilt).
+SDC files to views/ and removes any file there that is no longer built, and the whole sign-off run compares
+the committed files with the ones that ``make signoff`` builds again (signoff/frx.toml, rebuilt).
+
+Each SDC file is read alone, with the netlist and the SPEF of its corner, in a session of that corner. It is
+compared with the block's constraints as ``write_sdc`` gave them, reference pins included, in the session
+that wrote the file. Every line but the comments and the port delays must be equal, and every exception must
+follow a comment. M is measured again in the checking session, and every port delay must equal its budget
+plus or minus M within 0.01 ps. At every port but the clock pins, the setup and the hold slack must differ
+from the slack under the block's constraints by the reference register's offset from M (its late arrival for
+setup, its early arrival for hold), within 0.01 ps. ``make views_fault`` shows this check failing on a budget
+moved by 5 ps (an output at SS and an input at FF), on the fast file handed off as the slow one and the
+reverse, on the block's constraints as ``write_sdc`` gives them with their reference pins, on the block's
+constraints unresolved, and on an exception without its reason.
 
 ``make top_check`` reads the views as the top would. A top with one frx instance from its LEF and Liberty and
 one port on each of its pins is timed at SS and at FF, each corner in a session of its own, with the drivers,

@@ -2,17 +2,23 @@ source flow/scripts/views/check.tcl
 source $::env(FLOW_VARS)
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)
-set corners {slow fast}
+set corner $::env(VIEWS_CORNER)
+set name frx_${mode}_$corner
 
 # netlist
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+
+# The memories come from their LEF as blocks, so that the sign-off helper leaves them out of the mean clock
+# arrival, as it does in the sessions that wrote the views.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
 }
 read_verilog [view $views/frx.v]
-link_design -no_black_boxes frx
+link_design frx
 set found {}
 foreach port [get_ports *] {
   dict set found [get_full_name $port] [get_property $port direction]
@@ -21,56 +27,249 @@ compare_ports netlist_ports $found
 
 # Parasitics on every net. A driver whose pin has no net or whose net has no load (a clock tree's dummy load,
 # an unused input) has nothing to annotate.
-foreach corner $corners {
-  read_spef -corner $corner [view $views/frx_$corner.spef]
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
-    error "report_parasitic_annotation gave no count of unannotated drivers"
+read_spef -corner $corner [view $views/frx_$corner.spef]
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
+  error "report_parasitic_annotation gave no count of unannotated drivers"
+}
+set bare 0
+set missing {}
+foreach line [split $report \n] {
+  if {![regexp {^ (\S+)$} $line -> pin_name]} {
+    continue
   }
-  set bare 0
-  set missing {}
-  foreach line [split $report \n] {
-    if {![regexp {^ (\S+)$} $line -> name]} {
+  set net [[sta::find_pin $pin_name] net]
+  set loads 0
+  if {$net ne "NULL"} {
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      incr loads [[$pins next] is_load]
+    }
+    $pins finish
+  }
+  if {$loads} {
+    lappend missing "[get_full_name $net] ($pin_name)"
+  } else {
+    incr bare
+  }
+}
+check ${corner}_parasitics [expr {$bare == $count && ![llength $missing]}] \
+  "$count unannotated drivers, $bare without load[expr {[llength $missing] ? ", nets missing: " : ""}][join [lrange $missing 0 4] {, }]"
+
+# The constraints must stand alone and name no pin or cell of the block.
+set sdc [view $views/$name.sdc]
+set stream [open $sdc]
+set text [read -nonewline $stream]
+close $stream
+set sourced [regexp -all -line {^\s*source\s} $text]
+set named [regexp -all -line {\mget_pins\M|\mget_cells\M|\mget_nets\M|-reference_pin} $text]
+check ${mode}_${corner}_standalone [expr {!$sourced && !$named}] \
+  "$sourced source commands, $named lines naming a pin, cell or net of the block in $sdc"
+read_sdc $sdc
+
+# {lines delays}: the lines but comments, with each port delay's value and reference pin taken out, and for
+# each port delay {value reference clock command port sides}
+proc port_delays {text} {
+  set lines {}
+  set delays {}
+  foreach line [split $text \n] {
+    if {[string match "#*" $line]} {
       continue
     }
-    set net [[sta::find_pin $name] net]
-    set loads 0
-    if {$net ne "NULL"} {
-      set pins [$net pin_iterator]
-      while {[$pins has_next]} {
-        incr loads [[$pins next] is_load]
+    if {![regexp {^set_(input|output)_delay\s} $line]} {
+      lappend lines $line
+      continue
+    }
+    if {![regexp {^(set_\S+_delay) (\S+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> command value options port]
+        || ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock]
+        || ![string is double -strict $value]} {
+      error "unparsed port delay: $line"
+    }
+    set reference ""
+    regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $options -> reference
+    regsub { \-reference_pin \[get_pins \{[^\}]+\}\]} $options "" options
+    set sides {}
+    foreach side {-min -max} {
+      if {[regexp "(^| )${side}( |\$)" $options]} {
+        lappend sides $side
       }
-      $pins finish
     }
-    if {$loads} {
-      lappend missing "[get_full_name $net] ($name)"
-    } else {
-      incr bare
+    if {![llength $sides]} {
+      set sides {-min -max}
     }
+    set key "$command $options $port"
+    if {[dict exists $delays $key]} {
+      error "port delay given twice: $line"
+    }
+    dict set delays $key [list $value $reference $clock $command $port $sides]
+    lappend lines $key
   }
-  check ${corner}_parasitics [expr {$bare == $count && ![llength $missing]}] \
-    "$count unannotated drivers, $bare without load[expr {[llength $missing] ? ", nets missing: " : ""}][join [lrange $missing 0 4] {, }]"
+  return [list $lines $delays]
 }
 
-# The constraints must stand alone and time the design as the flow's own SDC did.
-set sdc [view $views/frx_$mode.sdc]
-set stream [open $sdc]
-set sourced [regexp -all -line {^\s*source\s} [read $stream]]
+# Every line but comments and port delays must be as write_sdc gave it from the flow's constraints, under the
+# header, and every exception must follow a comment that gives its reason.
+set stream [open [view $views/work/$name.flow.sdc]]
+set flow_text [read -nonewline $stream]
 close $stream
-check ${mode}_standalone [expr {!$sourced}] "$sourced source commands in $sdc"
-read_sdc $sdc
-set stream [open [view $views/work/frx_$mode.slack]]
-set written [split [read -nonewline $stream] \n]
-close $stream
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  foreach side {max min} {
-    set line [format "%s %s worst %.3f tns %.3f" $corner $side \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    check ${mode}_${corner}_$side [expr {$line in $written}] "$line, [lsearch -inline $written "$corner $side *"] from the flow's SDC"
+lassign [port_delays $flow_text] flow_lines flow_delays
+lassign [port_delays $text] view_lines view_delays
+set generated [string match "# Generated by make views *" [lindex [split $text \n] 0]]
+set first -1
+for {set index 0} {$index < max([llength $flow_lines], [llength $view_lines])} {incr index} {
+  if {[lindex $flow_lines $index] ne [lindex $view_lines $index]} {
+    set first $index
+    break
   }
+}
+set exceptions {set_case_analysis set_clock_groups set_disable_timing set_false_path set_max_delay set_min_delay
+  set_multicycle_path}
+set banners [lsearch -all -inline -glob [split $flow_text \n] "#*"]
+set previous ""
+set reasoned 0
+set unreasoned {}
+foreach line [lrange [split $text \n] 2 end] {
+  if {![regexp {^(\S+)} $line -> command]} {
+    continue
+  }
+  if {[string match "#*" $line]} {
+    set command [expr {$line in $banners ? "banner" : "reason"}]
+  }
+  if {$command in $exceptions} {
+    if {$previous eq "reason" || $previous in $exceptions} {
+      incr reasoned
+    } else {
+      lappend unreasoned $command
+    }
+  }
+  set previous $command
+}
+set detail [list "[llength $view_lines] lines against [llength $flow_lines] from the flow's constraints" \
+  "$reasoned exceptions under their reason"]
+if {!$generated} {
+  lappend detail "no generated-file header"
+}
+if {$first >= 0} {
+  lappend detail "first difference: [lindex $view_lines $first]"
+}
+if {[llength $unreasoned]} {
+  lappend detail "no reason above [join $unreasoned {, }]"
+}
+check ${mode}_${corner}_kept [expr {$generated && $first < 0 && ![llength $unreasoned]}] [join $detail {, }]
+
+# mean clock arrival in this session, from the written clocks, drivers and derates
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set means {}
+foreach clock [all_clocks] {
+  dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]
+}
+
+# Each resolved delay is the flow's budget plus the mean arrival for an input and less it for an output. The
+# tolerance covers the four decimals that write_sdc keeps.
+set tolerance 0.01
+set resolved 0
+set largest 0.0
+set wrong {}
+set sided {}
+dict for {key delay} $flow_delays {
+  lassign $delay value reference clock command port sides
+  foreach side $sides {
+    if {[dict exists $sided $port $side]} {
+      error "$port has more than one $side delay, so its slack shift cannot be predicted"
+    }
+    dict set sided $port $side $delay
+  }
+  if {![dict exists $view_delays $key]} {
+    continue
+  }
+  set expected $value
+  if {$reference ne ""} {
+    set expected [expr {$value + ($command eq "set_input_delay" ? 1 : -1) * [dict get $means $clock]}]
+    incr resolved
+  }
+  set written [lindex [dict get $view_delays $key] 0]
+  set error [expr {$written - $expected}]
+  set largest [expr {max($largest, abs($error))}]
+  if {abs($error) > $tolerance} {
+    lappend wrong [format "%s %s %.4f, not %.4f" $command $port $written $expected]
+  }
+}
+set means_text {}
+dict for {clock mean} $means {
+  lappend means_text [format "%s %.4f" $clock $mean]
+}
+check ${mode}_${corner}_budgets [expr {$resolved && ![llength $wrong]}] \
+  [format "%d port delays, %d resolved against the mean arrival (%s ps), largest error %.4f ps%s" \
+    [dict size $view_delays] $resolved [join $means_text {, }] $largest \
+    [expr {[llength $wrong] ? ", [llength $wrong] wrong: [join [lrange $wrong 0 2] {; }]" : ""}]]
+
+# The flow's constraints count from the reference register's late arrival on the setup side and its early
+# arrival on the hold side, for inputs and outputs alike. The written ones count from the mean, so at each port
+# the slack moves by exactly that register's offset from the mean: up at an input, down at an output. A clock
+# port is left out, because its slack is that of every path that the clock launches.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set stream [open [view $views/work/$name.slack]]
+set flow_slacks {}
+foreach line [split [read -nonewline $stream] \n] {
+  dict set flow_slacks [lindex $line 0] [lrange $line 1 end]
+}
+close $stream
+foreach analysis {setup hold} property {slack_max slack_min} side {-max -min} arrival {arrival_max_rise arrival_min_rise} {
+  set timed 0
+  set low ""
+  set high ""
+  set unexplained 0.0
+  set wrong {}
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {$port_name in $clock_ports} {
+      continue
+    }
+    if {![dict exists $flow_slacks $port_name]} {
+      lappend wrong "$port_name has no slack from the flow's constraints"
+      continue
+    }
+    set flow [lindex [dict get $flow_slacks $port_name] [expr {$analysis eq "setup" ? 0 : 1}]]
+    set slack [get_property $port $property]
+    set slack [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none"}]
+    if {$flow eq "none" || $slack eq "none"} {
+      if {$flow ne $slack} {
+        lappend wrong "$port_name $slack, $flow with the flow's constraints"
+      }
+      continue
+    }
+    set shift 0.0
+    if {[dict exists $sided $port_name $side]} {
+      lassign [dict get $sided $port_name $side] value reference clock command
+      if {$reference ne ""} {
+        set offset [expr {[get_property [get_pins $reference] $arrival] - [dict get $means $clock]}]
+        set shift [expr {$command eq "set_input_delay" ? $offset : -$offset}]
+        if {$analysis eq "hold"} {
+          set shift [expr {-$shift}]
+        }
+      }
+    }
+    set difference [expr {$slack - $flow}]
+    set low [expr {$low eq "" ? $difference : min($low, $difference)}]
+    set high [expr {$high eq "" ? $difference : max($high, $difference)}]
+    set error [expr {$difference - $shift}]
+    set unexplained [expr {max($unexplained, abs($error))}]
+    if {abs($error) > $tolerance} {
+      lappend wrong [format "%s %.4f from the flow's %.4f, %.4f expected" $port_name $slack $flow [expr {$flow + $shift}]]
+    }
+    incr timed
+  }
+  check ${mode}_${corner}_$analysis [expr {$timed && ![llength $wrong]}] \
+    [format "%d ports, slack %+.4f to %+.4f ps from the flow's constraints, %.4f ps unexplained by the reference registers%s" \
+      $timed [expr {$low eq "" ? 0 : $low}] [expr {$high eq "" ? 0 : $high}] $unexplained \
+      [expr {[llength $wrong] ? ", [llength $wrong] wrong: [join [lrange $wrong 0 2] {; }]" : ""}]]
 }
 finish check_timing

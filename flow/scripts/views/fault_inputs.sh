@@ -43,7 +43,7 @@ awk -v model="$good/work/frx_fast.model.lib" '
 ' "$good/frx_fast.lib" > "$faults/latest_at_fast/frx_fast.lib"
 
 # the first net with a load left out of the slow parasitics
-folder missing_net frx.v frx_fast.spef frx_func.sdc work/frx_func.slack
+folder missing_net frx.v frx_func_slow.sdc work/frx_func_slow.flow.sdc work/frx_func_slow.slack
 awk '
   /^\*D_NET / { held = 1; block = ""; load = 0 }
   held { block = block $0 "\n"; if ($1 == "*I" && $3 == "I") load = 1 }
@@ -55,8 +55,44 @@ awk '
 ' "$good/frx_slow.spef" > "$faults/missing_net/frx_slow.spef" 2> "$faults/missing_net/dropped.txt"
 head -1 "$faults/missing_net/dropped.txt"
 
-folder unresolved_sdc frx.v frx_slow.spef frx_fast.spef work/frx_func.slack
-cp flow/frx_func.sdc "$faults/unresolved_sdc/frx_func.sdc"
+func_slow="frx.v frx_slow.spef work/frx_func_slow.flow.sdc work/frx_func_slow.slack"
+func_fast="frx.v frx_fast.spef work/frx_func_fast.flow.sdc work/frx_func_fast.slack"
+
+folder unresolved_sdc $func_slow
+cp flow/frx_func.sdc "$faults/unresolved_sdc/frx_func_slow.sdc"
+
+# the flow's constraints as write_sdc gives them, with a register of the block as reference pin
+folder reference_pin $func_fast
+cp "$good/work/frx_func_fast.flow.sdc" "$faults/reference_pin/frx_func_fast.sdc"
+
+# budget PORT SIDE CHANGE: one port delay of a written SDC moved by CHANGE ps
+budget() {
+  awk -v port="$1" -v side="$2" -v change="$3" '
+    !done && /^set_(input|output)_delay / && index($0, " " side " ") && index($0, "[get_ports {" port "}]") {
+      $2 = sprintf("%.4f", $2 + change)
+      done = 1
+    }
+    { print }
+    END { if (!done) exit 1 }
+  '
+}
+
+# an output allowed 5 ps more for setup, and an input 5 ps more for hold
+folder output_budget $func_slow
+budget eg_valid -max -5 < "$good/frx_func_slow.sdc" > "$faults/output_budget/frx_func_slow.sdc"
+folder input_budget $func_fast
+budget pl3_sos -min 5 < "$good/frx_func_fast.sdc" > "$faults/input_budget/frx_func_fast.sdc"
+
+# one corner's constraints handed off as the other's, with the header changed to match
+folder fast_as_slow $func_slow
+sed '1s/, fast corner\./, slow corner./' "$good/frx_func_fast.sdc" > "$faults/fast_as_slow/frx_func_slow.sdc"
+folder slow_as_fast frx.v frx_fast.spef work/frx_shift_fast.flow.sdc work/frx_shift_fast.slack
+sed '1s/, slow corner\./, fast corner./' "$good/frx_shift_slow.sdc" > "$faults/slow_as_fast/frx_shift_fast.sdc"
+
+# the reason above the case analysis left out
+folder no_reason frx.v frx_slow.spef work/frx_shift_slow.flow.sdc work/frx_shift_slow.slack
+awk 'NR > 1 && !(/^set_case_analysis / && held ~ /^# /) { print held } { held = $0 } END { print held }' \
+  "$good/frx_shift_slow.sdc" > "$faults/no_reason/frx_shift_slow.sdc"
 
 folder abstract_lef
 cp "$good/work/frx.abstract.lef" "$faults/abstract_lef/frx.lef"
