@@ -44,9 +44,80 @@ slot 6 (the in-flight count), a lone slowest plane sets the reload after a core 
 the loader), deadline releases fall on slots 4 to 10 (the start of slot 9) and a 70,000-cycle stall leaves
 cells long overdue (the overdue scanner).
 
-Three mutants survive, and none changes what the specification fixes at the ports. The inverted reset value
-of the leading-plane offset is overwritten at the first edge after reset, at least 80 cycles before any plane
-can lock. Bit 1 of the resync age stuck at 1 lets the drain end three cycles after a resync starts instead of
-seven, which only moves the reload and the STATUS resync bit in time, and the specification leaves that open.
-A scanner reset value of 1 visits the same slots one cycle later, which matters only after a stamp has wrapped
-at 65,536 cycles.
+Surviving mutants
+-----------------
+
+Three mutants of the draw survive, all in the deskew control. Each was rebuilt as a one-line edit of a copy of
+rtl/frx_deskew_ctl.sv (tests/equiv/mutant_N.sed) that does what the sign-off's change to the elaborated netlist
+does, and was judged at the ports of the block by ``make mutant-equiv``. That run builds a miter of the mutant
+against the released RTL (tests/equiv/deskew_ctl_miter.sv, read with read_slang) and compares every output in
+every cycle. Both copies start from zeros and every input is free in every cycle, resets included. The clock
+gate of the read tag becomes an enable of its flops, so the model has one clock, and ABC proves the miter with
+scorr and dprove, as the sign-off's own prover does. That prover takes the whole design and runs out of its
+20 s of CPU time on mutant 21, which is why the sign-off lists it as a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 38 30
+
+   * - mutant
+     - change
+     - behaviour at the ports
+     - run
+   * - 21
+     - the enable of the reset write of ``lead_a[3]`` inverted (line 125), so that the register keeps its
+       value through a reset and takes its normal value after it
+     - none. A value kept through a reset reaches only ``reach_b`` in the second cycle after it, while
+       ``frame_ok_b`` is still low, so no slot starts from it.
+     - ``make mutant-equiv``: equivalent, in about 2 min
+   * - 28
+     - bit 1 of ``resync_age + 3'd1`` stuck at 1 (line 335), so the age runs 0, 3, 6, 7
+     - A resync drains as soon as no flag is pending and no read is in flight, but at the earliest three
+       cycles after it is set instead of seven. When the buffer is already empty, the pointers become invalid,
+       STATUS bits 31 and 30 fall and any reload follows four cycles sooner.
+     - miter not equivalent, counterexample in frame 12. At the top, with every plane disabled by a CTRL
+       write while the buffer is empty, STATUS reads issued 8 and 10 cycles after the write return
+       0xC0000000 on the released RTL and 0x00000000 on the mutant.
+   * - 95
+     - bit 0 of the reset value of ``scan_slot`` inverted (line 503), so the overdue scan visits each slot one
+       cycle earlier
+     - A started cell is marked overdue one cycle earlier or 31 cycles later. By inspection, while
+       ``TIMEOUT`` holds the mark only repeats the head's own age test, because a deadline is at most 2,049
+       ticks and a slot is scanned every 32 cycles, long before its age wraps at 4,096 ticks. When
+       ``TIMEOUT`` is raised between the two scans of a cell whose old deadline has just passed, one design
+       releases the cell by the old deadline and the other waits for the new one.
+     - miter undecided, and undecided too with ``TIMEOUT`` held at its first value
+       (``MUTANT_EQUIV_HOLD_95=1``, and 30 min of ABC's PDR on the same miter). In a simulation of both
+       blocks with one plane silent in SYNC and the timeout raised from 0 to 0x7FFF, the mutant releases a
+       cell by the old deadline, with a deadline miss for the silent plane, while the released RTL waits
+       for the new one. All twelve bench runs leave the same egress trace as on the released RTL.
+
+Mutant 21 is proved and is therefore no miss, although the sign-off still counts it as a survivor.
+
+Mutants 28 and 95 can be seen at the ports, so no proof can replace them, and no test judged from
+*Presteigne-FRX interface* can catch them. Its section Resync sets no wait before the drain, and its section
+Deadlines lets a cell that started before a change of ``TIMEOUT`` use the old or the new value, which covers
+both outcomes of mutant 95. Both stay listed here as survivors with the behaviour above. The unit bench of the
+deskew control passes on both as well (four seeds each). By inspection, mutant 28 leaves the filing rule
+intact. The last filing that a plane can make before the resync is set reaches the pending test in the cycle
+after it, two cycles ahead of the earliest drain of the mutant, which waits three cycles where the pipeline
+model needs two. The top-level STATUS reads and the simulation of the two blocks were run once, from a case
+and a testbench written for the purpose, and are not kept in the repository.
+
+``make mutant-equiv-faults`` runs the same miter on mutant 28 and on mutant 100 (``release_go`` stuck at 1 in
+the register ``loc_start``, caught by the ``enable`` run). Both end in a counterexample (frames 12 and 1), and
+``make mutant-equiv MUTANT_EQUIV_PROVED="21 100"`` fails on mutant 100, as it does on mutant 95 for the
+undecided miter.
+
+``signoff run signoff/frx.toml --only mutants -j 4`` on the same RTL and bench gives the same result as
+before, in 351 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 351 s
+   all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The bench and the RTL are unchanged, so the figures in the table above still stand and CI takes no longer.
+The equivalence runs are not part of CI. They take about 2 minutes for mutant 21, 3 minutes for each
+undecided run of mutant 95 and under 3 minutes for the two fault runs on two threads.

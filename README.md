@@ -54,7 +54,7 @@ on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
 | repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views, and its whole sign-off run fails rebuilt until its views are committed; the committed views match this build only. The ECO stage used five of its eight rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
 | DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release GDS the 15 seeds of the recorded list all passed, and with the run's own draw they cover 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked. Four seeds drew a window or two other than recorded, so `make drc_windows` stops on them until the list is probed again (runs/signoff.rst) |
 | hold buffers (P6) | 5,978 (9.7% of cells); on the previous build most followed input ports and flop outputs, not the gate groups |
-| mutants | three survivors change nothing the specification fixes (runs/bench.rst) |
+| mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
 | CI time | 20.7 minutes in a dry run of commit 3df0978 from a clean clone with an empty HOME, beside the views build, against the 20-minute aim; the flow lane (synthesis, placement, early sign-off) sets it |
 | four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
