@@ -6,6 +6,20 @@ set ::clock_tree_built 1
 read_sdc flow/frx_func.sdc
 set report $::env(FLOW_DIR)/12_route
 
+# Cells are mirrored here, at the start of a session, rather than at the end of the stitch stage. There, after
+# the stage's repairs, two runs from one database mirrored different cells of equal gain, while here it
+# repeats. Each cell first takes its row's own orientation in place, so that the result follows the positions
+# alone.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set orient [$inst getOrient]
+  if {$orient ni {MY R180}} continue
+  lassign [$inst getLocation] x y
+  $inst setOrient [expr {$orient eq "MY" ? "R0" : "MX"}]
+  $inst setLocation $x $y
+}
+optimize_mirroring
+
 # Global routing must end without overflow: the congestion report and the layer usage are written either way.
 source $::env(FASTROUTE_TCL)
 utl::redirectStringBegin

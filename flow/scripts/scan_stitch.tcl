@@ -240,18 +240,6 @@ trim_memory_taps 4 2 $log
 pad_axi $log
 repair_timing -hold -hold_margin 15
 detailed_placement
-
-# Two runs of this stage from one database ended with the same placement but two tree buffers mirrored in
-# only one of them. Mirroring therefore starts from each row's own orientation, so that it follows the
-# positions alone.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  switch [$inst getOrient] {
-    MY { $inst setOrient R0 }
-    R180 { $inst setOrient MX }
-  }
-}
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 core_spread $log "stage end"
