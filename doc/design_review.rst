@@ -189,7 +189,8 @@ a run that does not exist yet, the first full pass through clock tree and routin
 Closure findings
 ----------------
 
-A reading of the first routed block (SIGNOFF OPEN, clocks failing) and of its views gave findings P1 to P11.
+A reading of the first routed block (SIGNOFF OPEN, clocks failing) and of its views gave findings P1 to P11,
+and a reading of release 1.0 gave P12 to P14.
 Each row names the run that shows it closed, or what is left. Figures at the stitch are from ``make
 clock_report`` (placement parasitics, one corner a session); figures after routing are from the whole sign-off
 run named in runs/signoff.rst.
@@ -305,3 +306,36 @@ run named in runs/signoff.rst.
        the final GDS.
      - ``make drc_windows``
      - open: on the GDS of commit 97b8029, 13 seeds and the run's own draw covered 251 of 266 windows, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst). On the GDS of release 1.0 the 15 seeds of the list all passed, and with the whole run's own draw they cover 257 of 266 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked (runs/signoff.rst)
+   * - P12
+     - A clean rebuild of release 1.0 at another path, at the same 8 threads, gave other views, so its whole
+       sign-off run failed rebuilt. Two builds parted at the stitch stage at the latest.
+     - serious
+     - The stitch stage took the scan flops in the order of their object handles, which hold addresses, and
+       its closing optimize_mirroring chose among cells of equal gain differently from run to run. The flops
+       are sorted by name, mirroring opens the route stage from each row's orientation, the netlist loses
+       Yosys's source paths, and stage hashes name files from the checkout's root (runs/flow.rst,
+       Repeatability).
+     - ``make stage_digests`` (among the own checks of ``make signoff``), ``make stage_digests_fault``
+     - open: every stage repeats from equal inputs on this machine, and two clean builds at different paths
+       agree up to the stitch (runs/flow.rst, Repeatability); a second clean build's whole run is still to
+       come
+   * - P13
+     - The hand-off SDC named as reference pin the register nearest the mean clock arrival, which changes with
+       any rebuild and which a top reading the abstract views cannot find.
+     - minor
+     - The budgets are handed off resolved against the clock ports, one SDC for each mode and corner, with
+       the mean arrival added to input delays and taken off output delays (doc/integration.rst,
+       Constraints).
+     - ``make views`` (its SDC checks), ``make views_fault``
+     - closed: ``make views`` on the release 1.0 database passed its four SDC checks, and ``make views_fault``
+       caught all 20 planted faults, seven of them in the SDC
+   * - P14
+     - The whole run names three surviving mutants of the deskew control (21, 28 and 95), listed with a
+       reason that the specification does not fix their behaviour.
+     - minor
+     - Each was rebuilt as a one-line edit of the RTL and judged at the block's ports by a miter against
+       the released RTL (runs/bench.rst, Surviving mutants).
+     - ``make mutant-equiv``, ``make mutant-equiv-faults``
+     - closed for 21, proved equivalent. Open for 28 and 95, which change the outputs only where the
+       interface leaves the behaviour open (the wait before a drain, a change of TIMEOUT under a started
+       cell), so no test judged from the specification catches them; the miter of 95 is undecided

@@ -173,8 +173,8 @@ boundaries. It is an estimate, and has no gcell over 100%:
    M7     V      0.25    274232       431     0%    50%      0      0
 
 Detailed routing took five iterations (13,544, 1,385, 675, 25 and then 0 violations), 95 minutes on 8 threads
-with a peak of 23.9 GB, and left 408,267 um of wire. The previous build's route of the same placement took
-seven iterations (13,591 at the first), so the detailed router does not repeat a route exactly at 8 threads.
+with a peak of 23.9 GB, and left 408,267 um of wire. The previous build's route took seven iterations (13,591
+at the first), but from another stitched placement (see Repeatability).
 
 ECO
 ---
@@ -221,6 +221,60 @@ markers and those two, and the rounds took all of them to zero. Eight rounds are
 Extracted again, the block has no pin over 288 ps, setup +17.9 ps and hold +5.3 ps (``13_eco.after.rpt``). The
 stage adds no supply shape. The grid stage lengthens the 233 M7 strap ends that pdngen leaves with 4 nm of M7
 past the last V7 cut (flow/scripts/strap_ends.tcl).
+
+Repeatability
+-------------
+
+A rebuild of release 1.0 from a checkout at another path, in an empty build folder and at the same 8
+threads, gave other views, and its whole sign-off run failed rebuilt. To find where two builds part, each stage
+of the release build was run again on this machine from the release build's own input database, at 8 threads,
+and its output was compared with the release build's by ``scripts/repeat/digests.py``. A database is written
+as DEF, which holds the netlist, placement, clock tree and routing and no date, and the DEF is hashed. A
+netlist is hashed as written, and a GDS with its dates set to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - run again from the release build's input
+   * - 1_synth
+     - at another checkout path: the netlist differs only in Yosys's source marks, which hold the path from
+       the flow's folder to the checkout
+   * - 2_floorplan to 10_cts
+     - equal DEF, and an equal database file but for 9_repair, whose database numbers some nets one higher
+   * - 11_stitch
+     - chains differ from the first flop on; 5,639 and 23 hold buffers against 5,635 and 22
+   * - 12_route
+     - equal DEF: equal guides and global-route slack, the detailed router's five iterations with the same
+       markers (13,544, 1,385, 675, 25, 0), 6,884 s beside other runs
+   * - 13_eco
+     - equal DEF: the same changes, the same five routing rounds (21, 6, 3, 2 and 0 markers) and the same
+       extracted slack, 2,885 s beside other runs
+
+The stitch stage took the scan flops in the order of their object handles (``lsort -unique`` on the handles),
+and a handle holds the object's address, which changes from run to run. The chains, and with them the hold
+repair, followed the addresses. The flops are now sorted by name, and so are the nets that the repair stage
+destroys, whose order decided which database ids the next nets reuse (the 9_repair difference).
+
+Two runs of the fixed stitch stage from one database then gave equal chains, repairs and positions, but
+``optimize_mirroring`` at the stage's end had mirrored two clock-tree delay buffers in one run only (16,298
+against 16,296 cells). Two clean builds at different paths differed the same way in four cells, after
+every cell had been given its row's orientation ahead of the mirroring. In a fresh session, that is a
+session that has only read the libraries, the database and the constraints, ``optimize_mirroring`` repeated
+in every run: eight runs on the release build's 10_cts, six on a stitched database, and four on the two
+builds' stitched databases, which gave four equal results. Mirroring therefore moved to the start of the route
+stage, after each cell takes its row's orientation at its own location (``setOrient`` keeps the origin, so the
+location is set again). The repair stage still mirrors at its end; its output was equal in all four builds
+compared here.
+
+Synthesis now removes Yosys's source marks from the netlist that the stages read, and the stage hashes name
+their files from the checkout's root, so that a build folder serves a checkout at any path. Synthesis in two
+checkouts at different paths gave byte-equal netlists and equal stage hashes.
+
+glibc picks its exp, log and pow by the processor's features. The placement and the fixed stitch stage run
+with the baseline variants (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``), as on a processor without FMA,
+gave the same outputs as with the FMA variants of this machine, so no setting was added for them.
 
 Pictures
 --------

@@ -49,6 +49,51 @@ the list was not probed again.
    undrawn: 8 27 46 65 198 215 236 255 264
    failed seeds: none
 
+The nine undrawn windows were placed on the release build's final DEF, with the grid of scripts/drc_seeds.txt
+(19 columns of 9.652 um by 14 rows of 9.354 um from the die's south-west corner, window = row x 19 + column).
+Eight of them lie mostly on a memory, with the west edge of the window in the routing channel of the memory to
+its west, and the ninth is a corner of the die without logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - window
+     - x, y (um)
+     - what lies in it
+   * - 8
+     - 77.2-86.9, 0.0-9.4
+     - g_plane[8]'s memory on 74% of it, at the south core edge, and the die edge below; 4 logic cells
+   * - 27
+     - 77.2-86.9, 9.4-18.7
+     - g_plane[8]'s memory on 84%, the channel of g_plane[9]'s memory on 16%; 3 logic cells
+   * - 46
+     - 77.2-86.9, 18.7-28.1
+     - g_plane[8]'s memory on 84%, the channel of g_plane[9]'s memory on 16%; 19 logic cells
+   * - 65
+     - 77.2-86.9, 28.1-37.4
+     - g_plane[8]'s memory on 59% up to its north edge, and the band between the memory rows; 49 logic cells
+   * - 198
+     - 77.2-86.9, 93.5-102.9
+     - g_plane[3]'s memory on 59% from its south edge, and the band below it; 14 logic cells
+   * - 215
+     - 57.9-67.6, 102.9-112.2
+     - g_plane[2]'s memory on 79% and its own channel on 21%; 45 logic cells
+   * - 236
+     - 77.2-86.9, 112.2-121.6
+     - g_plane[3]'s memory on 84%, the channel of g_plane[4]'s memory on 16%; 5 logic cells
+   * - 255
+     - 77.2-86.9, 121.6-131.0
+     - g_plane[3]'s memory on 74%, at the north core edge, and the die edge above; no logic cell
+   * - 264
+     - 164.1-173.7, 121.6-131.0
+     - the north-east corner of the core and the die edge above it: 257 fill and decap cells, no logic cell
+
+The memory's own cell is empty in the GDS (the platform gives fakeregfile no layout), so in those eight windows
+the deck would judge the block's wiring over the memory and into its pins, the grid over it, and the cells of
+the channel strip beside it. Window 217, which is drawn, has the same make-up as 236. Logic cells are counted by
+their origin and exclude taps, fill and decap cells.
+
 
 Build of commit 35f27d9
 -----------------------
