@@ -1,6 +1,59 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
+Release 1.0.1 build
+-------------------
+
+The frozen RTL (commit ae432a2) was built again from a clean checkout of commit f55ad0b in an empty build
+folder, every stage on 8 threads. The stitch stage's changes of 3e3573b and e3db91a were pulled before the
+stitch stage ran, so synthesis to 10_cts stand at f55ad0b and the stitch stage and all after it at e3db91a,
+whose changes since f55ad0b touch only the stitch and route stages' scripts. A second clean checkout at another
+path was built the same way beside it, and its stages compared by digest with this one (see Repeatability).
+Views were written from this build and committed with its stage digests as b502a10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - stage
+     - cells
+     - setup WNS
+     - hold WNS
+     - note
+   * - 9_repair (placement)
+     - 53,987
+     - +93.8 ps
+     - n/a
+     - equal digest to release 1.0's; 12 min placement, 2 min repair
+   * - 11_stitch (chains, repair)
+     -
+     - +10.2 ps
+     - +15.0 ps
+     - 5,672 hold buffers (5,649 and 23); 15 min
+   * - 12_route, global route
+     -
+     - +4.5 ps
+     - +12.7 ps
+     - after the repair at global route (+10.2 and +4.3 ps before it; 325 hold buffers and 14 slew
+       buffers), zero overflow
+   * - 12_route, detailed route
+     -
+     - see sign-off
+     - see sign-off
+     - five iterations (13,808, 1,593, 624, 5 and 0 markers); 105 min for the stage, 25.1 GB
+   * - 13_eco
+     -
+     - +23.1 ps
+     - +1.5 ps
+     - on the extraction: 4 drivers to SLVT, 1 slew and 1 hold buffer, 2 axi_clk pads removed; 18 nets
+       routed, then two checker rounds (3 and 0 markers); 24 min, 17.9 GB; hold was +4.9 ps before
+
+The ECO stage ended with hold at +1.5 ps on its extraction, under its 5 ps margin (+4.9 ps before its changes).
+The cause was not traced, and the stage makes no second hold round.
+
+Release 1.0 build
+-----------------
+
 The frozen RTL (commit ae432a2) was taken from synthesis to GDS in an empty build folder of a clean checkout.
 ``make build/flow/final.gds`` built synthesis to the route at commit bdec68a. The ECO stage and those after it
 were built at 3df0978, and the whole sign-off run of commit 35f27d9 on that build failed routing
@@ -275,6 +328,22 @@ checkouts at different paths gave byte-equal netlists and equal stage hashes.
 glibc picks its exp, log and pow by the processor's features. The placement and the fixed stitch stage run
 with the baseline variants (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``), as on a processor without FMA,
 gave the same outputs as with the FMA variants of this machine, so no setting was added for them.
+
+Two clean builds of the fixed flow were made side by side in empty build folders, from checkouts at different
+paths (/var/cache/frx-b1/repo and /var/cache/frx-b2/work/repo), every stage on 8 threads: the release 1.0.1
+build and a second one. The second build's route stage ran after the first one's, for want of memory for two
+detailed routes at once, with the first build's ECO stage beside it. Both were compared with
+runs/stage_digests.txt, which ``make stage_digests_record`` wrote from the first build:
+
+.. code-block:: text
+
+   second build, to 12_route:   PASS repeat: 12 stages, 1_synth to 12_route, equal to runs/stage_digests.txt
+   CI dry run of e3db91a, to 9_repair:   PASS repeat: 9 stages, 1_synth to 9_repair, equal to runs/stage_digests.txt
+   release 1.0 build:   FAIL repeat: the first stage that differs from runs/stage_digests.txt is 1_synth
+
+Both builds inserted 5,649 and 23 hold buffers in the stitch stage and 325 at global route, and their detailed
+routers gave 13,808, 1,593, 624, 5 and 0 markers. The second build's ECO stage, GDS and views were not made
+before this release.
 
 Pictures
 --------

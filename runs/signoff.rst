@@ -1,6 +1,53 @@
 Whole sign-off run
 ==================
 
+Release 1.0.1 build, commit b502a10
+-----------------------------------
+
+The frozen RTL was built to GDS in an empty build folder of a clean checkout, every stage on 8 threads
+(runs/flow.rst), and the views of that build were committed with its stage digests as b502a10. ``make signoff
+SIGNOFF_ARGS=--record`` at b502a10 found every stage current by content hash, read back the views, ran the own
+checks and ``signoff run signoff/frx.toml --record`` in full with 8 jobs, and renewed runs/signoff.csv. That
+checkout had no locked limits beside it, so lock had nothing to compare; the release run below compared them.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  clocks       16 of 16 items passed, 806 s
+   PASS  routing      6 of 6 items passed, 738 s
+   PASS  ir           2 of 2 items passed, 1031 s
+   PASS  drc          3 of 3 items passed, 1118 s
+   PASS  mutants      2 of 2 items passed, 1188 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS frx: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
+   own checks exit 0, sign-off exit 0, block drop budget exit 0
+
+The run's figures: setup +20.6 ps (func, SS, eg_ready into a clock gate's enable), hold +1.5 ps (func and shift,
+FF), port skew at most 21.1 ps against 44.45 ps, worst slew 287.8 ps against 320 ps, IR drop 0.70% on VSS and
+0.79% on VDD, 117.7 mW on the workload at TT, 408,328 um of wire. The own checks gave core skew 40.3 ps at SS,
+memories 53.8 to 64.3 ps ahead at SS, axi_clk +0.1 and -0.6 ps from the core mean at SS and FF, SLVT share 4.04%,
+16 of 16 chains flushed, the top check within tolerance at SS and FF, and in each of the four hand-off SDC files
+every port delay equal to its budget and the mean arrival (largest error 0.0000 ps).
+
+The stage digests are the own check of repeatability: ``make stage_digests`` writes each stage's database as
+DEF and compares its hash with runs/stage_digests.txt, which ``make stage_digests_record`` wrote from the same
+build. ``make stage_digests_fault`` moves one cell of the repaired placement by one site and compares again:
+
+.. code-block:: text
+
+   moved _48808_ from 127494 to 127548
+   same     8_place e7ae5f3d05a0fc9e recorded e7ae5f3d05a0fc9e
+   DIFFERS  9_repair 0fdab0171e29d8b8 recorded 39769fec170e0d9b
+   FAIL repeat: the first stage that differs from runs/stage_digests.txt is 9_repair
+   stage digests fault: caught
+
+Compared with the same list, the release 1.0 build differs first at 1_synth (the source paths in its
+netlist) and then from 11_stitch on.
+
 Release build, commit 8ead088
 -----------------------------
 

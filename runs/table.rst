@@ -125,3 +125,21 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - drc passed (54 of 266 windows, 257 with 15 more seeds); routing clean
      - 61,826 cells; SIGNOFF PASS; every own check passed
+   * - release 1.0.1 (flow.rst, signoff.rst, release.rst)
+     - frozen at ae432a2, stitch and later stages of e3db91a, views of b502a10
+     - make signoff on a clean build
+     - +20.6 (all modes and corners)
+     - 0
+     - +1.5
+     - 0
+     - drc passed (54 of 266 windows); routing clean
+     - 61,844 cells; SIGNOFF PASS; every own check passed, stage digests included
+   * - second clean build (flow.rst, Repeatability)
+     - the same, at another checkout path
+     - 12_route
+     - +4.5 (global route, SS)
+     - 0
+     - +12.7
+     - 0
+     - 0 router markers
+     - digests equal to release 1.0.1's from 1_synth to 12_route

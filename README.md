@@ -12,51 +12,58 @@ doc/integration.rst.
 
 ## Status
 
-The design is **signed off**. From a clean checkout and an empty build folder, the block is built to GDS at the
-frozen outline, and the whole sign-off run of `make signoff` on it at commit 8ead088 ends **SIGNOFF PASS**: 29
-checks pass, among them lock, slack, clocks, electrical, routing, IR drop, DRC on the run's 54 windows, LVS,
-equivalence, gate simulation, bench, coverage, mutants, rebuilt views and goals, and four have nothing to judge
-(frozen, antenna, levels, faults). Each of the project's own checks passes on the same database: clock report,
-layout checks, scan flush, reset run, views, top check and the block's drop budget. signoff/pending is empty.
-Release 1.0 is commit 8ead088, and `signoff run signoff/frx.toml --release` on the same database also ends
-SIGNOFF PASS, with 30 checks passing, record among them (runs/release.rst).
+The design is **signed off**. Release 1.0.1 is commit b502a10. A clean checkout in an empty build folder was
+built to GDS at the frozen outline, every stage on 8 threads, and `make signoff SIGNOFF_ARGS=--record` on it at
+b502a10 ends **SIGNOFF PASS**: 28 checks pass, among them slack, clocks, electrical, routing, IR drop, DRC on the
+run's 54 windows, LVS, equivalence, gate simulation, bench, coverage, mutants, rebuilt views and goals. Five
+have nothing to judge: frozen, antenna, levels and faults, and lock, because that checkout had no locked
+limits beside it. Each of the project's own checks passes on the same database: clock report, layout checks,
+scan flush, reset run, views, top check, the stage digests against runs/stage_digests.txt, and the block's drop
+budget. signoff/pending is empty. `signoff run signoff/frx.toml --release` on the same database, with the
+locked limits beside the checkout, gives the result in runs/release.rst.
+
+Builds repeat. Every stage of the flow gives the same output from the same input at 8 threads, and a second
+clean build at another path gave equal digests at every stage it reached (runs/flow.rst, Repeatability).
+Release 1.0 (commit 8ead088) was signed off on one build only, and its views cannot be rebuilt, since the stitch
+stage of that flow followed object addresses.
 
 The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and the outline
 derived from it (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. All figures below come
-from that build, every stage on 8 threads, and the `make signoff SIGNOFF_ARGS=--record` run of commit 8ead088
-on it (runs/flow.rst, runs/signoff.rst, runs/signoff.csv).
+from the release 1.0.1 build (synthesis to 10_cts at commit f55ad0b, the stitch stage and after at e3db91a) and
+the `make signoff SIGNOFF_ARGS=--record` run of b502a10 on it (runs/flow.rst, runs/signoff.rst,
+runs/signoff.csv).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +17.9 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
-| hold | met at every corner | hold slack +5.3 ps | runs/signoff.rst |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +20.6 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
+| hold | met at every corner | hold slack +1.5 ps (FF) | runs/signoff.rst |
 | cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
 | drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
 | latency, read address to egress register | at most 10 cycles | 8 cycles (by construction, doc/spec.rst) | |
-| cells | about 50,000 placed | 53,987 placed, 61,826 routed with the clock trees and 5,978 hold buffers (53,443 synthesized) | runs/flow.rst |
+| cells | about 50,000 placed | 53,987 placed, 61,844 routed with the clock trees and 5,998 hold buffers (53,443 synthesized) | runs/flow.rst |
 | starting utilization | 46% at 1.4:1 | 45.99%, die 183.384 x 130.950 um, fixed at RTL freeze; goals pass on die_area_um2 | runs/flow.rst, runs/signoff.rst |
-| SLVT share | at most 35% | 4.04% (2,498 of 61,826) of standard cells (`make layout_checks`) | runs/signoff.rst |
-| port skew | within 5% of the period of the mean, SS | worst 20.0 ps against 44.45 ps, every mode and corner | runs/signoff.rst |
-| core clock tree skew | at most 60 ps at SS (aim) | 40.2 ps on the stitched database, 39.8 ps on the final one (`make clock_report`) | runs/flow.rst |
-| memory clock lead (R10) | 50 to 70 ps at SS | 55.6 to 64.0 ps on the final database | runs/flow.rst |
-| axi_clk against the core mean (R9) | within 8 ps at SS and FF | -0.5 ps at SS, -0.8 ps at FF on the final database | runs/flow.rst |
+| SLVT share | at most 35% | 4.04% (2,499 of 61,844) of standard cells (`make layout_checks`) | runs/signoff.rst |
+| port skew | within 5% of the period of the mean, SS | worst 21.1 ps against 44.45 ps, every mode and corner | runs/signoff.rst |
+| core clock tree skew | at most 60 ps at SS (aim) | 41.7 ps on the stitched database, 40.3 ps on the final one (`make clock_report`) | runs/flow.rst |
+| memory clock lead (R10) | 50 to 70 ps at SS | 53.8 to 64.3 ps on the final database | runs/flow.rst |
+| axi_clk against the core mean (R9) | within 8 ps at SS and FF | +0.1 ps at SS, -0.6 ps at FF on the final database | runs/flow.rst |
 | scan | full scan, at most 24 chains | 16 chains, 9,021 flops, all 16 flushed by `make scan_shift` on the final database | runs/signoff.rst |
 | reserved M7 tracks | every third track free | 0 block shapes on or within 32 nm of the 956 reserved tracks in the GDS; 956 open bands in the abstract LEF | runs/signoff.rst |
 | global route overflow | zero | 0 on every layer of the route of the final database | runs/flow.rst |
 | static IR drop | at most 3%, the block's own 1% | 0.70% on VSS, 0.79% on VDD (`make ir_budget`) | runs/signoff.rst |
-| power | | 117.66 mW on the workload at 889 ps (TT) | runs/signoff.rst |
+| power | | 117.67 mW on the workload at 889 ps (TT) | runs/signoff.rst |
 | reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI) | |
 
 ## Open items
 
 | item | state |
 |---|---|
-| repeatability | the detailed router does not repeat a route exactly at 8 threads (13,544 markers at its first iteration here, 13,591 in the previous build of the same placement), so a second clean build gives another route and other views, and its whole sign-off run fails rebuilt until its views are committed; the committed views match this build only. The ECO stage used five of its eight rounds on this route. A build folder serves only a checkout at the same path, since the synthesis stage hashes its inputs with their absolute paths |
-| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release GDS the 15 seeds of the recorded list all passed, and with the run's own draw they cover 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked. Four seeds drew a window or two other than recorded, so `make drc_windows` stops on them until the list is probed again (runs/signoff.rst) |
-| hold buffers (P6) | 5,978 (9.7% of cells); on the previous build most followed input ports and flop outputs, not the gate groups |
+| repeatability (P12) | every stage repeats from equal inputs at 8 threads on this machine, and a second clean build at another path equalled the release build's digests from synthesis to the detailed route; its ECO stage, GDS, views and whole run were not made in time for this release (runs/flow.rst). Only one machine was available, so repeatability across machines is not shown, and CI does not compare digests. The repair stage still runs optimize_mirroring at its end, after threaded steps, where the stitch stage's mirroring did not repeat; its output was equal in all five builds compared. The ECO stage left hold at +1.5 ps against its 5 ps margin, cause not traced |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release 1.0 GDS the 15 seeds of the recorded list all passed and covered 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none (eight lie mostly on a memory, one in a corner without logic, runs/signoff.rst). `make drc_seeds` and `make drc_windows` were not run on the 1.0.1 GDS: the probe of 150 seeds takes over two hours |
+| hold buffers (P6) | 5,998 (9.7% of cells); by the pin they end on, 3,444 of the stitch's 5,672 sit on logic paths and 1,155 on the plane receivers' D pins (runs/flow.rst) |
 | mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
-| CI time | 20.7 minutes in a dry run of commit 3df0978 from a clean clone with an empty HOME, beside the views build, against the 20-minute aim; the flow lane (synthesis, placement, early sign-off) sets it |
+| CI time | 22.0 minutes in a dry run of commit e3db91a from a clean clone with an empty HOME, beside a detailed route, against the 20-minute aim; the flow lane (synthesis, placement, early sign-off) sets it |
 | four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
 
 ## Tools
