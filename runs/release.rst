@@ -1,3 +1,132 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit b502a10. It keeps the frozen RTL, the function and every target of 1.0, and makes the
+block rebuildable: two builds from equal inputs now give equal outputs at every stage (runs/flow.rst,
+Repeatability). What changed since 1.0:
+
+- the stitch stage takes the scan flops by name, not by the order of their object handles, and the repair
+  stage destroys its spent nets by name;
+- mirroring moved from the end of the stitch stage to the start of the route stage, from each row's own
+  orientation;
+- the synthesized netlist carries no source paths, and stage hashes name files from the checkout's root;
+- ``make stage_digests`` compares every stage's output with runs/stage_digests.txt, among the own checks;
+- the hand-off SDC is one file for each mode and corner, with the port budgets counted from the clock ports
+  (doc/integration.rst, Constraints);
+- mutant 21 is proved equivalent at the deskew control's ports (``make mutant-equiv``).
+
+The build is a clean checkout in an empty build folder, every stage on 8 threads: synthesis to 10_cts at
+f55ad0b, the stitch stage and after at e3db91a. ``make views`` wrote the views, which were committed with the
+stage digests as b502a10. ``make signoff SIGNOFF_ARGS=--record`` at b502a10 found every stage current, ran the
+own checks and the whole sign-off, and renewed runs/signoff.csv. The checkout had no locked limits beside it,
+so lock had nothing to compare there. ``signoff run signoff/frx.toml --release`` then ran once on the same
+database, with the locked limits beside the checkout and no other run beside it.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 244 s
+   SIGNOFF PASS frx: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
+   own checks exit 0, sign-off exit 0, block drop budget exit 0
+
+.. code-block:: text
+
+   signoff run signoff/frx.toml -D flow=build/flow --release -j 8
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  routing      6 of 6 items passed, 792 s
+   PASS  mutants      2 of 2 items passed, 1065 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run ran alone, after ``make signoff``, in 18 minutes. Later commits on main change only documents
+and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 30 12
+
+   * - target
+     - required
+     - release 1.0.1
+     - met
+   * - core clock
+     - 1.125 GHz (889 ps) at SS
+     - setup slack +20.6 ps, worst over func and shift at SS, TT and FF
+     - yes
+   * - hold
+     - met at SS and FF
+     - +1.5 ps at FF, +14.6 ps at SS
+     - yes
+   * - port skew
+     - within 5% of the period of the mean, SS
+     - worst 21.1 ps against 44.45 ps (core_clk), 3.4 ps against 88.9 ps (axi_clk)
+     - yes
+   * - electrical
+     - slew at most 320 ps
+     - worst 287.8 ps at SS, 0 pins over in any mode or corner
+     - yes
+   * - clock tree
+     - core skew at most 60 ps (aim), memories 50 to 70 ps ahead, axi_clk within 8 ps of the core mean
+     - 40.3 ps; 53.8 to 64.3 ps; +0.1 ps at SS, -0.6 ps at FF
+     - yes
+   * - scan
+     - full scan, at most 24 chains
+     - 16 chains, 9,021 flops, all flushed by ``make scan_shift``
+     - yes
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - 4.04% (2,499 of 61,844)
+     - yes
+   * - outline
+     - 1.4:1 at 46% starting utilization, fixed at RTL freeze
+     - 183.384 x 130.950 um, 45.987%; goals pass on die_area_um2
+     - yes
+   * - reserved M7 tracks
+     - every third M7 track free of the block's routing
+     - 0 shapes on or within 32 nm of the 956 reserved tracks in the GDS; 956 open bands in the LEF
+     - yes
+   * - global routing
+     - zero overflow at the frozen outline
+     - 0 on every layer
+     - yes
+   * - static IR drop
+     - at most 3% per rail; the block's own 1%
+     - 0.70% VSS, 0.79% VDD
+     - yes
+   * - throughput
+     - one cell every 10 cycles at full link rate, decoder one every 8
+     - 10.0 and 8.0 cycles (bench figures)
+     - yes
+   * - latency
+     - at most 10 cycles, read address to egress register
+     - 8 cycles by construction
+     - yes
+   * - output
+     - bit-exact against the reference model
+     - bench, gate simulation and equivalence pass
+     - yes
+   * - cells
+     - about 50,000 placed (estimate), ten 128x64 two-port memories
+     - 53,987 placed, 61,844 routed; ten memories
+     - yes
+   * - power
+     -
+     - 117.67 mW on the workload at 889 ps (TT), an estimate on the memories' typical-only model
+     -
+   * - sign-off
+     - signed off at the frozen outline with all targets met
+     - SIGNOFF PASS in ``make signoff``; every own check passes
+     - yes
+
+The other targets of 1.0's table (clocks, delays, modes, pins and layers) hold as there: slack, clocks,
+constrained, sdc, routing and the floorplan check pass on this build. Hold at FF is +1.5 ps, 3.8 ps less than
+in 1.0, since the ECO stage ended under its own 5 ps margin on this route. DRC ran on the run's own 54 windows
+only: ``make drc_windows`` was not run on this GDS. A second clean build at another path equalled this one's
+digests from synthesis to the detailed route (runs/flow.rst).
+
 Release 1.0
 ===========
 

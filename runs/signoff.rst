@@ -8,7 +8,9 @@ The frozen RTL was built to GDS in an empty build folder of a clean checkout, ev
 (runs/flow.rst), and the views of that build were committed with its stage digests as b502a10. ``make signoff
 SIGNOFF_ARGS=--record`` at b502a10 found every stage current by content hash, read back the views, ran the own
 checks and ``signoff run signoff/frx.toml --record`` in full with 8 jobs, and renewed runs/signoff.csv. That
-checkout had no locked limits beside it, so lock had nothing to compare; the release run below compared them.
+checkout had no locked limits beside it, so lock had nothing to compare. ``signoff run signoff/frx.toml
+--release`` on the same database, with the locked limits beside the checkout, passed 30 checks, lock and record
+among them (runs/release.rst).
 
 .. code-block:: text
 

@@ -20,7 +20,8 @@ have nothing to judge: frozen, antenna, levels and faults, and lock, because tha
 limits beside it. Each of the project's own checks passes on the same database: clock report, layout checks,
 scan flush, reset run, views, top check, the stage digests against runs/stage_digests.txt, and the block's drop
 budget. signoff/pending is empty. `signoff run signoff/frx.toml --release` on the same database, with the
-locked limits beside the checkout, gives the result in runs/release.rst.
+locked limits beside the checkout, also ends SIGNOFF PASS, with 30 checks passing, lock and record among them
+(runs/release.rst).
 
 Builds repeat. Every stage of the flow gives the same output from the same input at 8 threads, and a second
 clean build at another path gave equal digests at every stage it reached (runs/flow.rst, Repeatability).
