@@ -351,4 +351,4 @@ Pictures
 runs/final.png (``make layout_image``) shows the routed metals of the final GDS, and runs/final_units.png
 (``make unit_image``) the final database with the cells coloured by unit, the memories, and the clock gates
 and tree buffers marked. runs/congestion.png is drawn by ``make congestion_map``. All three are generated
-files.
+files, drawn from the release 1.0.1 build.
