@@ -317,9 +317,9 @@ run named in runs/signoff.rst.
        Repeatability).
      - ``make stage_digests`` (among the own checks of ``make signoff``), ``make stage_digests_fault``
      - open: every stage repeats from equal inputs on this machine, and release 1.0.1's ``make signoff`` passed
-       rebuilt and its stage digests. A second clean build at another path equalled them from synthesis to
-       the detailed route; its ECO stage, views and whole run were not made for the release, and no second
-       machine was available (runs/flow.rst, Repeatability)
+       rebuilt and its stage digests. A second clean build at another path equalled them at all 15 stages,
+       the GDS included; its whole run was not made, and no second machine was available (runs/flow.rst,
+       Repeatability)
    * - P13
      - The hand-off SDC named as reference pin the register nearest the mean clock arrival, which changes with
        any rebuild and which a top reading the abstract views cannot find.

@@ -332,18 +332,18 @@ gave the same outputs as with the FMA variants of this machine, so no setting wa
 Two clean builds of the fixed flow were made side by side in empty build folders, from checkouts at different
 paths (/var/cache/frx-b1/repo and /var/cache/frx-b2/work/repo), every stage on 8 threads: the release 1.0.1
 build and a second one. The second build's route stage ran after the first one's, for want of memory for two
-detailed routes at once, with the first build's ECO stage beside it. Both were compared with
+detailed routes at once, and its ECO stage after the first build's release runs. Both were compared with
 runs/stage_digests.txt, which ``make stage_digests_record`` wrote from the first build:
 
 .. code-block:: text
 
-   second build, to 12_route:   PASS repeat: 12 stages, 1_synth to 12_route, equal to runs/stage_digests.txt
+   second build, to the GDS:   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
    CI dry run of e3db91a, to 9_repair:   PASS repeat: 9 stages, 1_synth to 9_repair, equal to runs/stage_digests.txt
    release 1.0 build:   FAIL repeat: the first stage that differs from runs/stage_digests.txt is 1_synth
 
 Both builds inserted 5,649 and 23 hold buffers in the stitch stage and 325 at global route, and their detailed
-routers gave 13,808, 1,593, 624, 5 and 0 markers. The second build's ECO stage, GDS and views were not made
-before this release.
+routers gave 13,808, 1,593, 624, 5 and 0 markers. Their ECO stages made the same changes and routing rounds
+(3 and 0 checker markers), and their GDS files are equal but for dates.
 
 Pictures
 --------

@@ -125,7 +125,7 @@ The other targets of 1.0's table (clocks, delays, modes, pins and layers) hold a
 constrained, sdc, routing and the floorplan check pass on this build. Hold at FF is +1.5 ps, 3.8 ps less than
 in 1.0, since the ECO stage ended under its own 5 ps margin on this route. DRC ran on the run's own 54 windows
 only: ``make drc_windows`` was not run on this GDS. A second clean build at another path equalled this one's
-digests from synthesis to the detailed route (runs/flow.rst).
+digests at all 15 stages, the GDS included (runs/flow.rst).
 
 Release 1.0
 ===========

@@ -136,10 +136,10 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 61,844 cells; SIGNOFF PASS; every own check passed, stage digests included
    * - second clean build (flow.rst, Repeatability)
      - the same, at another checkout path
-     - 12_route
-     - +4.5 (global route, SS)
+     - GDS
+     - +23.1 (ECO extraction, SS)
      - 0
-     - +12.7
+     - +1.5
      - 0
      - 0 router markers
-     - digests equal to release 1.0.1's from 1_synth to 12_route
+     - digests equal to release 1.0.1's at all 15 stages, GDS included
