@@ -316,9 +316,10 @@ run named in runs/signoff.rst.
        Yosys's source paths, and stage hashes name files from the checkout's root (runs/flow.rst,
        Repeatability).
      - ``make stage_digests`` (among the own checks of ``make signoff``), ``make stage_digests_fault``
-     - open: every stage repeats from equal inputs on this machine, and release 1.0.1's ``make signoff`` passed
-       rebuilt and its stage digests. A second clean build at another path equalled them at all 15 stages,
-       the GDS included; its whole run was not made, and no second machine was available (runs/flow.rst,
+     - closed on one machine: every stage repeats from equal inputs, and release 1.0.1's ``make signoff``
+       passed rebuilt and its stage digests. A second clean build at another path equalled them at all 15
+       stages, the GDS included, and its views equal the committed ones (rebuilt passes). Its whole run was
+       not made, and no second machine was available, so CI compares no digests (runs/flow.rst,
        Repeatability)
    * - P13
      - The hand-off SDC named as reference pin the register nearest the mean clock arrival, which changes with

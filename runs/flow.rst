@@ -343,7 +343,9 @@ runs/stage_digests.txt, which ``make stage_digests_record`` wrote from the first
 
 Both builds inserted 5,649 and 23 hold buffers in the stitch stage and 325 at global route, and their detailed
 routers gave 13,808, 1,593, 624, 5 and 0 markers. Their ECO stages made the same changes and routing rounds
-(3 and 0 checker markers), and their GDS files are equal but for dates.
+(3 and 0 checker markers), and their GDS files are equal but for dates. ``make views`` on the second build
+gave a LEF, Liberty views and SDC files byte-equal to those committed from the first, and ``signoff run
+signoff/frx.toml --only rebuilt`` there passed (7 of 7 items). Its whole sign-off run was not made.
 
 Pictures
 --------

@@ -142,4 +142,4 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - +1.5
      - 0
      - 0 router markers
-     - digests equal to release 1.0.1's at all 15 stages, GDS included
+     - digests equal to release 1.0.1's at all 15 stages, GDS included; views byte-equal, rebuilt passes

@@ -24,8 +24,8 @@ locked limits beside the checkout, also ends SIGNOFF PASS, with 30 checks passin
 (runs/release.rst).
 
 Builds repeat. Every stage of the flow gives the same output from the same input at 8 threads, and a second
-clean build at another path gave equal digests at all 15 stages, the GDS included (runs/flow.rst,
-Repeatability).
+clean build at another path gave equal digests at all 15 stages, the GDS included, and views equal to the
+committed ones (runs/flow.rst, Repeatability).
 Release 1.0 (commit 8ead088) was signed off on one build only, and its views cannot be rebuilt, since the stitch
 stage of that flow followed object addresses.
 
@@ -60,7 +60,7 @@ runs/signoff.csv).
 
 | item | state |
 |---|---|
-| repeatability (P12) | every stage repeats from equal inputs at 8 threads on this machine, and a second clean build at another path equalled the release build's digests at all 15 stages, the GDS included; its whole sign-off run was not made (runs/flow.rst). Only one machine was available, so repeatability across machines is not shown, and CI does not compare digests. The repair stage still runs optimize_mirroring at its end, after threaded steps, where the stitch stage's mirroring did not repeat; its output was equal in all five builds compared. The ECO stage left hold at +1.5 ps against its 5 ps margin, cause not traced |
+| repeatability (P12) | every stage repeats from equal inputs at 8 threads on this machine, and a second clean build at another path equalled the release build's digests at all 15 stages, the GDS included, and its views equal the committed ones byte for byte (rebuilt passes there); its whole sign-off run was not made (runs/flow.rst). Only one machine was available, so repeatability across machines is not shown, and CI does not compare digests. The repair stage still runs optimize_mirroring at its end, after threaded steps, where the stitch stage's mirroring did not repeat; its output was equal in all five builds compared. The ECO stage left hold at +1.5 ps against its 5 ps margin, cause not traced |
 | DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release 1.0 GDS the 15 seeds of the recorded list all passed and covered 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none (eight lie mostly on a memory, one in a corner without logic, runs/signoff.rst). `make drc_seeds` and `make drc_windows` were not run on the 1.0.1 GDS: the probe of 150 seeds takes over two hours |
 | hold buffers (P6) | 5,998 (9.7% of cells); by the pin they end on, 3,444 of the stitch's 5,672 sit on logic paths and 1,155 on the plane receivers' D pins (runs/flow.rst) |
 | mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
