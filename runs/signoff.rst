@@ -14,7 +14,7 @@ among them (runs/release.rst).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the checkout, so nothing was compared)
    PASS  rebuilt      7 of 7 items passed, 1 s
    PASS  slack        36 of 36 items passed, 244 s
    PASS  clocks       16 of 16 items passed, 806 s
