@@ -205,6 +205,7 @@ module frx #(
 
     frx_sram_2p u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .wr_en(wr_en),
       .wr_addr(wr_addr),
       .wr_data(wr_data),
