@@ -217,8 +217,12 @@ def compare_where_inputs_equal(args, stages, inputs, recorded):
         verb = "differs" if len(differing) == 1 else "differ"
         print(f"FAIL repeat: {' '.join(differing)} {verb} from {args.compare} with equal inputs")
         return 1
-    print(f"PASS repeat: {len(compared)} of {len(stages)} stages compared, 1_synth to {stages[-1]}, "
-          f"equal to {args.compare}")
+    if not compared:
+        print(f"PASS repeat: none of {len(stages)} stages compared, 1_synth to {stages[-1]}, every input changed "
+              f"since {args.compare}")
+    else:
+        print(f"PASS repeat: {len(compared)} of {len(stages)} stages compared, 1_synth to {stages[-1]}, "
+              f"equal to {args.compare}")
     return 0
 
 
