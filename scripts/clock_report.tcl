@@ -47,18 +47,37 @@ foreach clock {core_clk axi_clk} {
 }
 puts $report [format "axi_clk mean - core_clk mean %+.1f ps" [expr {[dict get $means axi_clk] - [dict get $means core_clk]}]]
 
-# memory clock pins against the core flops
+# Memory clock pins against the core flops, measured behind their clock gates. A pin whose net is not driven
+# by a gate stops the report. The log gets each gate's clock pin and the memory pin's slew.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {wclk rclk} {
-    set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+    set name "[$inst getName]/$pin"
+    set gate ""
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "$name is not driven by a clock gate"
+    }
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
     set times [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $times core_clk]} {
-      error "[$inst getName]/$pin has no core_clk arrival"
+    set gate_times [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$gate getName]/CLK"] vertices] 0] rise 1]
+    if {![dict exists $times core_clk] || ![dict exists $gate_times core_clk]} {
+      error "$name or its clock gate [$gate getName] has no core_clk arrival"
     }
     set time [expr {[lindex [dict values [dict get $times core_clk]] 0] * 1e12}]
-    puts $report [format "%-36s %7.1f ps  %+6.1f ps from the core flops' mean" "[$inst getName]/$pin" $time \
+    set gate_time [expr {[lindex [dict values [dict get $gate_times core_clk]] 0] * 1e12}]
+    puts $report [format "%-36s %7.1f ps  %+6.1f ps from the core flops' mean" $name $time \
       [expr {$time - [dict get $means core_clk]}]]
+    puts [format "%s through %s (%s): gate clock %.1f ps, pin %.1f ps, slew %.1f ps" $name [$gate getName] \
+      [[$gate getMaster] getName] $gate_time $time \
+      [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]]
   }
 }
 

@@ -169,13 +169,65 @@ proc core_spread {log label} {
   flush $log
 }
 
-# Memory branches. Each memory has a BUFx12f tap beside its clock pins (both pins take 25 fF, and a BUFx4f
-# broke their 60 ps slew limit), fed by a chain of delay stages from a net of the free tree above the leaves.
-# The chain is trimmed a stage and a size at a time until the memory leads the core mean by 60 ps at the
-# slow corner (design review R10 asks 50 to 70 ps).
+# Memory branches. Each memory clock pin has its own clock gate, enabled by that port's access, and both gates
+# of a memory sit beside its clock pins on one BUFx12f tap, fed by a chain of delay stages from a net of the
+# free tree above the leaves. The chain is trimmed a stage and a size at a time until the memory pins, behind
+# their gates, lead the core mean by 60 ps at the slow corner (design review R10 asks 50 to 70 ps).
 set memory_lead 60
 set stage_masters {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# the clock gate in front of a memory clock pin
+proc memory_gate {memory pin} {
+  set net [[$memory findITerm $pin] getNet]
+  set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "[$memory getName]/$pin is not driven by a clock gate"
+  }
+  if {[llength [$net getITerms]] != 2} {
+    error "[[$driver getInst] getName] drives more than [$memory getName]/$pin"
+  }
+  return [$driver getInst]
+}
+
+proc is_memory_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# memory clock pins reached from a tap through its gates, by name
+proc memory_pins {tap} {
+  set names {}
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_memory_gate $gate]} continue
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend names "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $names] != 2} {
+    error "[$tap getName] reaches [llength $names] memory clock pins through its gates, not 2"
+  }
+  return [lsort $names]
+}
+
+proc pin_centre_um {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
 
 # nets of the free core tree that drive only buffers and gates, with the arrival at the driver's output
 proc upper_nets {} {
@@ -194,7 +246,7 @@ proc upper_nets {} {
           if {$output ne "NULL"} {
             lappend below $output
           }
-        } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        } elseif {![string match ICG* [[$inst getMaster] getName]] || [is_memory_gate $inst]} {
           set leaf 1
         }
       }
@@ -275,10 +327,10 @@ proc add_stage {memory_name x y} {
   return [new_stage BUFx4f_ASAP7_75t_L "${memory_name}_clock_delay_$index" $x $y]
 }
 
-# A branch is predicted at 0.2 ps a micron from its source, 20 ps a stage and 22 ps for the tap; the
+# A branch is predicted at 0.2 ps a micron from its source, 20 ps a stage and 80 ps for the tap and gate; the
 # correction is what the last measure of the same memory added to that.
 proc branch_delay {distance stages} {
-  return [expr {0.2 * $distance + 20.0 * $stages + 22.0}]
+  return [expr {0.2 * $distance + 20.0 * $stages + 80.0}]
 }
 
 proc choose_source {candidates pin_x pin_y wanted correction} {
@@ -303,74 +355,149 @@ proc rebuild_branch {name memory candidates wanted correction} {
     remove_stage $stage
   }
   lassign [choose_source $candidates $pin_x $pin_y $wanted $correction] source stages source_x source_y
+  lassign [centre_um $tap] tap_x tap_y
   set chain {}
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {($stage + 1.0) / ($stages + 1.0)}]
-    lappend chain [add_stage $name [expr {$source_x + ($pin_x - 2.5 - $source_x) * $fraction}] \
-      [expr {$source_y + ($pin_y - $source_y) * $fraction}]]
+    lappend chain [add_stage $name [expr {$source_x + ($tap_x - $source_x) * $fraction}] \
+      [expr {$source_y + ($tap_y - $source_y) * $fraction}]]
   }
   set memory [list $tap $pin_x $pin_y $source $chain]
   connect_chain $memory
   return $memory
 }
 
-# lead of a memory's write clock pin over the core mean at the slow corner, in ps
-proc memory_lead {memory target} {
-  set tap [lindex $memory 0]
-  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+# lead of a memory's clock pins over the core mean at the slow corner, in ps, their mean and each pin's
+proc memory_leads {memory target} {
+  set leads {}
+  foreach name [memory_pins [lindex $memory 0]] {
+    dict set leads [lindex [split $name /] end] [expr {$target - [pin_arrival $name core_clk]}]
   }
-  return [expr {$target - [pin_arrival $name core_clk]}]
+  return $leads
 }
 
+proc memory_lead {memory target} {
+  set leads [dict values [memory_leads $memory $target]]
+  return [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+}
+
+# worst slew at a pin at the slow corner, in ps
+proc pin_slew {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+# Each gate drives one memory pin of 25 fF, where the ICGx1 of the netlist gives about 310 ps of slew at SS.
+# Every gate takes the weakest size, LVT before SLVT, that keeps its pin under the sign-off's clock pin slew
+# of 60 ps with a tenth to spare.
+set memory_slew 54
+set gate_masters {}
+foreach flavour {L SL} {
+  foreach size {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    lappend gate_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+
+proc size_memory_gates {log} {
+  set open {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk} {
+      lappend open [memory_gate $inst $pin] "[$inst getName]/$pin"
+    }
+  }
+  foreach master $::gate_masters {
+    set still {}
+    foreach {gate pin} $open {
+      if {[pin_slew $pin] > $::memory_slew} {
+        lappend still $gate $pin
+      }
+    }
+    set open $still
+    if {![llength $open]} break
+    foreach {gate pin} $open {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+  }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sizes {}
+    foreach pin {wclk rclk} {
+      lappend sizes [regsub {_ASAP7_75t} [[[memory_gate $inst $pin] getMaster] getName] {}] \
+        [pin_slew "[$inst getName]/$pin"]
+    }
+    puts $log [format "  %-24s gates %s and %s, slew at wclk %.1f ps and rclk %.1f ps" [$inst getName] \
+      {*}[lmap index {0 2 1 3} {lindex $sizes $index}]]
+  }
+  foreach {gate pin} $open {
+    puts $log [format "  %s left at %.1f ps by the strongest gate" $pin [pin_slew $pin]]
+  }
+  flush $log
+}
+
+# The gates go beside the clock pins on the memory's west edge, each in the row of its own pin, and the tap
+# to their west. The legalizer moves them to the nearest free sites.
 proc build_memory_taps {log} {
   global memories
   lassign [clock_latencies core_clk] pins means
   set target [expr {[dict get $means slow] - $::memory_lead}]
   set candidates [upper_nets]
   set memories {}
-  foreach {write_clock read_clock} $::memory_clocks {
-    set inst [$write_clock getInst]
-    set box [$write_clock getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-    set tap [new_stage BUFx12f_ASAP7_75t_L "[$inst getName]_clock_tap" [expr {$pin_x - 2.5}] [expr {$pin_y - 0.27}]]
-    set net [odb::dbNet_create $::block "[$inst getName]_clock"]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    lassign [pin_centre_um [$inst findITerm wclk]] pin_x pin_y
+    set tap [new_stage BUFx12f_ASAP7_75t_L "${name}_clock_tap" [expr {$pin_x - 6.0}] [expr {$pin_y - 0.135}]]
+    set net [odb::dbNet_create $::block "${name}_clock"]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
-    $write_clock connect $net
-    $read_clock connect $net
-    set memory [rebuild_branch [$inst getName] [list $tap $pin_x $pin_y "" {}] $candidates $target 0]
-    dict set memories [$inst getName] $memory
+    foreach pin {wclk rclk} {
+      set gate [memory_gate $inst $pin]
+      lassign [pin_centre_um [$inst findITerm $pin]] x y
+      $gate setLocation [expr {round(($x - 1.0) * $::dbu) - [[$gate getMaster] getWidth]}] \
+        [expr {round(($y - 0.135) * $::dbu)}]
+      [$gate findITerm CLK] connect $net
+    }
+    set memory [rebuild_branch $name [list $tap $pin_x $pin_y "" {}] $candidates $target 0]
+    dict set memories $name $memory
   }
+  detailed_placement
+  estimate_parasitics -placement
+  puts $log "memory gates:"
+  size_memory_gates $log
   detailed_placement
   estimate_parasitics -placement
   trim_memory_taps 4 8 $log
 }
 
-# the taps and chains that an earlier stage built, found again by their names
+# the taps and chains that an earlier stage built, found again by their names, with both gates on the tap
 proc find_memory_taps {} {
   global memories
   set memories {}
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set tap [$::block findInst "[$inst getName]_clock_tap"]
+    set name [$inst getName]
+    set tap [$::block findInst "${name}_clock_tap"]
     if {$tap eq "NULL"} {
-      error "[$inst getName] has no clock tap"
+      error "$name has no clock tap"
     }
-    set box [[$inst findITerm wclk] getBBox]
+    foreach pin {wclk rclk} {
+      set gate [memory_gate $inst $pin]
+      if {[[$gate findITerm CLK] getNet] ne [[$tap findITerm Y] getNet]} {
+        error "[$gate getName] in front of $name/$pin is not on the clock tap"
+      }
+    }
     set chain {}
     set net [[$tap findITerm A] getNet]
     while {1} {
       set driver [net_driver $net]
-      if {$driver eq "" || ![string match "[$inst getName]_clock_delay_*" [[$driver getInst] getName]]} break
+      if {$driver eq "" || ![string match "${name}_clock_delay_*" [[$driver getInst] getName]]} break
       set chain [linsert $chain 0 [$driver getInst]]
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    dict set memories [$inst getName] [list $tap [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $net $chain]
+    dict set memories $name [list $tap {*}[pin_centre_um [$inst findITerm wclk]] $net $chain]
   }
 }
 
@@ -418,15 +545,18 @@ proc trim_memory_taps {tolerance rounds log} {
           }
         }
         if {!$resized && $error > 0} {
-          set stage [add_stage $name [expr {$pin_x - 4.0}] $pin_y]
+          lassign [centre_um $tap] tap_x tap_y
+          set stage [add_stage $name [expr {$tap_x - 2.0}] $tap_y]
           $stage swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
           lappend chain $stage
         } elseif {!$resized} {
           set taps {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
           set index [lsearch $taps [[$tap getMaster] getName]]
-          if {$index < [llength $taps] - 1} {
-            $tap swapMaster [[ord::get_db] findMaster [lindex $taps $index+1]]
+          if {$index == [llength $taps] - 1} {
+            incr changed -1
+            continue
           }
+          $tap swapMaster [[ord::get_db] findMaster [lindex $taps $index+1]]
         }
       }
       set memory [list $tap $pin_x $pin_y $source $chain]
@@ -435,21 +565,26 @@ proc trim_memory_taps {tolerance rounds log} {
     }
     puts $log "memory round $round: leads $leads ps, $changed changed"
     flush $log
-    if {!$changed || $round == $rounds} {
-      dict for {name memory} $memories {
-        lassign $memory tap pin_x pin_y source chain
-        set driver [net_driver $source]
-        lassign [centre_um [$driver getInst]] x y
-        puts $log [format "  %-24s from %s (%.1f ps, %.0f um away), stages %s" $name \
-          [[$driver getInst] getName] [pin_arrival "[[$driver getInst] getName]/Y" core_clk] \
-          [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [lmap stage $chain {regsub {_ASAP7_75t_L} [[$stage getMaster] getName] {}}]]
-      }
-      flush $log
-    }
     if {!$changed} break
     detailed_placement
     estimate_parasitics -placement
   }
+
+  # A changed connection drops the estimated parasitics of its net, so the branches are listed only once
+  # the last round has been legalized and estimated again.
+  lassign [clock_latencies core_clk] pins means
+  set target [dict get $means slow]
+  dict for {name memory} $memories {
+    lassign $memory tap pin_x pin_y source chain
+    set driver [net_driver $source]
+    lassign [centre_um [$driver getInst]] x y
+    set leads [memory_leads $memory $target]
+    puts $log [format "  %-24s wclk %.1f, rclk %.1f ps ahead, from %s (%.1f ps, %.0f um away), stages %s" $name \
+      [dict get $leads wclk] [dict get $leads rclk] [[$driver getInst] getName] \
+      [pin_arrival "[[$driver getInst] getName]/Y" core_clk] [expr {abs($x - $pin_x) + abs($y - $pin_y)}] \
+      [lmap stage $chain {regsub {_ASAP7_75t_L} [[$stage getMaster] getName] {}}]]
+  }
+  flush $log
 }
 
 # The register tree is small, so it is padded at its root until its mean meets the core mean at both corners.

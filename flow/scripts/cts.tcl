@@ -7,19 +7,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The memories come off the tree before it is built, so that they get no macro tree of their own, and are
-# tapped from it afterwards.
+# The memory clock gates come off the tree before it is built, so that they get no branch of the builder's
+# own, and hang on taps of the tree afterwards.
+source flow/scripts/clock_balance.tcl
 set core_clock [[$block findBTerm clk] getNet]
-set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
+    set iterm [[memory_gate $inst $pin] findITerm CLK]
     if {[$iterm getNet] ne $core_clock} {
-      error "[$inst getName]/$pin is not on clk"
+      error "the clock gate of [$inst getName]/$pin is not on clk"
     }
     $iterm disconnect
-    lappend memory_clocks $iterm
   }
 }
 
@@ -37,7 +36,6 @@ set axi_clk [sta::find_clock axi_clk]
 sta::set_propagated_clock $core_clk
 sta::set_propagated_clock $axi_clk
 
-source flow/scripts/clock_balance.tcl
 set log [open $::env(FLOW_DIR)/10_cts.taps.rpt w]
 core_spread $log "tree as built"
 balance_gates 10 5 $log
