@@ -241,6 +241,20 @@ would place at about 50,100 cells, nearer the estimate of 50,000, but a cell wit
 would then be lost. The estimate is not a bound, the count stays far below the ceiling of 100,000, and three
 units are kept.
 
+One change was made after the freeze, in commit 36bb2f8. The sign-off power run of release 1.0.1 gave
+62.10 mW of its 117.67 mW to the memories' own Liberty power, because their clock pins draw energy on every
+edge whatever the enables say, while a memory is written or read in fewer than half of the cycles at the full
+link rate (runs/power.rst). The memory wrapper therefore passes each clock pin through a clock gate enabled by
+that port's access, with the test enable on ``scan_en``, and keeps the enables on the memory's own pins. The
+latency from read address to egress register stays at 8 cycles.
+
+``make memory-gate-equiv`` proves the gated wrapper equal to the frozen one at its ports, with the memory's
+model and the clock gate's latch model, the clock and every input free in every step of a two-phase model
+(Yosys ``clk2fflogic``), both copies started from zeros. ABC's ``dprove`` decides it in about 50 s, and
+``make memory-gate-equiv-fault`` sees two wrongly gated wrappers differ. The same miter at the whole block,
+with ten memories of 8,192 bits and 9,021 flops on both sides, ran out of its 30 minutes without a verdict in
+two attempts, so the proof stands at the wrapper. The locked testbench passes on the changed RTL.
+
 Floorplan
 ---------
 
@@ -358,9 +372,10 @@ period.
      - rooted at the ``clk`` pin on the south edge, wires on M5, stage clock gates next to their flops, each
        gate group trimmed to the core mean after the tree is built (below)
    * - memories
-     - a branch for each memory, built after clock tree synthesis: a BUFx12f tap beside the clock pins, fed by
-       a chain of delay stages from a net of the free tree above the leaves, trimmed to 60 ps ahead of the
-       flops' mean at SS
+     - a branch for each memory, built after clock tree synthesis: a BUFx12f tap beside the clock pins,
+       driving the memory's own write and read clock gates, each placed beside its pin and sized to keep the
+       pin's slew under 60 ps (ICGx5), fed by a chain of delay stages from a net of the free tree above the
+       leaves, and trimmed until the pins behind the gates lead the flops' mean by 60 ps at SS
    * - ``axi_clk``
      - small tree for the control and status block, padded at its root with SLVT buffers to the core tree's
        mean at SS and FF
