@@ -60,9 +60,11 @@ runs/signoff.csv).
 
 | item | state |
 |---|---|
-| repeatability (P12) | every stage repeats from equal inputs at 8 threads on this machine, and a second clean build at another path equalled the release build's digests at all 15 stages, the GDS included, and its views equal the committed ones byte for byte (rebuilt passes there); its whole sign-off run was not made (runs/flow.rst). Only one machine was available, so repeatability across machines is not shown, and CI does not compare digests. The repair stage still runs optimize_mirroring at its end, after threaded steps, where the stitch stage's mirroring did not repeat; its output was equal in all five builds compared. The ECO stage left hold at +1.5 ps against its 5 ps margin, cause not traced |
+| repeatability (P12) | every stage repeats from equal inputs at 8 threads. A rebuild of commit 0202088 from an empty build folder on an Intel Xeon equalled runs/stage_digests.txt, made on an AMD EPYC, at all 15 stages, the GDS included, and a second clean build at another path on the EPYC equalled it too. The record now keeps each stage's input hash, and CI compares synthesis to 9_repair wherever a stage's inputs equal the recorded ones, naming the others as not compared (`make stage_digests_ci`, seen failing on a planted cell move by `make stage_digests_ci_fault`). Since the memory clock gates changed the RTL, no stage is compared in CI until the record is renewed from the next release build. The repair stage keeps optimize_mirroring at its end: ten fresh sessions at 8 threads on the same placement gave byte-equal databases with the recorded digest. Tool versions, the thread count and make's recipes are not in the stage hashes |
 | DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the release 1.0 GDS the 15 seeds of the recorded list all passed and covered 257 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none (eight lie mostly on a memory, one in a corner without logic, runs/signoff.rst). `make drc_seeds` and `make drc_windows` were not run on the 1.0.1 GDS: the probe of 150 seeds takes over two hours |
-| hold buffers (P6) | 5,998 (9.7% of cells); by the pin they end on, 3,444 of the stitch's 5,672 sit on logic paths and 1,155 on the plane receivers' D pins (runs/flow.rst) |
+| hold buffers (P6) | 5,998 (9.7% of cells); by the pin they end on, 3,444 of the stitch's 5,672 sit on logic paths and 1,155 on the plane receivers' D pins (runs/flow.rst). Not yet traced to their causes or reduced; the build of commit de51c33 has 5,869 + 22 at the stitch |
+| ECO hold margin (P17) | the ECO stage ends hold at +1.5 ps against its own 5 ps margin on release 1.0.1 (+4.9 ps before its changes); the cause is not yet traced |
+| register clock gating (P16) | synthesis gates each register enable shared by four bits or more (122 gates); gating more groups with the RTL frozen, by folding sync resets into the data, was started and not finished, and the share of gated flops by unit is not yet reported (runs/power.rst) |
 | mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
 | protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
 | CI time | 22.0 minutes in a dry run of commit e3db91a from a clean clone with an empty HOME, beside a detailed route, against the 20-minute aim; the flow lane (synthesis, placement, early sign-off) sets it |
