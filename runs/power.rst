@@ -135,8 +135,11 @@ Memory clock gates
 ------------------
 
 Each memory's write and read clock pass a clock gate enabled by that port's access (commit 36bb2f8), placed
-beside the pin on the memory branch (commit de51c33). Its power figure comes from the sign-off run of the
-build of that flow, listed below when it has been made.
+beside the pin on the memory branch (commit de51c33). A trial build of that commit (stages 1 to 9 built
+from an empty folder at 3f05474, whose stage inputs are equal) reached GDS, and ``signoff run signoff/frx.toml
+--only power`` on it gives 76.61 mW against 117.67 mW, under the 85 mW target. This is a power-only run of an
+unreleased build. No whole sign-off run was made on it, and its placement is not that of the current flow,
+which gives the gates slots in the read-register channel.
 
 Register clock gating
 ---------------------

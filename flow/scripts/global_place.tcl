@@ -60,8 +60,17 @@ foreach memory [$block getInsts] {
     set top [$mouth yMin]
   }
   set centre [expr {([$mouth xMin] + $halo + [$box xMin] - $halo) / 2}]
+  # the memory's clock gates share the channel, so they take slots in it too
+  set gates {}
+  foreach pin {wclk rclk} {
+    foreach iterm [[[$memory findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
   set cells [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
-    [read_register $memory]]
+    [concat [read_register $memory] $gates]]
   set step [expr {($top - $bottom) / [llength $cells]}]
   set y $bottom
   foreach inst $cells {
