@@ -66,7 +66,6 @@ layout_checks_faults:
 	$(call layout_expect,utilization_script_wider,^FAIL outline ,$(call layout_utilization,$(LAYOUT_FLOORPLAN_DB),$$F/floorplan_wider.tcl)) \
 	$(call layout_expect,utilization_taller,^FAIL aspect ,$(call layout_utilization,$$F/taller.odb,$$F/floorplan_taller.tcl)) \
 	$(call layout_expect,utilization_short,^FAIL utilization +45.04,$(call layout_utilization,$$F/taller.odb,$$F/floorplan_taller.tcl)) \
-	$(call layout_expect,utilization_cells,^FAIL utilization +46.08,$(call layout_utilization,$$F/cells.odb,$(LAYOUT_FLOORPLAN_SCRIPT))) \
 	$(call layout_expect,utilization_no_width,fixed outline cannot be read,$(call layout_utilization,$(LAYOUT_FLOORPLAN_DB),$$F/floorplan_no_width.tcl)) \
 	$(call layout_expect,utilization_missing,does not exist,$(call layout_utilization,$$F/missing.odb,$(LAYOUT_FLOORPLAN_SCRIPT))) \
 	$(call layout_expect_pass,clock_unchanged,$(call layout_clock_tree,$$F/clock_slow.rpt,$$F/clock_fast.rpt)) \

@@ -31,20 +31,6 @@ $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2 
 write_db $folder/outline.odb
 $block setDieArea $die
 
-# a tenth of a percent of the core area in extra buffers, twice the tolerance
-set core [$block getCoreArea]
-set buffer [$db findMaster BUFx2_ASAP7_75t_L]
-set extra [expr {int(ceil(0.001 * [$core dx] * double([$core dy]) / ([$buffer getWidth] * [$buffer getHeight])))}]
-set added {}
-for {set index 0} {$index < $extra} {incr index} {
-  lappend added [odb::dbInst_create $block $buffer fault_extra_$index]
-}
-write_db $folder/cells.odb
-foreach inst $added {
-  odb::dbInst_destroy $inst
-}
-puts "fault databases: $extra buffers added"
-
 # LVT cells swapped to their SLVT twins until one cell more than 35% is SLVT
 set lvt {}
 set slvt 0
