@@ -144,8 +144,125 @@ which gives the gates slots in the read-register channel.
 Register clock gating
 ---------------------
 
-Synthesis gives a clock gate to each register enable shared by at least four bits (122 gates on release
-1.0.1). Gating more groups by synthesis alone, with the RTL frozen, was started: sync-reset registers with an
-enable, which Yosys's ``clockgate`` leaves alone, can be gated once the reset is folded into the data and the
-enable widened to enable or reset. This was not finished, measured or built, so no further group is gated and
-the share of flops behind a gate by unit is not yet reported.
+Synthesis gives a clock gate to each register enable shared by at least four bits. ``make gating_report``
+(scripts/gating_report.py) follows each flop's clock pin in the synthesized netlist through buffers and clock
+gates to a clock port, and counts a gate whose enable is a tie cell as none, since the floorplan stage removes
+it. It runs the bench's workload on the RTL with a second top module that dumps the design's signals
+(scripts/gating_dump.sv), because the locked bench writes no file, and counts for each flop the rising edges of
+its clock at which its register bit changes, over the 12,246 ``clk`` and 6,123 ``axi_clk`` edges of the run.
+The idle figure adds up, over the flops behind no gate, the share of edges at which the data stays. The report
+stops on a missing file, a line of the netlist or dump that it cannot parse, a clock pin that reaches no clock
+port and a dump without either clock, and ``make gating_report_fault`` sees six damaged inputs stopped.
+
+On the netlist of release 1.1 (the synthesis of commit b551d4d), 9,021 flops and 156 clock gates, 14 of them
+with a constant enable:
+
+.. list-table:: flops by unit, gated share and data changes per clock edge
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - gated
+     - data changes
+     - idle
+   * - plane receivers
+     - 3,361
+     - 40.5%
+     - 21.9%
+     - 1,488.8
+   * - columns
+     - 2,096
+     - 100%
+     - 17.4%
+     - 0
+   * - deskew control
+     - 1,909
+     - 22.8%
+     - 1.6%
+     - 1,445.0
+   * - register interface
+     - 539
+     - 0%
+     - 0.1%
+     - 538.4
+   * - egress
+     - 422
+     - 99.1%
+     - 15.2%
+     - 3.7
+   * - locator
+     - 370
+     - 98.9%
+     - 0.7%
+     - 3.4
+   * - plane read stages
+     - 320
+     - 100%
+     - 31.8%
+     - 0
+   * - reset synchronizers
+     - 4
+     - 0%
+     - 0%
+     - 4.0
+   * - all
+     - 9,021
+     - 55.4%
+     - 14.4%
+     - 3,483.3
+
+The egress holding registers, the locator's per-cell registers, the columns and the plane read stages are
+already behind gates. The ungated groups with the most idle edges have no enable that synthesis can use, so
+gating them needs an RTL change, which the power report alone does not justify while the block is under its
+power target. None was made.
+
+.. list-table:: ungated registers
+   :header-rows: 1
+
+   * - unit
+     - register
+     - flops
+     - data changes
+     - reason left
+   * - deskew control
+     - ``valid_flag``, ``erased_flag``
+     - 640
+     - 0.0 to 0.5%
+     - each bit has its own enable (its plane filing its slot, or the slot's clear), so no enable is shared
+       by four bits
+   * - plane receivers
+     - ``in_data``, ``beat_data``, ``word_data``, ``data_term``
+     - 1,120
+     - 40.6%
+     - loaded on every edge, with no enable in the RTL
+   * - plane receivers, deskew control
+     - ``expected_next``, ``seq_next``, the deskew control's copy of ``expected``
+     - 480
+     - 1.0%
+     - loaded on every edge from logic
+   * - register interface
+     - ``counter``
+     - 448
+     - 0.1%
+     - each counter adds its increment on every edge, so synthesis reduces its enable to a tie cell
+   * - plane receivers, deskew control
+     - ``good_count``, ``bad_count``, ``lock_state``, ``started``, ``overdue``
+     - 144
+     - 0.0 to 0.5%
+     - enables shared by fewer than four bits
+   * - several
+     - sync-reset registers with an enable
+     - 348
+     - 0.0 to 36.6%
+     - see below
+
+Yosys's ``clockgate`` takes only flops with an enable and no reset, so registers with a synchronous reset and
+an enable keep their feedback multiplexers. A synthesis change that folds each such reset into the data before
+``clockgate``, widening an overriding reset into the enable, gated 348 more flops behind 32 more gates
+(``expected`` and ``beat_index`` of the plane receivers, the register interface's read data, ``timeout`` and
+``plane_enable``, and eight registers of the deskew control), for 59.2% gated and an idle figure of 3,152.5.
+It was built through the stitch stage on 4 threads and passed the bench, the sign-off's equivalence and gate
+simulation on its netlist and the floorplan check. It was not taken into release 1.1: at the stitch the core
+tree's skew rose from 43.7 to 53.9 ps at SS, axi_clk stood +8.0 ps from the core mean at FF against the 8 ps
+allowed, and the hold buffers rose from 5,981 to 6,698, while most of the flops it gates change their data on
+under 2% of edges. Its power was not measured.
