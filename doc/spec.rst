@@ -611,8 +611,11 @@ Scan and Vt
 Full scan uses 16 chains, 15 in the core domain and one in the register domain. The flops are replaced by
 their scan twins before placement, and the chains are stitched once the clock tree stands. Each core chain
 takes the flops of a stripe of the core, whole leaf clock nets at a time, and walks the leaf nets in columns,
-so that neighbours in a chain mostly share a leaf buffer and the shift paths need few hold buffers. The 9,021
-flops give core chains of 585 to 607 flops and a register chain of 79, 2.4 us of shift at 250 MHz. No chain
+so that neighbours in a chain mostly share a leaf buffer and the shift paths need few hold buffers. The
+stitch stage's hold repair uses the LVT HB delay cells, which the platform's list of barred cells excludes
+with the other xp cells, since one HB4xp67 gives the delay of two and a half BUFx2 at FF (release 1.1 was
+built before this change). The 9,021 flops give core chains of 585 to 607 flops and a register chain of 79,
+2.4 us of shift at 250 MHz. No chain
 ends on a synchroniser's first stage. ``scan_en`` selects shift and opens the clock gates through their test
 pins, and reaches them through a buffer tree of its own built after placement. Shift mode runs both clock
 ports at 4.0 ns. The chains are flushed in simulation by ``make scan_shift``.

@@ -196,6 +196,107 @@ By the pin they end on (``11_stitch.hold_buffers.rpt``):
         1  u_core_rst_sync SI
         1  u_csr D
 
+Hold buffers by cause
+~~~~~~~~~~~~~~~~~~~~~
+
+``make hold_report`` lists every hold buffer of a database (``HOLD_DB``, by default ``11_stitch.odb``) with
+the worst hold path through it, and counts the buffers by the class of that path: a plane receiver's D pin or
+another register's D pin fed from an input port, a scan hop (SI pin), a logic path between flops, a memory
+pin, or other. A straight string of buffers takes the path of its last buffer. The listing takes about 20
+minutes on the stitched database of the gated design, so the listing before the change below was made in
+three parts with ``HOLD_SLICE``. ``make hold_report_fault`` runs the classification on damaged copies of a
+listing (a cut line, an unknown pin kind, a slack that is not a number, a lost row) and with the database or
+the listing missing, and each case must stop it.
+
+The builds below start from one placement and tree, the 9_repair and 10_cts databases of commit aa72245
+(9_repair on 8 threads, 10_cts on 2), and differ only in the stitch stage. On the 10_cts database, 1,060
+endpoints stood under the stitch's 15 ps hold margin: the D pins of the 340 plane input registers at -72.0 ps
+on average at their worst corner, 432 SI pins that still shared those flops' D nets, 209 memory pins at
+-4.4 ps and 79 paths between flops at -22.0 ps. Once the chains are stitched, the repair finds 2,799
+endpoints and inserts 5,946 buffers, and 35 more after the last trims.
+
+The plane inputs carry the largest class. A plane input register is clocked 10.7 to 30.2 ps after the core
+mean at SS (22.2 ps on average) and 7.6 to 22.2 ps after it at FF, since the tree builder hung these flops on
+its register subtree, seven delay stages and five levels deep. The input's minimum delay of 0 counts from the
+register that the constraints take as the mean, whose clock path is derated early, while the capture clock is
+derated late, and the two get no reconvergence credit. For ``pl9_data[19]`` at SS, the data reaches the D pin
+at 339.4 ps and the capture clock at 408.0 ps, and with 8 ps of uncertainty and 5.7 ps of library hold the
+slack is -82.2 ps (-58.9 ps at FF), so the path needs 97 ps of delay to meet the margin. The worst hold path
+through 2,273 of the 5,981 buffers ends on one of these 340 D pins, six to seven buffers a bit, and their
+paths end at +40.7 ps on average, well over the margin.
+
+The hold repair of the stitch stage now inserts the LVT HB delay cells, which the platform's list of barred
+cells excludes with the other xp cells. It chose HB4xp67 for every string, whose delay at FF is about 30 ps
+against 12 ps for a BUFx2, at 1.4 times the area. The clock trims, chains and setup repair of the stage are
+unchanged, and its own clock report gives the same figures in both builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before
+     - after
+   * - plane receivers' D pins
+     - 2,273
+     - 679
+   * - other port-fed registers
+     - 19
+     - 19
+   * - scan hops (SI pins)
+     - 726
+     - 412
+   * - logic paths between flops
+     - 1,791
+     - 1,255
+   * - memory pins
+     - 1,172
+     - 560
+   * - other
+     - 0
+     - 0
+   * - total
+     - 5,981
+     - 2,925
+   * - setup WNS at the stitch
+     - +10.7 ps
+     - +10.5 ps
+   * - hold WNS at the stitch
+     - +15.0 ps
+     - +15.0 ps
+   * - core skew at SS and FF (``make clock_report_stitch``)
+     - 43.7 and 28.0 ps
+     - 43.7 and 28.0 ps
+   * - memory leads at SS and FF
+     - 51.0 to 62.4 and 23.3 to 40.0 ps
+     - 51.0 to 62.4 and 23.3 to 40.0 ps
+   * - axi_clk against the core mean at SS and FF
+     - -4.4 and +5.4 ps
+     - -4.4 and +5.4 ps
+   * - setup and hold WNS, one corner a session
+     - -14.4 ps (SS), +15.0 ps (FF)
+     - -14.6 ps (SS), +15.0 ps (FF)
+
+Before is the stitch stage of commit aa72245 and after the same stage with the delay cells, both on 2 threads
+or fewer. The slack rows above the clock rows are the stage's own, with both corners in one session. The
+clock report's sessions of one corner read setup at -14.4 ps at SS before the change as well, so that miss
+is not the delay cells' and was not traced. The after build ran the script as committed but for the wording
+of its comment. ``make check_floorplan`` passes on the shared 9_repair database. Port skew and ``make
+scan_shift`` were not run on these builds, since the change leaves the tree and the chains as they were (the chain files of the
+two builds are equal). A third build, in which the stitch estimated the wires before it read the constraints again so
+that the register taken as the mean would be chosen with them, inserted the same 5,946 and 35 buffers. Chosen
+without wires, that register stands 16.8 ps before the mean at SS and 10.0 ps at FF, but ``read_sdc`` measured
+the arrivals without wires even after ``estimate_parasitics`` and after a SPEF of the estimate was read, so
+the change did nothing and was dropped. Whether the sign-off's own reading of the constraints picks the same
+register was not checked.
+
+Release 1.1 was built before this change, so its stitch has 5,946 and 35 buffers as in the before column.
+
+The cause of the largest class is not removed. Hanging the plane input registers on a branch that reaches them
+at or ahead of the core mean, within the 44.45 ps of port skew, would take most of their 97 ps, but would move
+the same skew onto the direct copies behind them (``in_data`` to ``beat_data``). Scan hops, logic paths and
+memory pins were not traced past their counts. The repairs at global route and in the ECO stage still insert
+buffers, and no stage after the stitch, nor ``make scan_shift`` or the sign-off, was run on these builds.
+
 Routing
 -------
 

@@ -230,6 +230,10 @@ set report $::env(FLOW_DIR)/11_stitch
 report_worst_slack -max -digits 1 > $report.slack.rpt
 report_worst_slack -min -digits 1 >> $report.slack.rpt
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The platform's list bars the HB delay cells with every other xp cell. Hold repair takes the LVT ones back,
+# since one HB4xp67 gives the delay of two and a half BUFx2 at FF.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 15
 detailed_placement
 estimate_parasitics -placement
