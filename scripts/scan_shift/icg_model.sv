@@ -42,3 +42,25 @@ module ICGx3_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// the memory clock gates, sized by the tree stage for the slew at the memory pins
+module ICGx5_ASAP7_75t_L (
+  input  logic CLK,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic ENA,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
