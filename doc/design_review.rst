@@ -190,7 +190,8 @@ Closure findings
 ----------------
 
 A reading of the first routed block (SIGNOFF OPEN, clocks failing) and of its views gave findings P1 to P11,
-and a reading of release 1.0 gave P12 to P14.
+a reading of release 1.0 gave P12 to P14, and the power report of release 1.0.1 and its build gave P15 to
+P17.
 Each row names the run that shows it closed, or what is left. Figures at the stitch are from ``make
 clock_report`` (placement parasitics, one corner a session); figures after routing are from the whole sign-off
 run named in runs/signoff.rst.
@@ -261,7 +262,7 @@ run named in runs/signoff.rst.
        of 0 against the mean clock arrival) and flop outputs on scan hops and on the plane receivers' own
        registers. No change was made.
      - ``11_stitch.hold_buffers.rpt``
-     - open: 5,978 hold buffers (9.7% of 61,826 cells) on release 1.0; on the previous build 2,291 of 5,667 followed input ports and 2,682 flop outputs (runs/flow.rst)
+     - open: release 1.1 has 6,174 hold buffers (9.9% of 62,190 cells: 5,981 at the stitch, 193 at global route). ``make hold_report`` classes the stitch's 5,981 by their worst path: 2,273 end on the plane receivers' D pins, which are clocked 10.7 to 30.2 ps after the core mean at SS while the plane inputs' minimum delay of 0 counts from the mean, 1,791 on logic paths, 1,172 on memory pins and 726 on scan hops. Since release 1.1 the stitch's hold repair uses the LVT HB delay cells, which gave 2,925 buffers at the stitch (commit 63fbcd4, built to the stitch only). The plane-input clock arrival, the cause of the largest class, is not changed (runs/flow.rst, Hold buffers by cause)
    * - P7
      - An incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage
        could only swap Vt.
@@ -341,3 +342,33 @@ run named in runs/signoff.rst.
      - closed for 21, proved equivalent. Open for 28 and 95, which change the outputs only where the
        interface leaves the behaviour open (the wait before a drain, a change of TIMEOUT under a started
        cell), so no test judged from the specification catches them; the miter of 95 is undecided
+   * - P15
+     - The memories' clock pins drew 60.52 mW of the block's 117.67 mW on the workload (release 1.0.1),
+       because their Liberty charges every edge of wclk and rclk whatever the enables say, while a plane
+       writes a word every other payload beat and the decoder reads on about four cycles in ten.
+     - serious
+     - Each memory's write and read clock pass a clock gate enabled by that port's access, with the test
+       enable on ``scan_en`` (commit 36bb2f8). The gates hang on the memory taps beside the pins, sized for
+       the slew limit, and the lead is trimmed at the pins behind them (commit de51c33).
+     - ``make power_report`` on the whole run, ``make memory-gate-equiv``, ``make clock_report``, bench
+     - closed: 76.64 mW on release 1.1 against 117.67 mW, the memory clock pins 19.52 mW against 60.52 mW (runs/power.rst); the gated wrapper is proved equal to the frozen one at its ports, while the whole-block miter got no verdict in three 30-minute attempts
+   * - P16
+     - Synthesis gates only register enables shared by four bits or more, and Yosys's ``clockgate`` leaves
+       registers with a synchronous reset and an enable ungated. 44.6% of the 9,021 flops are clocked on
+       every edge, most of them with data that changes on under 2% of edges.
+     - minor
+     - ``make gating_report`` gives the gated share and the data activity by unit. Folding sync resets into
+       the data gated 348 more flops, but raised the core skew at the stitch to 53.9 ps and the hold buffers
+       to 6,698, and was not released. The largest ungated groups have no shared enable in the frozen RTL.
+     - ``make gating_report``, ``make gating_report_fault``
+     - open: 55.4% of flops gated on release 1.1, idle figure 3,483.3 (runs/power.rst, Register clock gating)
+   * - P17
+     - The ECO stage of release 1.0.1 ended hold at +1.5 ps against its own 5 ps margin (+4.9 ps before its
+       changes).
+     - minor
+     - The stage repairs hold once, on its first extraction, and then swaps drivers to SLVT for slew, adds
+       cells and routes the touched nets and their partners again, with no hold check after them. On release
+       1.1 it began at +7.3 ps, made no hold repair, and its changes took 1.5 ps, to +5.8 ps. A second
+       repair round on the final extraction when hold ends under the margin was not written.
+     - ``13_eco.after.rpt``, sign-off slack
+     - open: +5.8 ps after the stage on release 1.1, +5.8 ps (FF) at sign-off; the stage still has no check of hold after its own changes

@@ -188,8 +188,9 @@ grid. M8 and M9 carry power only.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. The
 specification keeps 1% for the block, from its M9 pins to the cell rails, and 2% for the top, from its bumps
-to those pins. The block's own drop is within its share (see Build figures), so the top has its 2%. The
-memories draw about 6.2 mW each on the workload, more than the 2.5 mW first assumed.
+to those pins. The block's own drop is within its share (see Build figures), so the top has its 2%. On the
+workload of release 1.0.1 each memory drew 6.2 mW of its own, and the sign-off adds the 2.5 mW a memory that
+the specification assumes. With the memory clocks gated, release 1.1 draws 2.1 mW a memory of its own.
 
 Scan
 ----
@@ -369,42 +370,42 @@ and they are refreshed from the files named in the last column.
      - FF
      - source
    * - ``core_clk`` insertion, mean over its flops
-     - 314.9 ps
-     - 196.1 ps
+     - 304.6 ps
+     - 187.9 ps
      - work/frx_slow.clocks and work/frx_fast.clocks in the views' folder
    * - ``axi_clk`` insertion, mean over its flops
-     - 331.8 ps
-     - 202.2 ps
+     - 320.8 ps
+     - 195.5 ps
      - the same
    * - ``clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 245.6 and 343.1 ps
-     - 155.7 and 220.6 ps
+     - 236.1 and 346.3 ps
+     - 144.3 and 209.8 ps
      - clock tree path arcs of the Liberty views
    * - ``axi_clk`` pin, least and greatest sink arrival (rising, no derate)
-     - 321.9 and 341.7 ps
-     - 196.6 and 208.4 ps
+     - 310.7 and 329.6 ps
+     - 189.4 and 200.3 ps
      - the same
    * - ``eg_valid`` clock-to-output at the smallest load, earliest and latest
-     - 421.9 and 495.3 ps
-     - 251.1 and 291.8 ps
+     - 421.1 and 495.7 ps
+     - 253.1 and 294.4 ps
      - work/frx_slow.paths and work/frx_fast.paths in the views' folder
    * - ``s_axi_arready`` clock-to-output at the smallest load, earliest and latest
-     - 446.6 and 584.3 ps
-     - 260.1 and 336.4 ps
+     - 430.1 and 560.9 ps
+     - 250.3 and 321.3 ps
      - the same
    * - block's own static drop, VSS and VDD
-     - 0.70% and 0.79%
+     - 0.56% and 0.65%
      -
      - ir check in report.json of the whole sign-off run (build/signoff/full)
    * - power on the workload at 889 ps
-     - 117.66 mW (TT)
+     - 76.64 mW (TT)
      -
      - power_mw in the same report
 
 The clock-to-output figures include the 5% derate. The view holds the latest at SS and the earliest at FF.
-Without derate the earliest path at FF is 264.3 ps for ``eg_valid`` and 273.8 ps for ``s_axi_arready``, and
-the latest 277.4 ps and 317.6 ps, so a hold check at the top against a model of the latest path alone, as
-``write_timing_model`` gives, would be optimistic by about 13 ps and 44 ps on these two outputs, before the
+Without derate the earliest path at FF is 266.5 ps for ``eg_valid`` and 263.4 ps for ``s_axi_arready``, and
+the latest 280.4 ps and 306.0 ps, so a hold check at the top against a model of the latest path alone, as
+``write_timing_model`` gives, would be optimistic by about 14 ps and 43 ps on these two outputs, before the
 derate.
 
 The scan chains of the same database are stitched as below (build/flow/11_stitch.rpt). A chain of odd
@@ -419,15 +420,16 @@ length inverts.
      - flops
    * - 0 to 7
      - ``clk``
-     - 593, 595, 597, 602, 590, 601, 598, 593
+     - 588, 610, 588, 599, 597, 595, 591, 598
    * - 8 to 14
      - ``clk``
-     - 594, 600, 590, 595, 606, 590, 598
+     - 594, 601, 596, 593, 602, 595, 595
    * - 15
      - ``axi_clk``
      - 79
 
-``make top_check`` on the same views gives the differences below, in ps, as the slack from the views less the
+On release 1.1 ``make top_check`` passes at SS and FF, with no port more than 1 ps optimistic or 5 ps
+pessimistic against flat timing. On the views of release 1.0 it gave the differences below, in ps, as the slack from the views less the
 flat slack (positive where the views are optimistic), over the ports of each group. They are taken from the
 slack files of the views and of flat timing in build/views/top_check. Setup is judged at SS and hold at FF.
 The other two columns show why each view serves one check only. The clock and reset pins, the 19 write data
@@ -468,7 +470,7 @@ inputs that no register reads and the two constant response bits have no path an
      - 65.1 to 123.3
      - 35.2 to 72.3
 
-The check passes at both corners on this database. On the inputs the slow view is now up to 0.2 ps optimistic
+The check passed at both corners on that database. On the inputs the slow view is now up to 0.2 ps optimistic
 for setup, within the 1 ps allowed. Before the driver's delay was taken off its setup values, the same check on
 the database of commit 97b8029 found the slow view 1.6 to 5.7 ps pessimistic on the inputs, over the 5 ps
 allowed on three plane inputs.

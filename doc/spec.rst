@@ -253,7 +253,7 @@ model and the clock gate's latch model, the clock and every input free in every 
 (Yosys ``clk2fflogic``), both copies started from zeros. ABC's ``dprove`` decides it in about 50 s, and
 ``make memory-gate-equiv-fault`` sees two wrongly gated wrappers differ. The same miter at the whole block,
 with ten memories of 8,192 bits and 9,021 flops on both sides, ran out of its 30 minutes without a verdict in
-two attempts, so the proof stands at the wrapper. The locked testbench passes on the changed RTL.
+three attempts, so the proof stands at the wrapper. The locked testbench passes on the changed RTL.
 
 Floorplan
 ---------
@@ -550,9 +550,13 @@ on them. Global routing must finish at the frozen outline with zero overflow bef
 
 The static drop limit is 3% of the supply on each rail. The drops of the top and the block add, so the limit
 is shared between them: the block keeps its own drop, from its M9 pins to the cell rails, within 1%, and the
-top has 2% from the bumps to those pins. The sign-off power run on the workload's activity gives 117 mW at
-889 ps, 167 mA a rail at 0.7 V. The memories draw 6.2 mW each on that workload rather than the 2.5 mW first
-assumed, 8.9 mA over 8.36 x 33.6 um (31.6 uA/um2), and the cells 55 mW (3.8 uA/um2 on average).
+top has 2% from the bumps to those pins. The grid was sized from the sign-off power run of release 1.0.1 on
+the workload's activity, 117.67 mW at 889 ps (TT), 168 mA a rail at 0.7 V. There each memory drew 6.2 mW of
+its own and the sign-off adds the 2.5 mW a memory that the specification assumes, 8.7 mW or 12.4 mA over 8.36 x
+33.6 um (44 uA/um2), and the cells drew 30.6 mW (2.1 uA/um2 over the core outside the memories). The sizing
+below took 8.9 mA a memory and 3.8 uA/um2 for the cells, so it is 1.4 times low over the memories and 1.8
+times high over the cells, and the sign-off's ir check, which takes the run's own currents, passed at 0.79%.
+With the memory clocks gated, release 1.1 draws 76.64 mW on the same workload (runs/power.rst).
 
 The grid stage builds the whole grid. Every metal from M5 to M9 has 0.34 to 0.46 ohm a square, so a one-track
 M7 strap has 12.5 ohm/um. An M7 strap collects J p7 per micron and carries it at most p8/2 to an M8 strap of

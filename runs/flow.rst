@@ -1,6 +1,58 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
+Release 1.1 build
+-----------------
+
+Commit b551d4d, with the memory clock gates (RTL commit 36bb2f8, tree commit de51c33, channel slots aa72245),
+was built from a clean checkout in an empty build folder, every stage on 8 threads, on an Intel Xeon of 15
+cores at 2.0 GHz, where the stages took about twice as long as on the machines of the earlier releases. Its
+stages 1_synth to 9_repair equal, by digest, a second build of the same inputs in another folder. Views were
+written from this build and committed with its stage digests as 1ddb78f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - stage
+     - cells
+     - setup WNS
+     - hold WNS
+     - note
+   * - 9_repair (placement)
+     - 54,129
+     - +102.6 ps
+     - n/a
+     - 14 min placement, 2 min repair
+   * - 11_stitch (chains, repair)
+     -
+     - +10.7 ps
+     - +15.0 ps
+     - 5,981 hold buffers (5,946 and 35); 17 min for the tree, 17 min for the stitch
+   * - 12_route, global route
+     -
+     - -6.1 ps
+     - +11.2 ps
+     - after the repair at global route (-14.8 and +1.8 ps before it; 193 hold buffers and 26 slew
+       buffers), zero overflow
+   * - 12_route, detailed route
+     -
+     - see sign-off
+     - see sign-off
+     - five iterations (13,532, 1,485, 688, 27 and 0 markers), 402,455 um of wire; 120 min for the stage,
+       24.5 GB
+   * - 13_eco
+     -
+     - +18.4 ps
+     - +5.8 ps
+     - on the extraction: 9 drivers to SLVT, 2 slew buffers, no hold repair (+7.3 ps before); 66 nets
+       routed, then one checker round (15 and 0 markers); 33 min, 11.4 GB
+
+The global route's setup estimate was missed by 6.1 ps after its repair, and the extraction of the detailed
+route read +18.6 ps, as on the earlier releases where the detailed route came out 20 to 45 ps better than the
+estimate. The ECO stage's own slew guard of 288 ps, 10% under the library's 320 ps, is missed by at most
+1.8 ps on six pins after its changes (``13_eco.after.rpt``).
+
 Release 1.0.1 build
 -------------------
 

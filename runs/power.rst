@@ -8,7 +8,7 @@ missing file or column, on a line it cannot parse, and when its classes or units
 ``power_mw``. ``make power_report_fault`` feeds it seven damaged copies of a run and sees each one stopped.
 
 Classes are decided by master and by name. Memories are split into the internal power of their clock pins and
-the rest, since the timer books a memory's internal power on its clock pins only. The requirements' 2.5 mW a
+the rest, since the timer books a memory's internal power on its clock pins only. The specification's 2.5 mW a
 memory is added to each memory by the sign-off and stays in the figure. Hold buffers are the cells that the
 flow's hold repairs name, and clock-tree buffers and inverters are the cells on clock nets.
 
@@ -131,15 +131,150 @@ Three fifths of the block's own power (60.52 mW) is the memories' clock pins, ch
 clocks while a plane writes a word every other payload beat and the decoder reads on about four cycles in ten.
 This is the reason for the memory clock gates (doc/spec.rst, RTL freeze).
 
+Release 1.1
+-----------
+
+Run: the whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` on the release 1.1 build (commit 1ddb78f,
+build/signoff/full), read by ``make power_report POWER_RUN=build/signoff/full``. It gives 76.64 mW over the
+same 10,887 ns of workload, under the 85 mW target.
+
+.. list-table:: by class (mW)
+   :header-rows: 1
+
+   * - class
+     - instances
+     - internal
+     - switching
+     - leakage
+     - total
+     - 1.0.1
+   * - memory clock pins
+     - 10
+     - 19.52
+     - 0.00
+     - 0.00
+     - 19.52
+     - 60.52
+   * - memory access and leakage
+     - 10
+     - 0.19
+     - 0.09
+     - 1.29
+     - 1.57
+     - 1.59
+   * - memories, 2.5 mW each as assumed
+     - 10
+     -
+     -
+     -
+     - 25.00
+     - 25.00
+   * - registers
+     - 9,021
+     - 10.91
+     - 1.58
+     - 0.02
+     - 12.52
+     - 12.54
+   * - clock-tree buffers and inverters
+     - 1,820
+     - 5.43
+     - 4.60
+     - 0.01
+     - 10.03
+     - 10.27
+   * - other logic
+     - 45,033
+     - 2.54
+     - 3.42
+     - 0.07
+     - 6.02
+     - 6.01
+   * - hold buffers
+     - 6,174
+     - 1.00
+     - 0.59
+     - 0.00
+     - 1.59
+     - 1.54
+   * - clock gates
+     - 142
+     - 0.15
+     - 0.23
+     - 0.00
+     - 0.38
+     - 0.23
+   * - total
+     -
+     - 39.74
+     - 10.51
+     - 1.40
+     - 76.64
+     - 117.67
+
+.. list-table:: by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - total
+     - 1.0.1
+   * - memories
+     - 1,090
+     - 21.38
+     - 62.28
+   * - clock tree
+     - 1,820
+     - 10.03
+     - 10.27
+   * - plane receivers
+     - 18,888
+     - 8.65
+     - 8.60
+   * - columns
+     - 17,500
+     - 4.91
+     - 4.93
+   * - deskew control
+     - 11,386
+     - 2.70
+     - 2.71
+   * - egress
+     - 1,899
+     - 1.67
+     - 1.64
+   * - plane read stages
+     - 1,398
+     - 1.40
+     - 1.34
+   * - register interface
+     - 3,356
+     - 0.74
+     - 0.73
+   * - locator
+     - 3,582
+     - 0.09
+     - 0.09
+   * - scan, reset synchronizers, logic reaching several units
+     - 1,281
+     - 0.08
+     - 0.09
+   * - memories, assumed
+     - 10
+     - 25.00
+     - 25.00
+
+The memory clock pins draw 68% less, and the 20 gates that now drive them add 0.15 mW. The other classes are
+within 0.25 mW of release 1.0.1. Of the 76.64 mW, 25.00 mW is the fixed figure that the specification assumes for
+the memories, so the block's own cells and memories draw 51.64 mW. The hold buffers were not reduced in this
+release (runs/flow.rst, Hold buffers by cause).
+
 Memory clock gates
 ------------------
 
 Each memory's write and read clock pass a clock gate enabled by that port's access (commit 36bb2f8), placed
-beside the pin on the memory branch (commit de51c33). A trial build of that commit (stages 1 to 9 built
-from an empty folder at 3f05474, whose stage inputs are equal) reached GDS, and ``signoff run signoff/frx.toml
---only power`` on it gives 76.61 mW against 117.67 mW, under the 85 mW target. This is a power-only run of an
-unreleased build. No whole sign-off run was made on it, and its placement is not that of the current flow,
-which gives the gates slots in the read-register channel.
+beside the pin on the memory branch (commit de51c33), with slots in the read-register channel (aa72245). A
+trial build of de51c33 gave 76.61 mW in a power-only run, and the release build 76.64 mW in its whole run.
 
 Register clock gating
 ---------------------

@@ -1,3 +1,169 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 1ddb78f. It cuts the block's power on the workload from 117.67 mW to 76.64 mW at 889 ps
+(TT) by gating each memory's write and read clock with that port's access, and keeps the function, the frozen
+outline and every other target of 1.0.1 but one: two memories' clock pins stand 48.0 and 49.7 ps ahead of the
+core flops' mean at SS, against the 50 to 70 ps of R10 (signoff/pending). What changed since 1.0.1:
+
+- each memory's wclk and rclk pass a clock gate enabled by that port's access, with the test enable on
+  ``scan_en`` (commit 36bb2f8, doc/spec.rst, RTL freeze), proved equal to the frozen wrapper at its ports
+  (``make memory-gate-equiv``);
+- the gates hang on the memory taps beside the pins, sized for the clock slew limit, with slots in the
+  read-register channel, and the clock report measures the lead through them (commits de51c33, aa72245);
+- ``make power_report`` breaks the sign-off's power figure down by class, unit and kind (runs/power.rst);
+- the stage record keeps each stage's input hash, and CI compares 1_synth to 9_repair with it;
+- the utilization check judges the frozen netlist, as the outline target states, and prints the current one.
+
+The build is a clean checkout of b551d4d in an empty build folder, every stage on 8 threads (runs/flow.rst).
+``make views`` wrote the views, which were committed with the stage digests as 1ddb78f. ``make signoff
+SIGNOFF_ARGS=--record`` at 1ddb78f found every stage current, ran the own checks and the whole sign-off with the
+locked limits beside the checkout, and renewed runs/signoff.csv. The sign-off passed, with lock compared, and
+two own checks failed: the clock tree check on the two memory leads, and the scan flush, whose simulation
+models had no ICGx5, the memory gates' size. The model was added (scripts/scan_shift/icg_model.sv) and
+``make scan_shift`` then ran on the same database: all 16 chains flushed, 9,021 flops in 674 shift cycles.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  clocks       16 of 16 items passed, 1118 s
+   PASS  power        4 of 4 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 1357 s
+   PASS  mutants      2 of 2 items passed, 1455 s
+   SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   FAIL slow_memory        g_plane[5].u_sram.u_macro wclk and rclk ahead of the core flops' mean by 49.7 and 50.1 ps, 50 to 70 ps
+   FAIL slow_memory        g_plane[7].u_sram.u_macro wclk and rclk ahead of the core flops' mean by 48.0 and 48.5 ps, 50 to 70 ps
+   SCAN SHIFT FAIL  model build, see build/scan_shift/models/50f2f1b2757808c4/build.log
+   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
+   PASS drop_VDD  0.651 % (at most 1.0)
+   PASS drop_VSS  0.559 % (at most 1.0)
+   own checks exit 2, sign-off exit 0, block drop budget exit 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 30 12
+
+   * - target
+     - required
+     - release 1.1
+     - met
+   * - power
+     - at most 85 mW on the workload at 889 ps (TT)
+     - 76.64 mW (117.67 mW in 1.0.1), an estimate on the memories' typical-only model
+     - yes
+   * - core clock
+     - 1.125 GHz (889 ps) at SS
+     - setup slack +27.4 ps, worst over func and shift at SS, TT and FF (eg_ready into a clock gate's enable)
+     - yes
+   * - hold
+     - met at SS and FF
+     - +5.8 ps at FF, +26.9 ps at SS
+     - yes
+   * - port skew
+     - within 5% of the period of the mean, SS
+     - worst 29.6 ps against 44.45 ps (core_clk), 3.3 ps against 88.9 ps (axi_clk)
+     - yes
+   * - electrical
+     - slew at most 320 ps
+     - worst 289.8 ps at FF, 0 pins over in any mode or corner
+     - yes
+   * - clock tree
+     - core skew at most 60 ps (aim), memories 50 to 70 ps ahead at SS, axi_clk within 8 ps of the core mean
+     - 51.3 ps; 48.0 to 63.8 ps; -1.3 ps at SS, +0.5 ps at FF
+     - no, planes 5 and 7
+   * - scan
+     - full scan, at most 24 chains
+     - 16 chains, 9,021 flops; all 16 flushed by ``make scan_shift`` once its models had the memory gates
+     - yes
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - 3.98% (2,477 of 62,190)
+     - yes
+   * - outline
+     - 1.4:1 at 46% starting utilization, fixed at RTL freeze
+     - 183.384 x 130.950 um, 45.987% for the frozen netlist (46.107% with the memory gates); goals pass on die_area_um2
+     - yes
+   * - reserved M7 tracks
+     - every third M7 track free of the block's routing
+     - 0 shapes on or within 32 nm of the 956 reserved tracks in the GDS
+     - yes
+   * - global routing
+     - zero overflow at the frozen outline
+     - 0 on every layer
+     - yes
+   * - static IR drop
+     - at most 3% per rail; the block's own 1%
+     - 0.56% VSS, 0.65% VDD
+     - yes
+   * - throughput
+     - one cell every 10 cycles at full link rate, decoder one every 8
+     - 10.0 and 8.0 cycles (bench figures)
+     - yes
+   * - latency
+     - at most 10 cycles, read address to egress register
+     - 8 cycles by construction, unchanged by the gates
+     - yes
+   * - output
+     - bit-exact against the reference model
+     - bench, gate simulation and equivalence pass
+     - yes
+   * - cells
+     - about 50,000 placed, ten 128x64 two-port memories
+     - 54,129 placed, 62,190 routed with 6,174 hold buffers; ten memories
+     - yes
+   * - hold buffers
+     - about half of 5,998
+     - 6,174
+     - no
+   * - sign-off
+     - signed off at the frozen outline with all targets met
+     - SIGNOFF PASS; the own clock tree check fails on two memory leads
+     - no
+
+.. list-table:: power by class (mW, whole run of ``make signoff`` on each release)
+   :header-rows: 1
+
+   * - class
+     - 1.0.1
+     - 1.1
+   * - memory clock pins
+     - 60.52
+     - 19.52
+   * - memory access and leakage
+     - 1.59
+     - 1.57
+   * - memories, 2.5 mW each as assumed
+     - 25.00
+     - 25.00
+   * - registers
+     - 12.54
+     - 12.52
+   * - clock-tree buffers and inverters
+     - 10.27
+     - 10.03
+   * - other logic
+     - 6.01
+     - 6.02
+   * - hold buffers
+     - 1.54
+     - 1.59
+   * - clock gates
+     - 0.23
+     - 0.38
+   * - total
+     - 117.67
+     - 76.64
+
+The memory clock pins drew 68% less, a little more than the share of idle edges that the job estimated (about
+three in five), and the rest of the block is as it was. Hold buffers were not reduced in this release: the
+stitch's hold repair with delay cells (commit 63fbcd4) came after it and halves them at the stitch, built to
+that stage only. Register clock gating stays at 55.4% of flops (runs/power.rst). DRC ran on the run's own 54
+windows, and seeds 9 and 77 of the recorded list passed on this GDS with draws other than recorded, so the list
+has to be probed again before ``make drc_windows`` can cover the die (runs/signoff.rst).
+
 Release 1.0.1
 =============
 

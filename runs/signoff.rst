@@ -1,6 +1,57 @@
 Whole sign-off run
 ==================
 
+Release 1.1 build, commit 1ddb78f
+---------------------------------
+
+Commit b551d4d was built to GDS in an empty build folder of a clean checkout, every stage on 8 threads
+(runs/flow.rst), and its views were committed with its stage digests as 1ddb78f. ``make signoff
+SIGNOFF_ARGS=--record`` at 1ddb78f, with the locked limits beside the checkout, found every stage current,
+read back the views, ran the own checks beside ``signoff run signoff/frx.toml --record`` with 8 jobs, and
+renewed runs/signoff.csv. The sign-off passed 29 checks, lock among them. Two own checks failed.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  clocks       16 of 16 items passed, 1118 s
+   PASS  routing      6 of 6 items passed, 1099 s
+   PASS  ir           2 of 2 items passed, 1278 s
+   PASS  drc          3 of 3 items passed, 1357 s
+   PASS  mutants      2 of 2 items passed, 1455 s
+   SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   FAIL slow_memory        g_plane[5].u_sram.u_macro wclk and rclk ahead of the core flops' mean by 49.7 and 50.1 ps, 50 to 70 ps
+   FAIL slow_memory        g_plane[7].u_sram.u_macro wclk and rclk ahead of the core flops' mean by 48.0 and 48.5 ps, 50 to 70 ps
+   SCAN SHIFT FAIL  model build, see build/scan_shift/models/50f2f1b2757808c4/build.log
+   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
+   own checks exit 2, sign-off exit 0, block drop budget exit 0
+
+The run's figures: setup +27.4 ps (func, SS, eg_ready into a clock gate's enable), hold +5.8 ps (func, FF,
+between two registers of plane 6's receiver), port skew at most 29.6 ps against 44.45 ps, worst slew 289.8 ps
+against 320 ps, IR drop 0.56% on VSS and 0.65% on VDD, 76.64 mW on the workload (TT), 402,446 um of wire. The
+clock slew, port skew and setup and hold to the clock gates' enables, the memory gates among them, pass at SS,
+TT and FF in both modes.
+
+The clock tree check failed on two memory leads at SS: the pins of plane 7 are 48.0 ps and those of plane 5
+49.7 ps ahead of the core mean, against 50 to 70 ps. The ECO stage trims each memory branch by moving one of
+its stages between LVT and SLVT; its third round read 49.9 and 50.2 ps on those branches with no LVT stage left
+to move, and the routing rounds after it took the rest. The item stands in signoff/pending. Core skew is
+51.3 ps at SS (40.3 ps on release 1.0.1), within the 60 ps aim.
+
+The scan flush failed to build: its simulation models had no ICGx5, the size that the tree stage gives the
+memory gates. The model was added to scripts/scan_shift/icg_model.sv, and ``make scan_shift`` on the same
+database then flushed all 16 chains (9,021 flops, 674 shift cycles). The other own checks passed: the layout
+checks but the clock tree (utilization 45.987% for the frozen netlist, SLVT 3.98%, reserved M7, zero
+overflow), the reset run, the views and the top check (no port more than 1 ps optimistic or 5 ps pessimistic
+at SS or FF), the stage digests at all 15 stages and the block's drop budget.
+
+DRC ran on the run's own 54 windows. ``make drc_windows`` stopped at its first seed: seed 9 passed on this GDS,
+but drew windows 244, 245 and 262 in place of 15, 189 and 223. Seed 77, run by hand, passed and also drew three
+windows other than recorded. Since the draws follow the GDS, the list must be probed again (``make drc_seeds``,
+over two hours) before the seeds can cover the die. The other 13 seeds were not run on this GDS.
+
 Release 1.0.1 build, commit b502a10
 -----------------------------------
 

@@ -143,3 +143,48 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - 0 router markers
      - digests equal to release 1.0.1's at all 15 stages, GDS included; views byte-equal, rebuilt passes
+   * - rebuild of 0202088 (flow.rst, Repeatability; power.rst)
+     - release 1.0.1 on a second machine
+     - GDS, power-only sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - digests equal to release 1.0.1's at all 15 stages; 117.67 mW
+   * - trial build of de51c33 (power.rst)
+     - memory clock gates, stages 1 to 9 of 3f05474
+     - GDS, power-only sign-off run
+     - +8.3 (global route)
+     - n/a
+     - +12.3 (global route)
+     - 0
+     - n/a
+     - 76.61 mW; no whole sign-off run
+   * - release 1.1 (flow.rst, signoff.rst, release.rst)
+     - memory clock gates (36bb2f8), build of b551d4d, views of 1ddb78f
+     - make signoff on a clean build
+     - +27.4 (all modes and corners)
+     - 0
+     - +5.8
+     - 0
+     - drc passed (54 of 266 windows, seeds 9 and 77 besides); routing clean
+     - 62,190 cells; SIGNOFF PASS; 76.64 mW; own clock tree check failed on two memory leads (48.0 and 49.7 ps)
+   * - hold delay cells (flow.rst, Hold buffers by cause)
+     - release 1.1 with the stitch's hold repair on HB cells (63fbcd4)
+     - 11_stitch
+     - +10.5
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - 2,925 hold buffers at the stitch against 5,981
+   * - sync-reset gating (power.rst, Register clock gating)
+     - release 1.1 with sync resets folded before clockgate, on 4 threads
+     - 11_stitch
+     - +10.0
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - 348 more flops gated; 6,698 hold buffers; core skew 53.9 ps at SS; not released
