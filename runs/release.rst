@@ -42,6 +42,20 @@ models had no ICGx5, the memory gates' size. The model was added (scripts/scan_s
    PASS drop_VSS  0.559 % (at most 1.0)
    own checks exit 2, sign-off exit 0, block drop budget exit 0
 
+.. code-block:: text
+
+   signoff run signoff/frx.toml -D flow=build/flow --release -j 8
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  routing      6 of 6 items passed, 794 s
+   PASS  mutants      2 of 2 items passed, 1303 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run ran alone on the same database after ``make signoff`` and the scan flush, in 22 minutes. It
+does not run the project's own checks, so the clock tree miss stands beside its pass.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 28 30 12

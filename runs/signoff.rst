@@ -52,6 +52,10 @@ but drew windows 244, 245 and 262 in place of 15, 189 and 223. Seed 77, run by h
 windows other than recorded. Since the draws follow the GDS, the list must be probed again (``make drc_seeds``,
 over two hours) before the seeds can cover the die. The other 13 seeds were not run on this GDS.
 
+``signoff run signoff/frx.toml --release`` then ran once on the same database, alone, with the locked limits
+beside the checkout and the pending list above, and ended SIGNOFF PASS with 30 checks passing, record (17 of 17
+figures equal to runs/signoff.csv) and lock among them, in 22 minutes (runs/release.rst).
+
 Release 1.0.1 build, commit b502a10
 -----------------------------------
 

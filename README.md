@@ -8,7 +8,7 @@ to the switch core as eight 192-bit beats. It is built as one flat ASAP7 macro f
 doc/interface.rst, the review table in doc/design_review.rst and the notes for the top level in
 doc/integration.rst.
 
-![Final database, cells coloured by unit, clock gates and tree buffers marked](runs/final_units.png)
+![Final database of release 1.1, cells coloured by unit, clock gates and tree buffers marked](runs/final_units.png)
 
 ## Status
 
@@ -21,8 +21,9 @@ equivalence, gate simulation, bench, coverage, mutants, power, rebuilt views and
 runs/stage_digests.txt at all 15 stages. The design is **not signed off** in full, because the project's own
 clock tree check fails: the memory clock pins of planes 7 and 5 stand 48.0 and 49.7 ps ahead of the core mean
 at SS, against the 50 to 70 ps of R10 (signoff/pending). The scan flush failed in that run for want of a
-simulation model of the memory gates' ICGx5, and passed once the model was added (commit after 1ddb78f). The
-other own checks pass.
+simulation model of the memory gates' ICGx5, and passed on the same database once the model was added (commit e136240). The
+other own checks pass. `signoff run signoff/frx.toml --release` on the same database, alone, also ends SIGNOFF
+PASS, with 30 checks passing, lock and record among them (runs/release.rst).
 
 Release 1.0.1 (commit b502a10) remains the last release with every check passing, at 117.67 mW. Release 1.0
 (commit 8ead088) was signed off on one build only, and its views cannot be rebuilt.
