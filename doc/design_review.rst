@@ -306,7 +306,7 @@ run named in runs/signoff.rst.
        every window that any of them drew (scripts/drc_seeds.txt). ``make drc_windows`` runs those seeds on
        the final GDS.
      - ``make drc_windows``
-     - open: on the GDS of commit 97b8029, 13 seeds and the run's own draw covered 251 of 266 windows, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst). On the GDS of release 1.0 the 15 seeds of the list all passed, and with the whole run's own draw they cover 257 of 266 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked (runs/signoff.rst)
+     - open: on the GDS of commit 97b8029, 13 seeds and the run's own draw covered 251 of 266 windows, 15 undrawn; eleven seeds found corner-to-corner misses of the routing check's class; seed 9 drew one window other than recorded (runs/signoff.rst). On the GDS of release 1.0 the 15 seeds of the list all passed, and with the whole run's own draw they cover 257 of 266 windows; 8, 27, 46, 65, 198, 215, 236, 255 and 264 were drawn by none and are unchecked (runs/signoff.rst). On the GDS of release 1.1 six seeds of the list passed and cover 213 windows with the run's own draw; two of them drew windows other than recorded, so the list needs a new probe
    * - P12
      - A clean rebuild of release 1.0 at another path, at the same 8 threads, gave other views, so its whole
        sign-off run failed rebuilt. Two builds parted at the stitch stage at the latest.

@@ -175,8 +175,9 @@ The memory clock pins drew 68% less, a little more than the share of idle edges 
 three in five), and the rest of the block is as it was. Hold buffers were not reduced in this release: the
 stitch's hold repair with delay cells (commit 63fbcd4) came after it and halves them at the stitch, built to
 that stage only. Register clock gating stays at 55.4% of flops (runs/power.rst). DRC ran on the run's own 54
-windows, and seeds 9 and 77 of the recorded list passed on this GDS with draws other than recorded, so the list
-has to be probed again before ``make drc_windows`` can cover the die (runs/signoff.rst).
+windows, and six seeds of the recorded list passed on this GDS and cover 213 of the 266 windows with it. Two of
+them drew windows other than recorded, so the list has to be probed again before ``make drc_windows`` can cover
+the die (runs/signoff.rst).
 
 Release 1.0.1
 =============

@@ -48,9 +48,19 @@ overflow), the reset run, the views and the top check (no port more than 1 ps op
 at SS or FF), the stage digests at all 15 stages and the block's drop budget.
 
 DRC ran on the run's own 54 windows. ``make drc_windows`` stopped at its first seed: seed 9 passed on this GDS,
-but drew windows 244, 245 and 262 in place of 15, 189 and 223. Seed 77, run by hand, passed and also drew three
-windows other than recorded. Since the draws follow the GDS, the list must be probed again (``make drc_seeds``,
-over two hours) before the seeds can cover the die. The other 13 seeds were not run on this GDS.
+but drew windows 244, 245 and 262 in place of 15, 189 and 223. Seeds 77, 57, 89, 93 and 46 of the list were then run by hand on the
+same GDS with ``signoff run signoff/frx.toml --only drc --seed N -j 3``, four at a time, 22 minutes each, and
+their window files read by ``scripts/drc_windows.py drawn`` and ``summary``. Every seed passed, and seed 77 also
+drew three windows other than recorded. With the run's own draw the six seeds cover 213 of the 266 windows, and
+53 stay unchecked on this GDS. Since the draws follow the GDS, the list must be probed again (``make
+drc_seeds``, over two hours) before the seeds can cover the die. The other 9 seeds of the list were not run.
+
+.. code-block:: text
+
+   drc_windows: 213 of 266 windows drawn by seeds 0 9 77 57 89 93 46
+   undrawn: 2 4 6 7 8 22 25 27 29 30 37 46 48 50 63 64 65 70 71 75 77 79 83 110 111 115 116 129 133 146 149
+            162 192 193 197 198 199 212 215 218 223 231 234 236 238 243 250 255 256 257 263 264 265
+   failed seeds: none
 
 ``signoff run signoff/frx.toml --release`` then ran once on the same database, alone, with the locked limits
 beside the checkout and the pending list above, and ended SIGNOFF PASS with 30 checks passing, record (17 of 17

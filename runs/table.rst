@@ -168,7 +168,7 @@ specification's uncertainty; clocks are ideal until the clock tree exists. DRC i
      - 0
      - +5.8
      - 0
-     - drc passed (54 of 266 windows, seeds 9 and 77 besides); routing clean
+     - drc passed (54 of 266 windows, 213 with six seeds); routing clean
      - 62,190 cells; SIGNOFF PASS; 76.64 mW; own clock tree check failed on two memory leads (48.0 and 49.7 ps)
    * - hold delay cells (flow.rst, Hold buffers by cause)
      - release 1.1 with the stitch's hold repair on HB cells (63fbcd4)

@@ -69,7 +69,7 @@ repair with delay cells, the gating report, records) are not in that build.
 | hold buffers (P6) | 6,174 on release 1.1 (9.9% of cells). `make hold_report` classes the stitch's 5,981 by their worst path: 2,273 on the plane receivers' D pins (clocked 10.7 to 30.2 ps after the core mean at SS, while the plane inputs' minimum delay of 0 counts from the mean), 1,791 on logic paths, 1,172 on memory pins, 726 on scan hops. The stitch's hold repair now uses the HB delay cells (commit 63fbcd4), 2,925 at the stitch; that change is built to the stitch only, and the plane-input clock arrival is not changed (runs/flow.rst) |
 | register clock gating (P16) | 55.4% of flops behind a gate on release 1.1 (`make gating_report`). Folding sync resets into the data gated 348 more, but raised the core skew and the hold buffers at the stitch and was not released; the largest ungated groups have no shared enable in the frozen RTL (runs/power.rst) |
 | ECO hold margin (P17) | the stage repairs hold once, on its first extraction, with no check after its own changes. On release 1.1 it began at +7.3 ps, repaired nothing and ended at +5.8 ps; on 1.0.1 it ended at +1.5 ps. A second round when hold ends under the margin was not written |
-| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the 1.1 GDS seeds 9 and 77 of the recorded list passed but drew windows other than recorded, so `make drc_windows` stops and the list must be probed again (`make drc_seeds`, over two hours); the other 13 seeds were not run (runs/signoff.rst) |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the 1.1 GDS seeds 9, 77, 57, 89, 93 and 46 of the recorded list passed and, with the run's own draw, cover 213 windows; 53 stay unchecked. Seeds 9 and 77 drew windows other than recorded, so `make drc_windows` stops and the list must be probed again (`make drc_seeds`, over two hours); the other 9 seeds were not run (runs/signoff.rst) |
 | repeatability (P12) | every stage repeats from equal inputs at 8 threads, on an AMD EPYC and an Intel Xeon. runs/stage_digests.txt is the release 1.1 build's; CI compares 1_synth to 9_repair wherever a stage's inputs equal the recorded ones (`make stage_digests_ci`, 9 of 9 equal at 1ddb78f) and names the others as not compared. Tool versions, the thread count and make's recipes are not in the stage hashes |
 | memory gate proof | the gated memory wrapper is proved equal to the frozen one (`make memory-gate-equiv`); the whole-block miter got no verdict in three 30-minute attempts |
 | mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
