@@ -132,10 +132,31 @@ rising edge of ``clk``, and the skew between the two pins must not exceed 10 ps.
 domains are ordinary synchronous paths of one core period, so the core reads the enables and timeout
 directly and the register domain reads the status and counters directly.
 
-Each reset pin is asynchronous at the pin and passes through a two-flop synchroniser. The logic behind
-it resets synchronously. A pin must be held low for at least four cycles of its clock. After the pin rises,
-its domain stays in reset for two more rising edges of its clock and runs from the third. The two resets
-are independent.
+Each reset pin is asynchronous at the pin and passes through a two-flop synchroniser, and the logic behind
+it resets synchronously. A pin must be held low for at least four cycles of its clock. The two resets are
+independent. The core logic takes its reset two ``clk`` edges after the synchroniser's output, so that the
+register domain, which samples that output at its own edges, has stopped the slave first. In the table the
+edges of each pin's own clock are counted from the first edge that samples the pin at its new level (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - ``rst_n`` (``clk`` edges)
+     - ``axi_rst_n`` (``axi_clk`` edges)
+   * - pin falls: the logic behind it is reset
+     - from edge 4
+     - from edge 2
+   * - pin falls: last edge at which the slave can take a transfer
+     - the first ``axi_clk`` edge at or after edge 2 (edge 2 or 3)
+     - edge 1
+   * - pin rises: the logic behind it runs
+     - from edge 4
+     - from edge 2
+   * - pin rises: first edge at which the slave can take a transfer
+     - the third ``axi_clk`` edge at or after edge 2 (edge 6 or 7)
+     - edge 3
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +189,10 @@ are independent.
 
 The deskew memories are never reset and their contents are not defined after power-up. No stored word is
 used unless its plane has filed the cell as valid. The AXI4-Lite slave takes no transfer while either domain
-is in reset, because the counters and status lie in the core domain. The register domain sees the core
-reset through a register, so the slave stops taking transfers at the first ``axi_clk`` edge that comes at
-least four ``clk`` edges after ``rst_n`` was first sampled low. A transfer taken at the one ``axi_clk`` edge
-before that completes normally, and a counter clear in it is overridden by the reset. The core reset cannot
-block the slave sooner, because the synchronised reset can change in the middle of an ``axi_clk`` cycle and
-the AXI4-Lite budget leaves no time for it to reach the ready outputs in the same cycle. From the first
-``axi_clk`` cycle after both domains are out of reset the slave takes transfers as usual, and it may accept
-a transfer offered then one ``axi_clk`` cycle later. After a core reset a plane link is read from the
-next beat with ``sos`` high, and valid beats before it are ignored.
+is in reset, because the counters and status lie in the core domain. A transfer taken before the core logic
+is reset completes normally, and a counter clear in it is overridden by the reset. Once both domains run, the
+slave takes transfers as usual, and it may accept a transfer offered then one ``axi_clk`` cycle later. After
+a core reset a plane link is read from the next beat with ``sos`` high, and valid beats before it are ignored.
 
 Plane links
 -----------
@@ -310,11 +326,16 @@ and the 29 cells after it. It holds 31 cells while one released cell is still be
 A stripe is therefore always written when it lies less than 30 cells ahead of the head, which sets the
 supported skew between planes at 30 cells.
 
-While the pointers are invalid and some enabled plane is in SYNC, the pointers are loaded (rp = op) with the
-expected sequence of the slowest enabled plane in SYNC, the one whose E is not ahead of any other's
-as a signed 16-bit difference. Loading follows within 16 cycles of the first plane reaching SYNC. A header
-that arrives before the pointers are valid is not written. Nothing is released before the pointers are
-valid.
+While the pointers are invalid and some enabled plane is in SYNC, the pointers are loaded (rp = op). A search
+finds the slowest enabled plane in SYNC, the one whose E is not ahead of any other's as a signed 16-bit
+difference (the lowest-numbered of equals), among the planes in SYNC six edges before the loading edge, and rp
+takes the E that plane has one edge before the loading edge. When the first plane reaches SYNC at edge X (the
+edge at which its lock state changes) the pointers are valid from edge X+11, and when a plane is already in
+SYNC as the pointers become invalid at edge D they are valid from D+10, so loading follows within 16 cycles.
+If the plane found has left SYNC by the loading edge, the search runs again, five cycles a round. A plane
+that reaches SYNC too late for the search, or whose E the found plane has passed, is an active plane behind
+the head and is settled for each cell once its E has passed it. A header that arrives before the pointers
+are valid is not written. Nothing is released before the pointers are valid.
 
 A plane is active when it is enabled, in SYNC and its offset (E - rp), taken as a signed 16-bit number, lies
 from -32 to +32.
@@ -341,22 +362,28 @@ Plane p is settled for the head h = rp when any of these holds:
 * its E has passed the head, that is (E - h) as a signed 16-bit number is at least 1.
 
 The head is released when the pointers are valid, all planes are settled or the head's deadline has expired,
-and the rebuild pipeline can take a new cell. A release samples the flags of its cycle, so a flag filed in
-that cycle is not seen. On release rp advances by one, and the erasure mask of the cell is taken. Plane p is
+and the rebuild pipeline can take a new cell. A release sees the filing and the lock action of a trailer
+sampled at the pins seven or more ``clk`` edges before the edge at which rp advances, and not those of a later
+trailer. On release rp advances by one, and the erasure mask of the cell is taken. Plane p is
 erased in the cell when its valid flag of slot h is clear or it is disabled. The slot's flags are cleared, and
 op advances, with the last read of the cell. The block releases at most one cell every 8 cycles.
 
 Deadlines
 ~~~~~~~~~
 
-A cell starts when the first active plane's E passes it, by filing it or by a jump over it. If that happens
-while the cell lies beyond the write window, the cell starts when it enters the window. Its deadline expires
+A cell starts when the first active plane's E passes it, or when a plane files it. If that happens while the
+cell lies beyond the write window, the cell starts when it enters the window, and cells that a plane's E has
+already passed when the pointers load or when the plane becomes active start then. The head also starts in
+any cycle in which some enabled plane in SYNC has passed it (at any distance) or is not active, so that no
+head is left without a deadline while a plane that is not settled for it keeps the block out of resync. A
+plane that files a cell and loses lock at the same trailer therefore still starts it. Its deadline expires
 ``TIMEOUT`` core cycles after the start. The block may act on a deadline up to 48 cycles late and never early.
 A timeout of 0 makes a cell due as soon as it starts. Each slot keeps its own deadline, so the timeouts of
 successive cells overlap and a dead link costs latency and not throughput. A cell whose deadline expired
 before it became the head is released as soon as it is the head and the pipeline can take it. When a cell is
 released by its deadline, each plane still unsettled (in SYNC) takes a deadline miss, which counts as one bad
-event. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
+event. The miss reaches the plane one edge after the release, and a plane whose E has passed the released
+cell by then does not count it. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
 start after it, and cells already started may use the old or the new value.
 
 Rebuild arithmetic
@@ -576,9 +603,9 @@ Concurrent requests
      - the read returns the value before the clear
    * - read and write of ``CTRL`` or ``TIMEOUT`` taken at one edge
      - the read returns the old value
-   * - a trailer files a flag for the head in the cycle of its release
-     - the release does not see the flag, so the plane is erased in that cell and, the release being by
-       deadline, takes a deadline miss
+   * - a trailer for the head sampled at the pins less than seven ``clk`` edges before its release
+     - the release does not see the flag, so the plane is erased in that cell, and it takes no deadline miss
+       when its E has passed the cell by the edge after the release
    * - memory write and read of one row in one cycle
      - the read returns the old contents, which are unused because the writing plane's grant was withdrawn
        when the cell was released, so the plane files nothing valid for it

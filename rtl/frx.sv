@@ -72,7 +72,9 @@ module frx #(
 
   // resets
   logic core_rst_n_sync;
+  logic core_rst_n_late;
   logic axi_rst_n_sync;
+  logic core_rst_notice;
   logic core_rst;
   logic axi_rst;
 
@@ -88,7 +90,16 @@ module frx #(
     .q(axi_rst_n_sync)
   );
 
-  assign core_rst = !core_rst_n_sync;
+  // The core logic takes its reset two edges after the register domain hears of it, so that the slave has
+  // stopped taking transfers at whichever phase of axi_clk the reset arrives.
+  frx_sync u_core_rst_sync_delay (
+    .clk(clk),
+    .d(core_rst_n_sync),
+    .q(core_rst_n_late)
+  );
+
+  assign core_rst_notice = !core_rst_n_sync;
+  assign core_rst = !core_rst_n_late;
   assign axi_rst = !axi_rst_n_sync;
 
   // chains are stitched after placement
@@ -225,7 +236,9 @@ module frx #(
     );
   end
 
-  frx_deskew_ctl u_deskew_ctl (
+  frx_deskew_ctl #(
+    .FORNEY_UNITS(FORNEY_UNITS)
+  ) u_deskew_ctl (
     .clk(clk),
     .rst(core_rst),
     .scan_en(scan_en),
@@ -344,6 +357,7 @@ module frx #(
   frx_csr u_csr (
     .clk(clk),
     .core_rst(core_rst),
+    .core_rst_notice(core_rst_notice),
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
     .s_axi_awvalid(s_axi_awvalid),

@@ -1,6 +1,7 @@
 module frx_csr (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        core_rst_notice,
   input  logic        axi_clk,
   input  logic        axi_rst,
 
@@ -45,6 +46,7 @@ module frx_csr (
   localparam logic [1:0] RespSlverr = 2'b10;
 
   logic              any_rst;
+  logic              core_block;
   logic              write_offer;
   logic              read_offer;
   logic              write_accept;
@@ -61,7 +63,12 @@ module frx_csr (
   logic [15:0]       increment [Counters];
   logic [31:0]       counter [Counters];
 
-  assign any_rst = axi_rst | core_rst;
+  // core reset as the register domain sees it, ahead of the core logic
+  always_ff @(posedge axi_clk) begin
+    core_block <= core_rst_notice;
+  end
+
+  assign any_rst = axi_rst | core_block;
 
   // address decode, full byte address
   assign write_word = s_axi_awaddr[7:2];
@@ -72,11 +79,9 @@ module frx_csr (
 
   // write channel
   // The ready is registered so that no path runs from a valid input to a ready output. Because it is set one
-  // edge ahead, it is also masked by axi_rst, or a transfer could be taken at the first edge of a register reset.
-  // core_rst can rise at the core edge in the middle of an axi_clk cycle, too late for any output of that cycle,
-  // so a transfer can still be taken at the first axi_clk edge of a core reset.
-  assign s_axi_awready = write_offer & !axi_rst;
-  assign s_axi_wready = write_offer & !axi_rst;
+  // edge ahead, it is also masked by both resets, or a transfer could be taken at the first edge of a reset.
+  assign s_axi_awready = write_offer & !any_rst;
+  assign s_axi_wready = write_offer & !any_rst;
   assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
 
   always_ff @(posedge axi_clk) begin
@@ -121,7 +126,7 @@ module frx_csr (
   end
 
   // read channel
-  assign s_axi_arready = read_offer & !axi_rst;
+  assign s_axi_arready = read_offer & !any_rst;
   assign read_accept = s_axi_arready & s_axi_arvalid;
 
   always_ff @(posedge axi_clk) begin

@@ -1,4 +1,6 @@
-module frx_deskew_ctl (
+module frx_deskew_ctl #(
+  parameter int FORNEY_UNITS = 3
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -77,8 +79,6 @@ module frx_deskew_ctl (
   logic [Planes-1:0] sync_a;
   logic [Planes-1:0] active_a;
   logic [Planes-1:0] passed_a;
-  logic [Planes-1:0] behind_a;
-  logic [Planes-1:0] equal_a;
   logic [5:0] lead_a [Planes];
   logic [6:0] order_a [Planes];
   logic [15:0] expected [Planes];
@@ -120,16 +120,12 @@ module frx_deskew_ctl (
         sync_a[p] <= 1'b0;
         active_a[p] <= 1'b0;
         passed_a[p] <= 1'b0;
-        behind_a[p] <= 1'b0;
-        equal_a[p] <= 1'b0;
         lead_a[p] <= 6'd0;
         order_a[p] <= 7'd0;
       end else begin
         sync_a[p] <= in_sync;
         active_a[p] <= in_sync && near;
         passed_a[p] <= !offset[15] && expected[p] != rp;
-        behind_a[p] <= offset[15];
-        equal_a[p] <= expected[p] == rp;
         lead_a[p] <= (in_sync && near && !offset[15]) ? offset[5:0] : 6'd0;
         order_a[p] <= order;
       end
@@ -192,6 +188,18 @@ module frx_deskew_ctl (
   logic all_settled;
   logic release_go;
   logic by_deadline;
+  logic [Planes-1:0] release_mask;
+  logic [3:0] erased_count;
+  logic [2:0] data_count;
+
+  assign release_mask = ~head_valid_a | ~enable;
+
+  always_comb begin
+    erased_count = 4'd0;
+    for (int p = 0; p < Planes; p++) erased_count = erased_count + {3'd0, release_mask[p]};
+    data_count = 3'd0;
+    for (int p = 0; p < 6; p++) data_count = data_count + {2'd0, release_mask[p]};
+  end
 
   assign all_settled = &settled_b;
   assign release_go = ptr_valid && hold == 2'd0 && loc_ready && !loc_start
@@ -204,12 +212,14 @@ module frx_deskew_ctl (
       loc_erased <= '0;
       deadline_miss <= '0;
       count_cell <= 1'b0;
+      count_lost <= 1'b0;
       count_erased <= '0;
     end else begin
       loc_start <= release_go;
       count_cell <= release_go;
+      count_lost <= release_go && (erased_count > 4'd4 || data_count > 3'(FORNEY_UNITS));
       if (release_go) begin
-        loc_erased <= ~head_valid_a | ~enable;
+        loc_erased <= release_mask;
         count_erased <= ~head_valid_a & enable;
       end else begin
         count_erased <= '0;
@@ -224,11 +234,14 @@ module frx_deskew_ctl (
   end
 
   // while loading, rp is a probe that the offset stage compares with every plane. An msb-first elimination over
-  // the clamped offsets finds the lowest plane in three stages, the probe moves to its E, and the pointers load
-  // once no plane is behind the probe and one is equal to it.
+  // the offsets, clamped to -64..63, finds the lowest plane in three stages. The first search moves the probe to
+  // a plane's E so that the offsets mean something, and the second loads the pointers with the E that the plane
+  // it finds has at the pins, so that a stripe arriving during the search never starts it again.
   logic [2:0] probe_age;
-  logic [Planes-1:0] sync_behind;
-  logic [Planes-1:0] sync_equal;
+  logic probe_moved;
+  logic [Planes-1:0] sync_now;
+  logic [15:0] load_value;
+  logic loaded;
   logic [Planes-1:0] lowest_b;
   logic [Planes-1:0] lowest_c;
   logic [Planes-1:0] lowest_d;
@@ -237,7 +250,6 @@ module frx_deskew_ctl (
   logic [1:0][Planes-1:0] order_c;
   logic [Planes-1:0] pick_first;
   logic [15:0] probe_next;
-  logic [Planes-1:0] still_equal;
   logic load_go;
   logic probe_go;
 
@@ -247,9 +259,8 @@ module frx_deskew_ctl (
     return (|low) ? low : candidates;
   endfunction
 
-  // the offset stage sees E two cycles late, so a plane equal to the probe must still be equal at the pins
-  for (genvar p = 0; p < Planes; p++) begin : g_still
-    assign still_equal[p] = plane_expected[16*p+15:16*p] == rp;
+  for (genvar p = 0; p < Planes; p++) begin : g_now
+    assign sync_now[p] = enable[p] && plane_lock[2*p+1:2*p] == SYNC;
   end
 
   for (genvar p = 0; p < Planes; p++) begin : g_order
@@ -258,9 +269,7 @@ module frx_deskew_ctl (
     end
   end
 
-  assign sync_behind = sync_a & behind_a;
-  assign sync_equal = sync_a & equal_a;
-  assign load_go = !ptr_valid && probe_age != 3'd0 && !(|sync_behind) && |(sync_equal & still_equal);
+  assign load_go = !ptr_valid && probe_age == 3'd4 && probe_moved && |(pick_first & sync_now);
   assign probe_go = !ptr_valid && probe_age == 3'd4 && |lowest_d && !load_go;
 
   always_ff @(posedge clk) begin
@@ -269,7 +278,15 @@ module frx_deskew_ctl (
       lowest_c <= '0;
       lowest_d <= '0;
       probe_age <= 3'd0;
+      probe_moved <= 1'b0;
+      loaded <= 1'b0;
     end else begin
+      loaded <= load_go;
+      if (ptr_valid) begin
+        probe_moved <= 1'b0;
+      end else if (probe_go) begin
+        probe_moved <= 1'b1;
+      end
       lowest_b <= keep_low(keep_low(keep_low(sync_a, order_bits[6]), order_bits[5]), order_bits[4]);
       lowest_c <= keep_low(keep_low(lowest_b, order_b[3]), order_b[2]);
       lowest_d <= keep_low(keep_low(lowest_c, order_c[1]), order_c[0]);
@@ -295,8 +312,10 @@ module frx_deskew_ctl (
 
   always_comb begin
     probe_next = '0;
+    load_value = '0;
     for (int p = 0; p < Planes; p++) begin
       probe_next = probe_next | ({16{pick_first[p]}} & expected[p]);
+      load_value = load_value | ({16{pick_first[p]}} & plane_expected[16*p +: 16]);
     end
   end
 
@@ -348,12 +367,14 @@ module frx_deskew_ctl (
 
       if (probe_go) begin
         rp <= probe_next;
+      end else if (load_go) begin
+        rp <= load_value;
       end else if (release_go) begin
         rp <= rp + 16'd1;
       end
 
       if (load_go) begin
-        op <= rp;
+        op <= load_value;
       end else if (last_read) begin
         op <= op + 16'd1;
       end
@@ -371,17 +392,21 @@ module frx_deskew_ctl (
     end
   end
 
-  // reload counts
+  // reload counts, in the cycle after the load while no release has moved rp
+  logic [15:0] skip_next;
+
+  assign skip_next = rp - old_rp;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count_resync <= 1'b0;
       count_skip <= 1'b0;
       skip_amount <= 16'd0;
     end else begin
-      count_resync <= load_go && had_pointers;
-      count_skip <= load_go && had_pointers && skip_amount != 16'd0 && !skip_amount[15];
-      if (!ptr_valid) begin
-        skip_amount <= rp - old_rp;
+      count_resync <= loaded && had_pointers;
+      count_skip <= loaded && had_pointers && skip_next != 16'd0 && !skip_next[15];
+      if (loaded) begin
+        skip_amount <= skip_next;
       end
     end
   end
@@ -485,7 +510,28 @@ module frx_deskew_ctl (
                              : rotate[stage];
   end
 
-  assign slot_start = (frame_ok_b && ptr_valid) ? rotate[5] : '0;
+  // a filing starts its cell, and the head also starts once a plane in SYNC has passed it or is not active.
+  // A plane that files and loses lock at the same trailer is out of SYNC before the offset stage sees its E.
+  logic [Slots-1:0] filed_b;
+  logic head_start_b;
+  logic [4:0] head_slot_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filed_b <= '0;
+      head_start_b <= 1'b0;
+    end else begin
+      filed_b <= slot_flag_a & ~released_a;
+      head_start_b <= frame_ok_a && !resync
+                      && (|head_valid_a || |head_erased_a || |(sync_a & (~active_a | passed_a)));
+    end
+    head_slot_b <= frame_rp_a;
+  end
+
+  for (genvar s = 0; s < Slots; s++) begin : g_start
+    assign slot_start[s] = ptr_valid && ((frame_ok_b && rotate[5][s]) || filed_b[s]
+                                         || (head_start_b && head_slot_b == 5'(s)));
+  end
 
   // overdue scan, one slot a cycle, so that an old start never reads as new when the tick count wraps
   logic [4:0] scan_slot;
@@ -552,7 +598,6 @@ module frx_deskew_ctl (
       gap <= 1'b0;
       read_ok <= 1'b0;
       first_ok <= 1'b0;
-      count_lost <= 1'b0;
     end else begin
       gap <= gap_next;
       reading <= reading_next;
@@ -561,7 +606,6 @@ module frx_deskew_ctl (
       end
       read_ok <= !gap_next && (reading_next || result_next);
       first_ok <= !gap_next && !reading_next && result_next;
-      count_lost <= loc_take && loc_result_lost;
     end
   end
 

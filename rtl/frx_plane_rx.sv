@@ -253,7 +253,9 @@ module frx_plane_rx #(
   assign sync_jump = in_sync && trailer_late && jump;
   assign sync_other = in_sync && trailer_late && !in_order && !jump;
   assign sync_bad = sync_jump || sync_other || (in_sync && cut_late);
-  assign sync_miss = in_sync && deadline_miss;
+  // the release judged the plane some cycles ago, so a miss for a cell that E has passed since is dropped.
+  // release_ptr is already one past the released cell while the miss is high.
+  assign sync_miss = in_sync && deadline_miss && expected_position[15];
   assign bad_sum = {1'b0, bad_count} + {3'd0, sync_bad} + {3'd0, sync_miss};
 
   // lock
