@@ -82,7 +82,8 @@ check_floorplan: $(FLOW_DIR)/9_repair.odb
 $(eval $(call flow_stage,10_cts,cts,9_repair,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,11_stitch,scan_stitch,10_cts,flow/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,12_route,route,11_stitch))
-$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl))
+$(eval $(call flow_stage,13_eco,eco,12_route,flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/eco_route.tcl flow/scripts/eco_reroute.tcl))
 $(eval $(call flow_stage,14_names,names,13_eco))
 
 route: $(FLOW_DIR)/final.gds
