@@ -328,13 +328,13 @@ supported skew between planes at 30 cells.
 
 While the pointers are invalid and some enabled plane is in SYNC, the pointers are loaded (rp = op). A search
 finds the slowest enabled plane in SYNC, the one whose E is not ahead of any other's as a signed 16-bit
-difference (the lowest-numbered of equals), among the planes in SYNC six edges before the loading edge, and rp
-takes the E that plane has one edge before the loading edge. When the first plane reaches SYNC at edge X (the
-edge at which its lock state changes) the pointers are valid from edge X+11, and when a plane is already in
-SYNC as the pointers become invalid at edge D they are valid from D+10, so loading follows within 16 cycles.
-If the plane found has left SYNC by the loading edge, the search runs again, five cycles a round. A plane
-that reaches SYNC too late for the search, or whose E the found plane has passed, is an active plane behind
-the head and is settled for each cell once its E has passed it. A header that arrives before the pointers
+difference, and rp takes its E. The search samples the lock states and E of the planes as they stand six
+edges before the loading edge. When the first plane reaches SYNC at edge X (the edge at which its lock state
+changes) the pointers are valid from edge X+11, and when a plane is already in SYNC as the pointers become
+invalid at edge D they are valid from D+10, so loading follows within 16 cycles. The search runs again, five
+cycles a round, if every plane found has left SYNC by the loading edge or the planes in SYNC lie more than 63
+cells apart. A plane that reaches SYNC too late for the search is settled for each cell once its E has passed
+it, like any active plane behind the head. A header that arrives before the pointers
 are valid is not written. Nothing is released before the pointers are valid.
 
 A plane is active when it is enabled, in SYNC and its offset (E - rp), taken as a signed 16-bit number, lies

@@ -234,12 +234,16 @@ module frx_deskew_ctl #(
   end
 
   // while loading, rp is a probe that the offset stage compares with every plane. An msb-first elimination over
-  // the offsets, clamped to -64..63, finds the lowest plane in three stages. The first search moves the probe to
-  // a plane's E so that the offsets mean something, and the second loads the pointers with the E that the plane
-  // it finds has at the pins, so that a stripe arriving during the search never starts it again.
+  // the offsets, clamped to -64..63, finds the lowest plane and its offset in three stages. The first search
+  // moves the probe to a plane's E so that the offsets mean something, and the second loads the pointers with
+  // the lowest E as it sampled it, so that a stripe arriving during the search never starts it again.
   logic [2:0] probe_age;
   logic probe_moved;
   logic [Planes-1:0] sync_now;
+  logic [2:0] min_high_b;
+  logic [4:0] min_high_c;
+  logic [6:0] min_order_d;
+  logic min_clamped;
   logic [15:0] load_value;
   logic loaded;
   logic [Planes-1:0] lowest_b;
@@ -259,6 +263,11 @@ module frx_deskew_ctl #(
     return (|low) ? low : candidates;
   endfunction
 
+  // the bit of the lowest order, set only when every candidate has it set
+  function automatic logic all_high(input logic [Planes-1:0] candidates, input logic [Planes-1:0] bits);
+    return !(|(candidates & ~bits));
+  endfunction
+
   for (genvar p = 0; p < Planes; p++) begin : g_now
     assign sync_now[p] = enable[p] && plane_lock[2*p+1:2*p] == SYNC;
   end
@@ -269,7 +278,9 @@ module frx_deskew_ctl #(
     end
   end
 
-  assign load_go = !ptr_valid && probe_age == 3'd4 && probe_moved && |(pick_first & sync_now);
+  assign min_clamped = min_order_d == 7'h00 || min_order_d == 7'h7F;
+  assign load_value = rp + {{10{!min_order_d[6]}}, min_order_d[5:0]};
+  assign load_go = !ptr_valid && probe_age == 3'd4 && probe_moved && !min_clamped && |(lowest_d & sync_now);
   assign probe_go = !ptr_valid && probe_age == 3'd4 && |lowest_d && !load_go;
 
   always_ff @(posedge clk) begin
@@ -298,6 +309,11 @@ module frx_deskew_ctl #(
     end
     order_b <= order_bits[3:0];
     order_c <= order_b[1:0];
+    min_high_b <= {all_high(sync_a, order_bits[6]),
+                   all_high(keep_low(sync_a, order_bits[6]), order_bits[5]),
+                   all_high(keep_low(keep_low(sync_a, order_bits[6]), order_bits[5]), order_bits[4])};
+    min_high_c <= {min_high_b, all_high(lowest_b, order_b[3]), all_high(keep_low(lowest_b, order_b[3]), order_b[2])};
+    min_order_d <= {min_high_c, all_high(lowest_c, order_c[1]), all_high(keep_low(lowest_c, order_c[1]), order_c[0])};
   end
 
   always_comb begin
@@ -312,10 +328,8 @@ module frx_deskew_ctl #(
 
   always_comb begin
     probe_next = '0;
-    load_value = '0;
     for (int p = 0; p < Planes; p++) begin
       probe_next = probe_next | ({16{pick_first[p]}} & expected[p]);
-      load_value = load_value | ({16{pick_first[p]}} & plane_expected[16*p +: 16]);
     end
   end
 
