@@ -232,7 +232,8 @@ Each plane locks to the sequence with HUNT, PRESYNC and SYNC states, eight good 
 bad stripes to lose lock, the hysteresis of ATM cell delineation (*A Forward Error Correcting System for
 Wireless E1 ATM Links*, section III.B). The plane keeps an expected sequence E. Sequence arithmetic is
 modulo 2^16, and "s lies k ahead of E" means (s - E) mod 2^16 = k. A plane whose enable bit in ``CTRL`` is
-clear is held in HUNT and neither writes nor files.
+clear is held in HUNT and neither writes nor files. A stripe in progress when a plane is enabled may or may not
+count toward lock.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +290,9 @@ The cells that a jump passes over get no flag from the plane. They are settled f
 them, and they count it as erased. One missing stripe therefore costs that plane one cell, and a spurious
 ``sos`` costs it the stripe that it cuts, without a loss of lock.
 
+A trailer beat sampled at the pins at ``clk`` edge T takes its lock action at edge T+3, so a ``STATUS`` read
+taken at edge T+4 or later shows it, and the filing sets its flag at edge T+4.
+
 Filing and memory writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -323,8 +327,8 @@ oldest cell whose slot is still being read. Both are 16-bit sequences with a com
 reset clears. The write window holds the sequences s for which (s - rp) mod 2^16 is at most
 (op + 31 - rp) mod 2^16. Since rp runs at most two cells ahead of op, the window holds at least the head
 and the 29 cells after it. It holds 31 cells while one released cell is still being read and 32 when none is.
-A stripe is therefore always written when it lies less than 30 cells ahead of the head, which sets the
-supported skew between planes at 30 cells.
+A stripe is therefore always written when it lies less than 30 cells ahead of the head. The head trails the
+slowest plane's stripe by the release latency, so the supported skew between planes is 29 cells.
 
 While the pointers are invalid and some enabled plane is in SYNC, the pointers are loaded (rp = op). A search
 finds the slowest enabled plane in SYNC, the one whose E is not ahead of any other's as a signed 16-bit
@@ -346,7 +350,9 @@ Resync
 When the pointers are valid and no plane is active, the resync flag is set and stays set. While it is set no
 stripe is written or filed, every plane is settled, and the head is released as long as some slot not yet
 released holds a flag. Once all flags are clear and no read is in flight, the pointers become invalid, the
-resync flag clears and loading follows as above. A reload after a resync counts one in ``RESYNC``, and when the new
+resync flag clears and loading follows as above. The resync flag is set at most three edges after the last
+active plane leaves SYNC, is disabled or falls out of reach of rp. The pointers become invalid at the edge
+after the read that clears the last flag, and no sooner than eight edges after the resync flag was set. A reload after a resync counts one in ``RESYNC``, and when the new
 rp lies 1 to 32767 ahead of the old one it adds the difference to ``SKIPPED``. A reload behind the old rp (a
 sender restart) adds nothing to ``SKIPPED``. The first load after a core reset counts nothing. The same rule
 covers the case in which no enabled plane is left in SYNC.
@@ -364,8 +370,10 @@ Plane p is settled for the head h = rp when any of these holds:
 The head is released when the pointers are valid, all planes are settled or the head's deadline has expired,
 and the rebuild pipeline can take a new cell. A release sees the filing and the lock action of a trailer
 sampled at the pins seven or more ``clk`` edges before the edge at which rp advances, and not those of a later
-trailer. On release rp advances by one, and the erasure mask of the cell is taken. Plane p is
-erased in the cell when its valid flag of slot h is clear or it is disabled. The slot's flags are cleared, and
+trailer. When the head's last flag is set at edge F and the pipeline can take the cell, rp advances at edge
+F+3. On release rp advances by one, and the erasure mask of the cell is taken. Plane p is erased in the cell
+when its valid flag of slot h is clear or it is disabled. Without backpressure the memories take the cell's
+first read address at the fifth edge after the release. The slot's flags are cleared, and
 op advances, with the last read of the cell. The block releases at most one cell every 8 cycles.
 
 Deadlines
@@ -380,10 +388,12 @@ plane that files a cell and loses lock at the same trailer therefore still start
 ``TIMEOUT`` core cycles after the start. The block may act on a deadline up to 48 cycles late and never early.
 A timeout of 0 makes a cell due as soon as it starts. Each slot keeps its own deadline, so the timeouts of
 successive cells overlap and a dead link costs latency and not throughput. A cell whose deadline expired
-before it became the head is released as soon as it is the head and the pipeline can take it. When a cell is
+before it became the head is released as soon as it is the head and the pipeline can take it, rp advancing at
+the third edge after it became the head when the pipeline can take the cell then. When a cell is
 released by its deadline, each plane still unsettled (in SYNC) takes a deadline miss, which counts as one bad
 event. The miss reaches the plane one edge after the release, and a plane whose E has passed the released
-cell by then does not count it. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
+cell by then does not count it. The misses and the counts of a release take effect at the edge after it, so a
+read taken at the second edge after the release sees them. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
 start after it, and cells already started may use the old or the new value.
 
 Rebuild arithmetic
