@@ -87,8 +87,9 @@ Resets
 at the pin, and each passes through a two-flop synchroniser inside the block. Each must be held low for at
 least four cycles of its clock. They may be released in either order, and either may be applied alone in
 operation. The register interface takes no transfer while either domain is in reset, and it stays silent
-rather than answering with an error. A core reset stops it from the first ``axi_clk`` edge at least four
-``clk`` edges after ``rst_n`` is sampled low, as *Presteigne-FRX interface*, Clocks and resets, gives.
+rather than answering with an error, at the edges that *Presteigne-FRX interface*, Clocks and resets, gives.
+The core logic takes its reset two ``clk`` edges after the synchroniser, so that the register interface has
+stopped first.
 
 In the block's constraints the reset pins are timed only by a bound of 445 ps from the pin to the first
 synchroniser stage, with no hold check, and the top needs no timing relation between a reset and either

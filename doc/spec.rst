@@ -165,7 +165,7 @@ never reads as new when the tick counter wraps.
 * A plane that lags the others by L cells delivers its stripe of a cell about 10L cycles after the first plane
   has passed it, so it is erased unless ``TIMEOUT`` is above 10L.
 
-The reset value serves a lag of up to about 24 cells. A skew up to the 30 cells that the window supports needs
+The reset value serves a lag of up to about 24 cells. A skew up to the 29 cells that the window supports needs
 a larger ``TIMEOUT``, and with it a dead link costs throughput until it leaves SYNC.
 
 Sizes
