@@ -663,25 +663,36 @@ CI. The figures below are from its last run (rumur 2025.02.02).
      - result
    * - frx_messages.m
      - 2 planes, 2 slots, sequences modulo 8, payload written with the trailer, lock lost after 2 bad
-       events, planes in SYNC kept within 2 cells of the head
-     - 2,566,379
-     - 156 s
+       events, reach of 2 cells from the head
+     - 1,878,513
+     - 190 s
      - no error, both liveness properties hold, both cover checks reached
    * - frx_pipeline.m
      - 1 writing plane, 3 slots, sequences modulo 6, 4 reads per cell, 2 write parts per stripe, locator
        latency 2
      - 9,093,726
-     - 224 s
+     - 219 s
      - no error
 
 The message model interleaves stripe headers, payload words, trailers, pointer loads, releases and reads in
 any order. A link may send any sequence, which covers losses, jumps, skew, corrupted stripes, spurious
 ``sos`` and sender restarts. HUNT and PRESYNC are merged into one step that enters SYNC at any expected
-sequence. The model checks that no word is written into a released cell and no filing reaches one, that a
-valid flag always has its own stripe's good data in the slot and that no other data overwrites it, that the
-pointers stay in order, and that flags and resync exist only with valid pointers. Its liveness properties are
-that a release can be reached from every state ("a cell is always released again") and that every resync
-ends ("resync always completes").
+sequence. A plane in SYNC that drifts out of reach of the head is kept in SYNC as a far plane, which is not
+active, has no E and may later come back within reach at any E or lose its lock. The model holds the deadline
+starts of the Deadlines section: a cell starts when an active plane's E passes it or a plane files it, and the
+head starts in any step in which a plane in SYNC has passed it or is not active. A deadline miss reaches the
+plane at any step after its release and before the next one, and is dropped when the plane's E has passed
+the released cell by then.
+
+The model checks that no word is written into a released cell and no filing reaches one, that a valid flag
+always has its own stripe's good data in the slot and that no other data overwrites it, that the pointers
+stay in order, and that flags and resync exist only with valid pointers. It checks that a head without a
+deadline, while a plane is unsettled for it, has no flag and no plane in SYNC that has passed it or is not
+active ("an unsettled head has a deadline once a plane has filed it, passed it or left reach"), because
+otherwise the unsettled plane would hold the block out of resync while the head never becomes due. It checks
+that a miss never counts against a plane that has sent an intact stripe in sequence for the released cell
+since the release. Its liveness properties are that a release can be reached from every state ("a cell is
+always released again") and that every resync ends ("resync always completes").
 
 The pipeline model runs one rule per core cycle. It holds the flags, the pointers, the hold of two cycles
 after a release, the locator handshake, four reads on alternate ``advance`` edges, the clear and op increment
@@ -703,12 +714,13 @@ released cell before its last read and is never sampled by a release, and that n
 way when a drain clears the pointers.
 
 The models leave out the plane enables (a disabled plane is covered as one out of SYNC), the HUNT and PRESYNC
-counts, the deadline arithmetic, the counters, partial writes of a cut stripe, and the search for the slowest
-plane when the pointers load, which the message model does in one step. The unit benches cover these. To
-keep each run under five minutes the message model also drops planes in SYNC that drift more than two cells
-from the head (so planes in SYNC that are not active, and the sequence wrap of M6, are not explored), merges
-the last payload word with the trailer, and sends headers at E or E+1 only, so the refusal of a header more
-than 31 ahead of E is left to the unit benches. The pipeline model uses a locator latency of 2 where the RTL
+counts, the deadline arithmetic, the counters and partial writes of a cut stripe. The message model loads the
+pointers in one step with the E of the slowest plane in SYNC at that step, where the design searches for
+several cycles and takes the found plane's E one edge before the load. A plane behind the head after a load
+is still explored, because a plane may enter SYNC behind the head at any time. The unit benches cover these.
+To keep each run under five minutes the message model also forgets the E of a far plane (so the sequence wrap
+of M6 is not explored), merges the last payload word with the trailer, and sends headers at E or E+1 only, so
+the refusal of a header more than 31 ahead of E is left to the unit benches. The pipeline model uses a locator latency of 2 where the RTL
 has 3, which leaves less time between a release and its reads and so tightens its checks. At latency 3 it
 passed 12,146,610 states in 289 s, too close to the limit for ``make model``.
 
@@ -729,9 +741,10 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each counterexample came from a variant of a model that lacked a rule. ``make model-faults`` removes each such
-rule from the models in turn and requires an error from the edited model. There are eight such faults, among
+rule from the models in turn and requires an error from the edited model. There are twelve such faults, among
 them the write grant without the flag test (the M3 trace), the rejected flag clear (which loses a stripe
-filed before a loss of lock) and a drain without its wait. All eight are caught, in 82 s in all.
+filed before a loss of lock), a drain without its wait, the start rule before filings and the head started
+cells (M7, M8) and a miss that counts whatever the plane's E. All twelve are caught, in 112 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +791,18 @@ filed before a loss of lock) and a drain without its wait. All eight are caught,
      - None in the RTL. The behaviour is stated instead. A flag may land on a cell released up to two
        cycles earlier, is cleared with that cell's last read and is never sampled.
      - the pipeline model's late-flag check; no bench run, because the flag has no effect at the ports
+   * - M7
+     - messages
+     - Plane 0 files the head erased with its last bad event and drops to HUNT at the same trailer. Plane 1
+       stays in SYNC one cell behind the head, so no active plane has passed the head and it never starts.
+     - A filing starts its cell.
+     - to come
+   * - M8
+     - messages
+     - Plane 1 is at E = rp and plane 0 is in SYNC three cells ahead, beyond reach. The head has no
+       deadline, and plane 1 holds the block out of resync.
+     - The head starts in any cycle in which an enabled plane in SYNC has passed it or is not active.
+     - to come
 
 The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
 taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),
@@ -790,3 +815,11 @@ taken for the cells of the wrapped sequence. It needs a stall of about 650,000 c
 link that stays in SYNC while ``eg_ready`` is held low. This is a limit of the design, and no run covers it.
 The same aliasing showed in the first runs of the message model at a smaller modulus. A model's sequence
 modulus must exceed 2 (R + J + 1), where R is the reach of the window and J the largest jump.
+
+The start rules still leave one head without a deadline (M9, open). A plane jumps over the head, files the
+next cell valid and loses lock at the same trailer, while another plane stays in SYNC at E = rp with no flag.
+The next cell has a deadline and the head has none, and the head starts only when some plane in SYNC passes
+it or is not active. If the plane in SYNC is silent and no other plane reaches SYNC, the head and the filed
+cell behind it wait for ever and no resync starts. A probe invariant of the message model, that no later cell
+has a deadline before an unsettled head, fails on this trace after 1,217 states. No check of ``make model``
+covers it.

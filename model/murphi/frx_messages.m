@@ -2,9 +2,11 @@
 -- scaled: 2 planes, 2 slots, sequence modulo 8, one payload word written with the trailer, loss of lock after
 -- 2 bad events
 -- a link sends any sequence in any order, which covers losses, jumps, corruption and sender restarts
--- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence within reach of the head, and a
--- plane in SYNC that drifts out of reach loses its lock
+-- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence within reach of the head
+-- a plane in SYNC that drifts out of reach is far: it is not active, its E is dropped, and it may come back
+-- within reach at any E or lose its lock
 -- a ghost bit per slot and plane checks that a released cell's valid planes hold that cell's data
+-- the pointers load in one step from the slowest plane in SYNC, where the design searches over several cycles
 
 const
   PLANES: 2;
@@ -28,8 +30,10 @@ type
 var
   -- plane receivers
   in_sync: array [plane_t] of boolean;
+  far: array [plane_t] of boolean;
   expected: array [plane_t] of seq_t;
   bad: array [plane_t] of 0..LOSE_BAD-1;
+  miss: array [plane_t] of boolean;
   busy: array [plane_t] of boolean;
   stripe: array [plane_t] of stripe_t;
 
@@ -42,6 +46,9 @@ var
   erased: array [slot_t] of array [plane_t] of boolean;
   started: array [slot_t] of boolean;
   mask: array [slot_t] of array [plane_t] of boolean;
+
+  -- ghost: an intact stripe in sequence for the cell whose miss is on its way
+  in_step: array [plane_t] of boolean;
 
   -- ghost: the slot holds the data of the cell it stands for, and the valid filings made
   holds: array [slot_t] of array [plane_t] of boolean;
@@ -83,7 +90,7 @@ end;
 
 function is_active(p: plane_t): boolean;
 begin
-  if !ptr_valid | !in_sync[p] then
+  if !ptr_valid | !in_sync[p] | far[p] then
     return false;
   end;
   return signed(expected[p], rp) >= -REACH & signed(expected[p], rp) <= REACH;
@@ -96,7 +103,7 @@ end;
 
 function write_open(p: plane_t; s: seq_t): boolean;
 begin
-  return in_sync[p] & ptr_valid & !resync & in_window(s);
+  return in_sync[p] & !far[p] & ptr_valid & !resync & in_window(s);
 end;
 
 function settled(p: plane_t): boolean;
@@ -152,12 +159,21 @@ begin
   undefine stripe[p];
 end;
 
-procedure drop_lock(p: plane_t);
+procedure go_far(p: plane_t);
 begin
-  in_sync[p] := false;
+  far[p] := true;
   undefine expected[p];
   undefine bad[p];
+  miss[p] := false;
+  in_step[p] := false;
   end_stripe(p);
+end;
+
+procedure drop_lock(p: plane_t);
+begin
+  go_far(p);
+  in_sync[p] := false;
+  far[p] := false;
 end;
 
 procedure count_bad(p: plane_t);
@@ -199,7 +215,7 @@ begin
     k := rp - rp % SLOTS;
   else
     for p: plane_t do
-      if k = 0 & in_sync[p] then
+      if k = 0 & in_sync[p] & !far[p] then
         k := expected[p] - expected[p] % SLOTS;
       end;
     end;
@@ -220,8 +236,8 @@ var c: seq_t;
 var any_active: boolean;
 begin
   for p: plane_t do
-    if in_sync[p] & !in_reach(expected[p]) then
-      drop_lock(p);
+    if in_sync[p] & !far[p] & !in_reach(expected[p]) then
+      go_far(p);
     end;
   end;
 
@@ -252,17 +268,27 @@ begin
       end;
     end;
   end;
+  -- deadline starts
   if ptr_valid & !resync then
     for k := 0 to SLOTS - 1 do
       c := (rp + k) % MODULUS;
       if in_window(c) then
         for p: plane_t do
-          if is_active(p) then
-            if signed(expected[p], c) >= 1 then
-              started[slot(c)] := true;
-            end;
+          if is_active(p) & signed(expected[p], c) >= 1 then
+            started[slot(c)] := true;
+          end;
+          -- a flag starts its cell, so a plane that files it and loses lock at the same trailer still does
+          if valid[slot(c)][p] | erased[slot(c)][p] then
+            started[slot(c)] := true;
           end;
         end;
+      end;
+    end;
+
+    -- head start
+    for p: plane_t do
+      if in_sync[p] & (!is_active(p) | signed(expected[p], rp) >= 1) then
+        started[slot(rp)] := true;
       end;
     end;
   end;
@@ -289,8 +315,11 @@ end;
 startstate
   for p: plane_t do
     in_sync[p] := false;
+    far[p] := false;
     undefine expected[p];
     undefine bad[p];
+    miss[p] := false;
+    in_step[p] := false;
     busy[p] := false;
     undefine stripe[p];
   end;
@@ -322,12 +351,32 @@ ruleset p: plane_t do
       bad[p] := 0;
       update_control();
     end;
+
+    ruleset b: 0..LOSE_BAD-1 do
+      rule "far plane comes within reach"
+        in_sync[p] & far[p] & in_reach(s)
+      ==>
+      begin
+        far[p] := false;
+        expected[p] := s;
+        bad[p] := b;
+        update_control();
+      end;
+    end;
+  end;
+
+  rule "far plane loses lock"
+    in_sync[p] & far[p]
+  ==>
+  begin
+    drop_lock(p);
+    update_control();
   end;
 
   -- a stripe at E that is not intact stands for every sequence that is neither E nor a jump
   ruleset k: 0..JUMP do
     rule "stripe header"
-      in_sync[p]
+      in_sync[p] & !far[p]
     ==>
     var s: seq_t;
     begin
@@ -368,6 +417,9 @@ ruleset p: plane_t do
       if written then
         file(p, s, true);
       end;
+      if miss[p] & s = (rp + MODULUS - 1) % MODULUS then
+        in_step[p] := true;
+      end;
       expected[p] := (s + 1) % MODULUS;
       bad[p] := 0;
     elsif good & diff(s, expected[p]) >= 1 & diff(s, expected[p]) <= JUMP then
@@ -388,14 +440,14 @@ ruleset p: plane_t do
 end;
 
 rule "load pointers"
-  !ptr_valid & exists p: plane_t do in_sync[p] endexists
+  !ptr_valid & exists p: plane_t do in_sync[p] & !far[p] endexists
 ==>
 var slowest: plane_t;
 var found: boolean;
 begin
   found := false;
   for p: plane_t do
-    if in_sync[p] then
+    if in_sync[p] & !far[p] then
       if !found then
         slowest := p;
         found := true;
@@ -412,6 +464,7 @@ end;
 
 rule "release"
   ptr_valid & diff(rp, op) < IN_FLIGHT
+  & !(exists p: plane_t do miss[p] endexists)
   & (resync -> flag_pending())
   & (all_settled() | started[slot(rp)])
 ==>
@@ -426,14 +479,29 @@ begin
   cover "a stripe filed before a loss of lock is used"
     exists p: plane_t do valid[h][p] & !in_sync[p] endexists;
   cover "a stripe filed before a relock behind it is used"
-    exists p: plane_t do valid[h][p] & in_sync[p] & signed(expected[p], rp) <= 0 endexists;
+    exists p: plane_t do valid[h][p] & in_sync[p] & !far[p] & signed(expected[p], rp) <= 0 endexists;
   for p: plane_t do
-    if !settled(p) then
-      count_bad(p);
-    end;
+    miss[p] := !settled(p);
   end;
   rp := (rp + 1) % MODULUS;
   update_control();
+end;
+
+-- the miss reaches the plane at any step before the next release, where the design takes one edge, and a plane
+-- whose E has passed the released cell by then drops it
+ruleset p: plane_t do
+  rule "deadline miss"
+    miss[p]
+  ==>
+  begin
+    miss[p] := false;
+    if signed(expected[p], rp) < 0 then
+      assert !in_step[p] "a miss counts after an intact stripe in sequence for its cell";
+      count_bad(p);
+    end;
+    in_step[p] := false;
+    update_control();
+  end;
 end;
 
 rule "read and clear"
@@ -466,6 +534,14 @@ invariant "flags only with valid pointers"
 
 invariant "no resync without pointers"
   resync -> ptr_valid;
+
+-- a head without a deadline may only wait for active planes that have not reached it; otherwise a plane
+-- unsettled for it holds the block out of resync while the head never becomes due
+invariant "an unsettled head has a deadline once a plane has filed it, passed it or left reach"
+  ptr_valid & !resync & !all_settled() & !started[slot(rp)]
+  -> forall p: plane_t do
+       !valid[slot(rp)][p] & !erased[slot(rp)][p] & (in_sync[p] -> is_active(p) & signed(expected[p], rp) <= 0)
+     endforall;
 
 -- with one cell in flight a released cell waits for its read, so this says a release is always reachable
 liveness "a cell is always released again"
