@@ -726,9 +726,9 @@ passed 12,146,610 states in 289 s, too close to the limit for ``make model``.
 
 Writing the models needed these decisions:
 
-* The release acts on a registered view of the settle test and holds for two cycles after each release, so
-  the flags and plane states that a release sees are up to two cycles old. This only delays a release or
-  turns a late filing into an erasure.
+* The release acts on a registered view of the settle test and holds for two cycles after each release.
+  *Presteigne-FRX interface*, Settled planes and release, gives which trailers a release sees. A late filing
+  only delays a release or turns into an erasure.
 * The drain needs the resync flag to have been set for at least two cycles (the RTL waits seven), so that no
   filing tested before the resync is still on its way when the pointers clear. Flags are held clear while
   the pointers are invalid.
