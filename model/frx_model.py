@@ -9,6 +9,16 @@ CTRL_RESET = 0x3FF
 TIMEOUT_RESET = 0x100
 DEADLINE_SLACK = 48
 
+# core edges from the first edge that samples rst_n at a new level to the edge from which the logic follows it
+CORE_RESET_EDGES = 4
+# a release sees the trailers sampled at the pins this many edges or more before rp advances
+RELEASE_SIGHT = 7
+# pointer load: planes in SYNC this many edges before the loading edge are searched
+LOAD_SEARCH = 6
+LOAD_AFTER_SYNC = 11
+LOAD_AFTER_INVALID = 10
+LOAD_ROUND = 5
+
 HUNT, PRESYNC, SYNC = 0, 1, 2
 LOCK_GOOD = 8
 LOCK_BAD = 7
@@ -189,16 +199,20 @@ def sdiff(a, b):
 # cycle model
 
 class Timing:
-    """Implementation freedom the specification leaves, one value per run of the model."""
+    """Implementation freedom the specification leaves, one value per run of the model.
 
-    def __init__(self, rx_lat=1, load_lat=1, loc_lat=3, pipe_len=7, csr_lat=3, rst_lat=2,
+    rx_lat is the delay from a beat at the pins to its lock action and filing, and axi_rst_lat the delay from
+    axi_rst_n falling at the pins to the core using the reset values of CTRL and TIMEOUT.
+    """
+
+    def __init__(self, rx_lat=1, loc_lat=3, pipe_len=7, csr_lat=3, axi_rst_lat=4,
                  deadline_late="none", seed=0, extra_release_wait=0):
+        assert 1 <= rx_lat < RELEASE_SIGHT
         self.rx_lat = rx_lat
-        self.load_lat = load_lat
         self.loc_lat = loc_lat
         self.pipe_len = pipe_len
         self.csr_lat = csr_lat
-        self.rst_lat = rst_lat
+        self.axi_rst_lat = axi_rst_lat
         self.deadline_late = deadline_late
         self.extra_release_wait = extra_release_wait
         self.rng = random.Random(seed)
@@ -215,15 +229,16 @@ class Timing:
         """Runs that bracket the implementation: the first fastest, the second slowest, the rest drawn.
 
         A locator that frees at the first read must take the next cell within 8 cycles, so the release wait
-        and the locator latency add up to 7 at most.
+        and the locator latency add up to 7 at most. The register reset acts at axi_clk edge 2, four or five
+        core edges after the pin is first sampled low, and the core uses the values from its next cycle.
         """
         rng = random.Random(seed)
-        out = [Timing(), Timing(rx_lat=3, load_lat=16, loc_lat=5, pipe_len=8, csr_lat=8, rst_lat=3,
+        out = [Timing(), Timing(rx_lat=3, loc_lat=5, pipe_len=8, csr_lat=8, axi_rst_lat=6,
                               deadline_late="max", extra_release_wait=2)]
         while len(out) < count:
             loc_lat = rng.randint(3, 6)
-            out.append(Timing(rx_lat=rng.randint(1, 3), load_lat=rng.randint(1, 16), loc_lat=loc_lat,
-                              pipe_len=rng.randint(7, 8), csr_lat=rng.randint(2, 8), rst_lat=rng.randint(2, 3),
+            out.append(Timing(rx_lat=rng.randint(1, 3), loc_lat=loc_lat,
+                              pipe_len=rng.randint(7, 8), csr_lat=rng.randint(2, 8), axi_rst_lat=rng.randint(4, 6),
                               deadline_late=rng.choice(["none", "max", "random"]),
                               seed=rng.randrange(1 << 30), extra_release_wait=rng.randint(0, 7 - loc_lat)))
         return out
@@ -241,6 +256,8 @@ class Plane:
         self.bad = 0
         self.beats = None
         self.write_ok = False
+        self.sync_since = None
+        self.good_events = 0
 
 
 class Cell:
@@ -262,6 +279,7 @@ class Delivered:
     def __init__(self, cell, cycle):
         self.seq = cell.seq
         self.lost = cell.lost
+        self.erased = cell.erased
         self.lanes = cell.lanes
         self.release_cycle = cell.release_cycle
         self.by_deadline = cell.by_deadline
@@ -299,9 +317,16 @@ class Receiver:
         self.resync = False
         self.old_rp = None
         self.first_load = True
-        self.sync_seen = None
+        self.invalid_since = None
+        self.load_at = None
         self.valid = [0] * SLOTS
         self.erased = [0] * SLOTS
+        # step at which each plane's filing of a slot was made, for the release's view
+        self.valid_step = [dict() for _ in range(SLOTS)]
+        self.flag_step = [dict() for _ in range(SLOTS)]
+        # lock state and E of every plane after each recent step
+        self.history = {}
+        self.pending_miss = []
         self.start = {}
         self.expiry = {}
         self.locator_cell = None
@@ -329,7 +354,7 @@ class Receiver:
         self.csr_queue.sort(key=lambda item: item[0])
 
     def axi_reset(self, cycle, length):
-        self.csr_queue.append((cycle + self.timing.rst_lat, "reset", length, 0))
+        self.csr_queue.append((cycle + self.timing.axi_rst_lat, "reset", length, 0))
         self.csr_queue.sort(key=lambda item: item[0])
 
     def enabled(self, p):
@@ -342,21 +367,32 @@ class Receiver:
             return False
         return ((seq - rp) & 0xFFFF) <= ((op + 31 - rp) & 0xFFFF)
 
+    def near(self, expected):
+        return -32 <= sdiff(expected, self.rp) <= 32
+
     def active(self, plane):
         if not self.enabled(plane.index) or plane.state != SYNC or not self.ptr_valid:
             return False
-        return -32 <= sdiff(plane.expected, self.rp) <= 32
+        return self.near(plane.expected)
 
-    def settled(self, plane, head):
-        if not self.enabled(plane.index) or plane.state != SYNC or self.resync:
+    def view(self, t):
+        """Step whose lock actions and filings a release at step t sees."""
+        return t - RELEASE_SIGHT + self.timing.rx_lat
+
+    def seen_plane(self, p, step):
+        return self.history.get(step, [(HUNT, 0)] * PLANES)[p]
+
+    def seen_flag(self, steps, slot, p, step):
+        filed = steps[slot].get(p)
+        return filed is not None and filed <= step
+
+    def settled(self, p, head, step):
+        state, expected = self.seen_plane(p, step)
+        if not self.enabled(p) or state != SYNC or self.resync or not self.near(expected):
             return True
-        if not self.active(plane):
+        if self.seen_flag(self.flag_step, head & 31, p, step):
             return True
-        bit = 1 << plane.index
-        slot = head & 31
-        if (self.valid[slot] | self.erased[slot]) & bit:
-            return True
-        return sdiff(plane.expected, head) >= 1
+        return sdiff(expected, head) >= 1
 
     # one cycle
 
@@ -378,10 +414,8 @@ class Receiver:
             else:
                 self.register_reset()
 
-        lagged = t - self.timing.rst_lat
-        in_reset = lagged >= 0 and not self.rst_history[lagged]
-        if t < self.timing.rst_lat:
-            in_reset = True
+        lagged = t - CORE_RESET_EDGES
+        in_reset = lagged < 0 or not self.rst_history[lagged]
         if in_reset:
             if self.partial is not None:
                 self.events.append((t, "cut_at_reset", self.partial.seq))
@@ -391,11 +425,15 @@ class Receiver:
             return
 
         snapshot = (self.ptr_valid, self.rp, self.op, self.resync)
+        misses = self.take_misses()
         self.step_deskew(t)
         lagged = t - self.timing.rx_lat
         beats = self.pins[lagged][0] if lagged >= self.reset_end else [None] * PLANES
         for p in range(PLANES):
             self.step_plane(self.planes[p], beats[p], snapshot, t)
+        self.apply_misses(misses, t)
+        self.history[t] = [(pl.state, pl.expected) for pl in self.planes]
+        self.history.pop(t - 2 * RELEASE_SIGHT, None)
         self.step_reads(t)
         self.step_egress(t, pins[1])
         self.cycle += 1
@@ -408,9 +446,9 @@ class Receiver:
     # deskew control
 
     def step_deskew(self, t):
-        self.apply_filings()
-        self.load_pointers(t)
+        self.apply_filings(t)
         if not self.ptr_valid:
+            self.load_pointers(t)
             return
 
         if not self.resync and not any(self.active(pl) for pl in self.planes):
@@ -422,7 +460,9 @@ class Receiver:
             self.old_rp = self.rp
             self.ptr_valid = False
             self.resync = False
-            self.sync_seen = None
+            self.invalid_since = t
+            self.load_at = None
+            self.load_pointers(t)
             return
 
         self.start_deadlines(t)
@@ -438,54 +478,80 @@ class Receiver:
             and self.reading is None
 
     def load_pointers(self, t):
-        if self.ptr_valid:
-            return
         synced = [pl for pl in self.planes if self.enabled(pl.index) and pl.state == SYNC]
-        if not synced:
-            self.sync_seen = None
+        if self.load_at is None:
+            if not synced:
+                return
+            # a plane in SYNC before the pointers became invalid counts from the edge before
+            first = min(pl.sync_since for pl in synced)
+            self.load_at = first + LOAD_AFTER_SYNC
+            if self.invalid_since is not None:
+                self.load_at = max(self.load_at, self.invalid_since + LOAD_AFTER_INVALID)
+        if t < self.load_at:
             return
-        if self.sync_seen is None:
-            self.sync_seen = t
-        if t < self.sync_seen + self.timing.load_lat:
+
+        searched = self.history.get(t - LOAD_SEARCH, [(HUNT, 0)] * PLANES)
+        found = None
+        for p, (state, expected) in enumerate(searched):
+            if state == SYNC and (found is None or sdiff(expected, searched[found][1]) < 0):
+                found = p
+        if found is None:
+            self.load_at = None
             return
-        slowest = synced[0].expected
-        for pl in synced[1:]:
-            if sdiff(pl.expected, slowest) < 0:
-                slowest = pl.expected
-        self.rp = slowest
-        self.op = slowest
+        plane = self.planes[found]
+        if not self.enabled(found) or plane.state != SYNC:
+            self.events.append((t, "search_again", found))
+            self.load_at = t + LOAD_ROUND
+            return
+
+        value = plane.expected
+        self.rp = value
+        self.op = value
         self.ptr_valid = True
+        self.load_at = None
         self.start = {}
         self.expiry = {}
         if not self.first_load:
             self.counters["RESYNC"] += 1
-            gap = sdiff(slowest, self.old_rp)
+            gap = sdiff(value, self.old_rp)
             if 1 <= gap <= 32767:
                 self.counters["SKIPPED"] += gap
         self.first_load = False
-        self.events.append((t, "load", slowest))
+        self.events.append((t, "load", value, found))
+
+    def start_cell(self, seq, t):
+        if seq not in self.start:
+            self.start[seq] = t
+            self.expiry[seq] = t + self.timeout + self.timing.late()
 
     def start_deadlines(self, t):
         lead = None
         for pl in self.planes:
             if self.active(pl) and (lead is None or sdiff(pl.expected, lead) > 0):
                 lead = pl.expected
-        if lead is None:
-            return
         span = (self.op + 31 - self.rp) & 0xFFFF
-        for k in range(span + 1):
-            seq = (self.rp + k) & 0xFFFF
-            if sdiff(lead, seq) < 1:
+        if lead is not None:
+            for k in range(span + 1):
+                seq = (self.rp + k) & 0xFFFF
+                if sdiff(lead, seq) < 1:
+                    break
+                self.start_cell(seq, t)
+
+        # the head also starts while a plane in SYNC that is not settled by it may hold the block
+        if self.resync:
+            return
+        for pl in self.planes:
+            if self.enabled(pl.index) and pl.state == SYNC and \
+                    (not self.near(pl.expected) or sdiff(pl.expected, self.rp) >= 1):
+                self.start_cell(self.rp, t)
                 break
-            if seq not in self.start:
-                self.start[seq] = t
-                self.expiry[seq] = t + self.timeout + self.timing.late()
 
     def release(self, t):
         if self.locator_cell is not None or t < self.locator_free_at:
             return
         head = self.rp
-        unsettled = [pl for pl in self.planes if not self.settled(pl, head)]
+        step = self.view(t)
+        unsettled = [p for p in range(PLANES) if not self.settled(p, head, step)]
         if self.resync and not self.unreleased_flags():
             return
         by_deadline = False
@@ -494,7 +560,8 @@ class Receiver:
                 return
             by_deadline = True
         slot = head & 31
-        erased = [not (self.valid[slot] >> p) & 1 or not self.enabled(p) for p in range(PLANES)]
+        erased = [not self.seen_flag(self.valid_step, slot, p, step) or not self.enabled(p)
+                  for p in range(PLANES)]
         locator = Locator(erased, self.units)
         cell = Cell(head, erased, locator, t, by_deadline)
         cell.ready_cycle = t + self.timing.loc_lat
@@ -506,20 +573,49 @@ class Receiver:
         for p in range(PLANES):
             if erased[p] and self.enabled(p):
                 self.counters["ERASED%d" % p] += 1
-        for pl in unsettled:
-            if pl.state == SYNC:
-                self.bad_event(pl, t, "deadline_miss")
+        self.pending_miss = [(p, head) for p in unsettled]
 
         self.start.pop(head, None)
         self.expiry.pop(head, None)
         self.rp = (head + 1) & 0xFFFF
 
-    def apply_filings(self):
-        for slot, bit, kind in self.pending_filing:
+    def take_misses(self):
+        """Misses that reach the planes at this edge, one edge after their release.
+
+        A plane whose E has passed the released cell by then does not count its miss.
+        """
+        misses = []
+        for p, seq in self.pending_miss:
+            plane = self.planes[p]
+            if not self.enabled(p) or plane.state != SYNC:
+                continue
+            if sdiff(plane.expected, seq) >= 1:
+                self.events.append((self.cycle, "miss_dropped", p, seq))
+                continue
+            misses.append((plane, seq, plane.good_events))
+        self.pending_miss = []
+        return misses
+
+    def apply_misses(self, misses, t):
+        for plane, seq, good_events in misses:
+            # an intact stripe in sequence at the same edge leaves the bad count at 0
+            if plane.state != SYNC or plane.good_events != good_events:
+                continue
+            self.events.append((t, "deadline_miss", plane.index, seq))
+            self.bad_event(plane, t, "deadline_miss")
+
+    def apply_filings(self, t):
+        for slot, bit, kind, seq, made in self.pending_filing:
+            p = bit.bit_length() - 1
             if kind == "valid":
                 self.valid[slot] |= bit
+                self.valid_step[slot].setdefault(p, made)
             else:
                 self.erased[slot] |= bit
+            self.flag_step[slot].setdefault(p, made)
+            # a filing starts its cell, but not one released since the stripe was judged
+            if self.ptr_valid and not self.resync and self.in_window(seq, self.rp, self.op, True):
+                self.start_cell(seq, t)
         self.pending_filing = []
 
     # plane receiver
@@ -584,7 +680,7 @@ class Receiver:
             self.events.append((self.cycle, "unwritten_valid", plane.index, seq))
             if not self.literal_filing:
                 return
-        self.pending_filing.append((seq & 31, 1 << plane.index, kind))
+        self.pending_filing.append((seq & 31, 1 << plane.index, kind, seq, self.cycle))
 
     def stripe_event(self, plane, beats, snapshot, t):
         """beats None: a cut stripe."""
@@ -609,6 +705,7 @@ class Receiver:
                 plane.good += 1
                 if plane.good >= LOCK_GOOD:
                     plane.state = SYNC
+                    plane.sync_since = t
                     plane.bad = 0
                     self.events.append((t, "lock", plane.index, plane.expected))
             else:
@@ -623,6 +720,7 @@ class Receiver:
             self.file(plane, seq, "valid", snapshot)
             plane.expected = (seq + 1) & 0xFFFF
             plane.bad = 0
+            plane.good_events += 1
         elif intact and 1 <= jump <= 31:
             self.file(plane, seq, "valid", snapshot)
             plane.expected = (seq + 1) & 0xFFFF
@@ -667,6 +765,8 @@ class Receiver:
             slot = cell.seq & 31
             self.valid[slot] = 0
             self.erased[slot] = 0
+            self.valid_step[slot] = {}
+            self.flag_step[slot] = {}
             self.op = (self.op + 1) & 0xFFFF
             self.reading = None
 
