@@ -601,7 +601,9 @@ def case_window():
     first = 0xFFC0
     offsets = [0] * fm.PLANES
     slow = 2
-    offsets[slow] = 10 * 30 - 5
+    # The slow plane's trailer of each cell comes a cell before the others' header 30 cells on, so that the
+    # release of the cell before it and the reads of the one before that are done at every allowed timing.
+    offsets[slow] = 10 * 30 - 10
     count = 180
     for p in range(fm.PLANES):
         pauses = {90: 10} if p == slow else {130: 10}
@@ -739,13 +741,15 @@ def case_enable():
     for p in range(fm.PLANES):
         pauses = {join: 30} if p == late else {}
         case.stream(p, TRAFFIC_START, first, count, faults=faults[p], lock_gap=LOCK_GAP, pauses=pauses)
-    case.csr.append((at(first, first + join) + 4, 0x00, case.ctrl | (1 << late)))
+    # the write lands between two releases, which come seven edges after the trailers, at every allowed delay
+    enable_at = at(first, first + join) + 6
+    case.csr.append((enable_at, 0x00, case.ctrl | (1 << late)))
     case.status_points = [at(first, first + join) - 100, at(first, first + join) + 300]
     case.drain = 600
     case.expect_lock_loss = False
     case.notes.append("# CTRL 0x%03x from the start; 0x%03x written at edge %d while plane 8 pauses before its cell "
                       "%04x, so plane 8 relocks three cells behind the others" % (
-                          case.ctrl, case.ctrl | (1 << late), at(first, first + join) + 4, first + join))
+                          case.ctrl, case.ctrl | (1 << late), enable_at, first + join))
     case.notes.append("# crc errors with planes 5 and 8 disabled in %04x (rebuilt), %04x (lost), %04x (rebuilt); with "
                       "plane 8 enabled in %04x (rebuilt), %04x (lost); plane 8 erased in %04x and %04x" % (
                           first + 40, first + 50, first + 60, first + 150, first + 160, first + 170, first + 180))
