@@ -11,6 +11,10 @@ DEADLINE_SLACK = 48
 
 # core edges from the first edge that samples rst_n at a new level to the edge from which the logic follows it
 CORE_RESET_EDGES = 4
+# a beat sampled at the pins at edge T takes its lock action and filing at edge T+3
+LINK_EDGES = 3
+# a release's first read address reaches the memories at the fifth edge after it, without backpressure
+READ_EDGES = 5
 # a release sees the trailers sampled at the pins this many edges or more before rp advances
 RELEASE_SIGHT = 7
 # pointer load: planes in SYNC this many edges before the loading edge are searched
@@ -18,6 +22,9 @@ LOAD_SEARCH = 6
 LOAD_AFTER_SYNC = 11
 LOAD_AFTER_INVALID = 10
 LOAD_ROUND = 5
+LOAD_SPREAD = 63
+# the pointers become invalid no sooner than this many edges after the resync flag is set
+RESYNC_DRAIN = 8
 
 HUNT, PRESYNC, SYNC = 0, 1, 2
 LOCK_GOOD = 8
@@ -201,18 +208,20 @@ def sdiff(a, b):
 class Timing:
     """Implementation freedom the specification leaves, one value per run of the model.
 
-    rx_lat is the delay from a beat at the pins to its lock action and filing, and axi_rst_lat the delay from
-    axi_rst_n falling at the pins to the core using the reset values of CTRL and TIMEOUT.
+    resync_lat is the number of edges, 1 to 3, from the last active plane leaving to the resync flag, and
+    axi_rst_lat the delay from axi_rst_n falling at the pins to the core using the reset values of CTRL and
+    TIMEOUT. With enable_drops_stripe a stripe in progress when its plane is enabled does not count.
+    resync_release_wait is the number of edges, 0 or 1, from the resync flag to the first release it allows.
     """
 
-    def __init__(self, rx_lat=1, loc_lat=3, pipe_len=7, csr_lat=3, axi_rst_lat=4,
-                 deadline_late="none", seed=0, extra_release_wait=0):
-        assert 1 <= rx_lat < RELEASE_SIGHT
-        self.rx_lat = rx_lat
-        self.loc_lat = loc_lat
+    def __init__(self, pipe_len=7, csr_lat=3, axi_rst_lat=4, resync_lat=1, enable_drops_stripe=False,
+                 resync_release_wait=0, deadline_late="none", seed=0, extra_release_wait=0):
+        self.resync_release_wait = resync_release_wait
         self.pipe_len = pipe_len
         self.csr_lat = csr_lat
         self.axi_rst_lat = axi_rst_lat
+        self.resync_lat = resync_lat
+        self.enable_drops_stripe = enable_drops_stripe
         self.deadline_late = deadline_late
         self.extra_release_wait = extra_release_wait
         self.rng = random.Random(seed)
@@ -229,18 +238,18 @@ class Timing:
         """Runs that bracket the implementation: the first fastest, the second slowest, the rest drawn.
 
         A locator that frees at the first read must take the next cell within 8 cycles, so the release wait
-        and the locator latency add up to 7 at most. The register reset acts at axi_clk edge 2, four or five
-        core edges after the pin is first sampled low, and the core uses the values from its next cycle.
+        after the first read is 2 at most. The register reset acts at axi_clk edge 2, four or five core edges
+        after the pin is first sampled low, and the core uses the values from its next cycle.
         """
         rng = random.Random(seed)
-        out = [Timing(), Timing(rx_lat=3, loc_lat=5, pipe_len=8, csr_lat=8, axi_rst_lat=6,
-                              deadline_late="max", extra_release_wait=2)]
+        out = [Timing(), Timing(pipe_len=8, csr_lat=8, axi_rst_lat=6, resync_lat=3, enable_drops_stripe=True,
+                              resync_release_wait=1, deadline_late="max", extra_release_wait=2)]
         while len(out) < count:
-            loc_lat = rng.randint(3, 6)
-            out.append(Timing(rx_lat=rng.randint(1, 3), loc_lat=loc_lat,
-                              pipe_len=rng.randint(7, 8), csr_lat=rng.randint(2, 8), axi_rst_lat=rng.randint(4, 6),
+            out.append(Timing(pipe_len=rng.randint(7, 8), csr_lat=rng.randint(2, 8), axi_rst_lat=rng.randint(4, 6),
+                              resync_lat=rng.randint(1, 3), enable_drops_stripe=rng.random() < 0.5,
+                              resync_release_wait=rng.randint(0, 1),
                               deadline_late=rng.choice(["none", "max", "random"]),
-                              seed=rng.randrange(1 << 30), extra_release_wait=rng.randint(0, 7 - loc_lat)))
+                              seed=rng.randrange(1 << 30), extra_release_wait=rng.randint(0, 2)))
         return out
 
 
@@ -327,6 +336,9 @@ class Receiver:
         # lock state and E of every plane after each recent step
         self.history = {}
         self.pending_miss = []
+        self.pending_counts = []
+        self.no_active_since = None
+        self.resync_at = None
         self.start = {}
         self.expiry = {}
         self.locator_cell = None
@@ -377,7 +389,7 @@ class Receiver:
 
     def view(self, t):
         """Step whose lock actions and filings a release at step t sees."""
-        return t - RELEASE_SIGHT + self.timing.rx_lat
+        return t - RELEASE_SIGHT + LINK_EDGES
 
     def seen_plane(self, p, step):
         return self.history.get(step, [(HUNT, 0)] * PLANES)[p]
@@ -425,9 +437,12 @@ class Receiver:
             return
 
         snapshot = (self.ptr_valid, self.rp, self.op, self.resync)
+        for name in self.pending_counts:
+            self.counters[name] += 1
+        self.pending_counts = []
         misses = self.take_misses()
         self.step_deskew(t)
-        lagged = t - self.timing.rx_lat
+        lagged = t - LINK_EDGES
         beats = self.pins[lagged][0] if lagged >= self.reset_end else [None] * PLANES
         for p in range(PLANES):
             self.step_plane(self.planes[p], beats[p], snapshot, t)
@@ -451,11 +466,17 @@ class Receiver:
             self.load_pointers(t)
             return
 
-        if not self.resync and not any(self.active(pl) for pl in self.planes):
-            self.resync = True
-            self.events.append((t, "resync_set", self.rp))
+        if self.resync or any(self.active(pl) for pl in self.planes):
+            self.no_active_since = None
+        else:
+            if self.no_active_since is None:
+                self.no_active_since = t
+            if t - self.no_active_since >= self.timing.resync_lat - 1:
+                self.resync = True
+                self.resync_at = t
+                self.events.append((t, "resync_set", self.rp))
 
-        if self.resync and self.drained():
+        if self.resync and t >= self.resync_at + RESYNC_DRAIN and self.drained():
             self.events.append((t, "resync_done", self.rp))
             self.old_rp = self.rp
             self.ptr_valid = False
@@ -491,20 +512,21 @@ class Receiver:
             return
 
         searched = self.history.get(t - LOAD_SEARCH, [(HUNT, 0)] * PLANES)
-        found = None
-        for p, (state, expected) in enumerate(searched):
-            if state == SYNC and (found is None or sdiff(expected, searched[found][1]) < 0):
-                found = p
-        if found is None:
+        candidates = [expected for state, expected in searched if state == SYNC]
+        if not candidates:
             self.load_at = None
             return
-        plane = self.planes[found]
-        if not self.enabled(found) or plane.state != SYNC:
-            self.events.append((t, "search_again", found))
+        value = candidates[0]
+        for expected in candidates:
+            if sdiff(expected, value) < 0:
+                value = expected
+        found = [p for p, (state, expected) in enumerate(searched) if state == SYNC and expected == value]
+        spread = max(sdiff(expected, value) for expected in candidates)
+        if spread > LOAD_SPREAD or not any(self.enabled(p) and self.planes[p].state == SYNC for p in found):
+            self.events.append((t, "search_again", found[0]))
             self.load_at = t + LOAD_ROUND
             return
 
-        value = plane.expected
         self.rp = value
         self.op = value
         self.ptr_valid = True
@@ -517,7 +539,7 @@ class Receiver:
             if 1 <= gap <= 32767:
                 self.counters["SKIPPED"] += gap
         self.first_load = False
-        self.events.append((t, "load", value, found))
+        self.events.append((t, "load", value, found[0]))
 
     def start_cell(self, seq, t):
         if seq not in self.start:
@@ -552,7 +574,7 @@ class Receiver:
         head = self.rp
         step = self.view(t)
         unsettled = [p for p in range(PLANES) if not self.settled(p, head, step)]
-        if self.resync and not self.unreleased_flags():
+        if self.resync and (not self.unreleased_flags() or t < self.resync_at + self.timing.resync_release_wait):
             return
         by_deadline = False
         if unsettled:
@@ -564,15 +586,16 @@ class Receiver:
                   for p in range(PLANES)]
         locator = Locator(erased, self.units)
         cell = Cell(head, erased, locator, t, by_deadline)
-        cell.ready_cycle = t + self.timing.loc_lat
+        cell.ready_cycle = t + READ_EDGES
         self.locator_cell = cell
 
-        self.counters["CELLS"] += 1
+        # the counts, like the misses, take effect at the edge after the release
+        self.pending_counts = ["CELLS"]
         if locator.lost:
-            self.counters["LOST"] += 1
+            self.pending_counts.append("LOST")
         for p in range(PLANES):
             if erased[p] and self.enabled(p):
-                self.counters["ERASED%d" % p] += 1
+                self.pending_counts.append("ERASED%d" % p)
         self.pending_miss = [(p, head) for p in unsettled]
 
         self.start.pop(head, None)
@@ -632,6 +655,8 @@ class Receiver:
             plane.state = HUNT
             plane.good = 0
             plane.bad = 0
+            if self.timing.enable_drops_stripe:
+                plane.beats = None
         if plane.beats is not None and plane.write_ok:
             self.keep_grant(plane, snapshot)
         if beat is None:

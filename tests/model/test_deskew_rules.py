@@ -108,14 +108,12 @@ def release_of(case, seq, timing):
     return cell.release_cycle
 
 
-@pytest.mark.parametrize("rx_lat", [1, 3])
-@pytest.mark.parametrize("offset", [-6, -4, -1, 0, 3])
-def test_late_good_stripe_is_erased_and_leaves_no_miss(rx_lat, offset):
-    timing = fm.Timing(rx_lat=rx_lat)
+@pytest.mark.parametrize("offset", [-6, -4, -3, -1, 0, 3])
+def test_late_good_stripe_is_erased_and_leaves_no_miss(offset):
     probe_case, late = late_stripe_case(1, offset)
-    release = release_of(probe_case, late, timing)
+    release = release_of(probe_case, late, fm.Timing())
     case, late = late_stripe_case(1, offset, probe=release)
-    rx = case.simulate(fm.Timing(rx_lat=rx_lat))
+    rx = case.simulate(fm.Timing())
 
     cell = cells_by_seq(rx)[late]
     # the release sees only trailers sampled seven or more edges before it
@@ -125,14 +123,12 @@ def test_late_good_stripe_is_erased_and_leaves_no_miss(rx_lat, offset):
     assert rx.planes[1].state == fm.SYNC and rx.planes[1].bad == 6
 
 
-@pytest.mark.parametrize("rx_lat", [1, 3])
-def test_miss_dropped_when_a_bad_stripe_passes_the_cell_before_it_arrives(rx_lat):
-    timing = fm.Timing(rx_lat=rx_lat)
+def test_miss_dropped_when_a_bad_stripe_passes_the_cell_before_it_arrives():
     probe_case, late = late_stripe_case(1, 0, bad_after=5)
-    release = release_of(probe_case, late, timing)
+    release = release_of(probe_case, late, fm.Timing())
     # the trailer's lock action falls at the release edge, so E has passed the cell when the miss arrives
-    case, late = late_stripe_case(1, -rx_lat, fault="crc", probe=release, bad_after=5)
-    rx = case.simulate(fm.Timing(rx_lat=rx_lat))
+    case, late = late_stripe_case(1, -3, fault="crc", probe=release, bad_after=5)
+    rx = case.simulate(fm.Timing())
 
     assert cells_by_seq(rx)[late].release_cycle == release
     assert rx.planes[1].state == fm.SYNC and rx.planes[1].bad == 6
@@ -144,7 +140,7 @@ def test_miss_counts_when_the_plane_has_not_passed_the_cell():
     timing = fm.Timing()
     probe_case, late = late_stripe_case(1, 0, bad_after=5)
     release = release_of(probe_case, late, timing)
-    case, late = late_stripe_case(1, 2, fault="crc", probe=release, bad_after=5)
+    case, late = late_stripe_case(1, -1, fault="crc", probe=release, bad_after=5)
     rx = case.simulate(fm.Timing())
 
     assert [e[2] for e in events(rx, "lock_lost")] == [1]
@@ -196,6 +192,26 @@ def test_search_runs_again_when_the_plane_found_leaves_sync():
     assert load[0][0] == first + 16
     assert load[0][2:] == (FIRST - 5 + 8, 5)
     assert [e[0] - first for e in events(rx, "search_again")] == [11]
+
+
+def test_load_takes_e_as_the_search_sampled_it():
+    # plane 1 runs a cell ahead and locks first, and its next trailer lands between the search and the load.
+    # The others lock after the search and bring the loaded cell.
+    case = gc.Case("test", 18)
+    for p in range(fm.PLANES):
+        if p == 1:
+            case.stream(p, gc.TRAFFIC_START - 7, FIRST - 1, 40)
+        else:
+            case.stream(p, gc.TRAFFIC_START, FIRST - 2, 40, lock_gap=gc.LOCK_GAP)
+    case.drain = 400
+    rx = case.simulate(fm.Timing())
+    locks = {e[2]: e[0] for e in events(rx, "lock")}
+    load = events(rx, "load")
+    assert load[0][0] == locks[1] + 11
+    assert load[0][2] == FIRST + 7
+    cell = cells_by_seq(rx)[FIRST + 7]
+    assert [p for p in range(fm.PLANES) if cell.erased[p]] == [1]
+    assert cell.lanes == case.payload(FIRST + 7)[:6]
 
 
 def test_reload_ten_edges_after_the_pointers_become_invalid():
