@@ -334,7 +334,8 @@ While the pointers are invalid and some enabled plane is in SYNC, the pointers a
 finds the slowest enabled plane in SYNC, the one whose E is not ahead of any other's as a signed 16-bit
 difference, and rp takes its E. The search samples the lock states and E of the planes as they stand six
 edges before the loading edge. When the first plane reaches SYNC at edge X (the edge at which its lock state
-changes) the pointers are valid from edge X+11, and when a plane is already in SYNC as the pointers become
+changes) the pointers are valid from edge X+11 (from X+6 when an earlier round has left the probe within 63
+cells of the plane's E), and when a plane is already in SYNC as the pointers become
 invalid at edge D they are valid from D+10, so loading follows within 16 cycles. The search runs again, five
 cycles a round, if every plane found has left SYNC by the loading edge or the planes in SYNC lie more than 63
 cells apart. A plane that reaches SYNC too late for the search is settled for each cell once its E has passed
@@ -368,9 +369,10 @@ Plane p is settled for the head h = rp when any of these holds:
 * its E has passed the head, that is (E - h) as a signed 16-bit number is at least 1.
 
 The head is released when the pointers are valid, all planes are settled or the head's deadline has expired,
-and the rebuild pipeline can take a new cell. A release sees the filing and the lock action of a trailer
-sampled at the pins seven or more ``clk`` edges before the edge at which rp advances, and not those of a later
-trailer. When the head's last flag is set at edge F and the pipeline can take the cell, rp advances at edge
+and the rebuild pipeline can take a new cell. A release sees the lock action of a trailer sampled at the pins
+seven or more ``clk`` edges before the edge at which rp advances, and its filing six or more edges before, so a
+plane whose trailer lands exactly six edges before a release by deadline is valid in the cell and takes no
+miss. A later trailer is not seen. When the head's last flag is set at edge F and the pipeline can take the cell, rp advances at edge
 F+3. On release rp advances by one, and the erasure mask of the cell is taken. Plane p is erased in the cell
 when its valid flag of slot h is clear or it is disabled. Without backpressure the memories take the cell's
 first read address at the fifth edge after the release. The slot's flags are cleared, and
@@ -391,8 +393,8 @@ successive cells overlap and a dead link costs latency and not throughput. A cel
 before it became the head is released as soon as it is the head and the pipeline can take it, rp advancing at
 the third edge after it became the head when the pipeline can take the cell then. When a cell is
 released by its deadline, each plane still unsettled (in SYNC) takes a deadline miss, which counts as one bad
-event. The miss reaches the plane one edge after the release, and a plane whose E has passed the released
-cell by then does not count it. The misses and the counts of a release take effect at the edge after it, so a
+event. The miss reaches the plane one edge after the release, and a plane whose E, as it stands after the
+release edge, has passed the released cell does not count it. The misses and the counts of a release take effect at the edge after it, so a
 read taken at the second edge after the release sees them. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
 start after it, and cells already started may use the old or the new value.
 
