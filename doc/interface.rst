@@ -615,7 +615,7 @@ Concurrent requests
      - the read returns the value before the clear
    * - read and write of ``CTRL`` or ``TIMEOUT`` taken at one edge
      - the read returns the old value
-   * - a trailer for the head sampled at the pins less than seven ``clk`` edges before its release
+   * - a trailer for the head sampled at the pins less than six ``clk`` edges before its release
      - the release does not see the flag, so the plane is erased in that cell, and it takes no deadline miss
        when its E has passed the cell by the edge after the release
    * - memory write and read of one row in one cycle

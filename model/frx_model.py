@@ -582,7 +582,8 @@ class Receiver:
                 return
             by_deadline = True
         slot = head & 31
-        erased = [not self.seen_flag(self.valid_step, slot, p, step) or not self.enabled(p)
+        # the erasure mask sees filings one edge later than the settle test
+        erased = [not self.seen_flag(self.valid_step, slot, p, step + 1) or not self.enabled(p)
                   for p in range(PLANES)]
         locator = Locator(erased, self.units)
         cell = Cell(head, erased, locator, t, by_deadline)

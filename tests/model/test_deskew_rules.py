@@ -116,9 +116,9 @@ def test_late_good_stripe_is_erased_and_leaves_no_miss(offset):
     rx = case.simulate(fm.Timing())
 
     cell = cells_by_seq(rx)[late]
-    # the release sees only trailers sampled seven or more edges before it
+    # the settle test sees trailers sampled seven or more edges before the release, the erasure mask six
     assert cell.release_cycle == release and cell.by_deadline
-    assert rx.counters["ERASED1"] == 7
+    assert rx.counters["ERASED1"] == (6 if offset == -6 else 7)
     assert not events(rx, "lock_lost")
     assert rx.planes[1].state == fm.SYNC and rx.planes[1].bad == 6
 
