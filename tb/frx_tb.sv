@@ -97,6 +97,13 @@ module frx_tb;
     .scan_out(scan_out)
   );
 
+  // reset pins as each edge samples them
+  logic core_pin [longint];
+  logic axi_pin [longint];
+
+  // directed tests drive the links from a plan instead of a case
+  logic directed_on = 1'b0;
+
   // clocks
   // Inputs for edge k are driven at drive_event, after edge k-1 (the falling edge of clk), and every
   // output is judged at sample_event, a quarter period later, so both are free of races with the design.
@@ -123,6 +130,9 @@ module frx_tb;
       clk = 1'b1;
       axi_clk = next_edge[0] == 1'b0;
       edge_count = next_edge;
+      // the pins as the edge samples them, also when a test moves rst_n between drive points
+      core_pin[edge_count] = rst_n;
+      if (axi_clk) axi_pin[edge_count] = axi_rst_n;
       next_edge++;
       #(high_ns);
       clk = 1'b0;
@@ -273,30 +283,15 @@ module frx_tb;
              expect_lines.size(), csr_writes.size());
   endtask
 
-  // reset pins as driven for each edge
-  // A domain is in reset at edge k when its pin was low at the edge two of its own clock edges
-  // earlier (two-flop synchroniser, synchronous reset behind it).
+  // reset pins as sampled at each edge
+  // The core logic is reset at edge k when rst_n was low at edge k-4 (two-flop synchroniser and two more
+  // flops, synchronous reset behind them). The register domain is reset two of its own edges after its pin.
   longint case_base = 0;
-  logic core_pin [longint];
-  logic axi_pin [longint];
 
   function automatic logic core_in_reset(longint k);
-    if (k < 2) return 1'b1;
-    if (!core_pin.exists(k - 2)) return 1'b1;
-    return !core_pin[k - 2];
-  endfunction
-
-  // The register domain sees the core reset through a register, so the slave may still take a transfer
-  // at the one axi_clk edge before the first that comes at least four core edges after rst_n was first
-  // sampled low. From that edge until the core domain runs again it takes none.
-  function automatic logic core_blocks_axi(longint k);
-    longint first_low;
-    if (!core_in_reset(k)) return 1'b0;
-    if (k < 2 || !core_pin.exists(k - 2)) return 1'b1;
-    first_low = k - 2;
-    while (core_pin.exists(first_low - 1) && !core_pin[first_low - 1]) first_low--;
-    if (!core_pin.exists(first_low - 1)) return 1'b1;
-    return k >= first_low + 4;
+    if (k < 4) return 1'b1;
+    if (!core_pin.exists(k - 4)) return 1'b1;
+    return !core_pin[k - 4];
   endfunction
 
   function automatic logic axi_in_reset(longint k);
@@ -345,11 +340,6 @@ module frx_tb;
     end
   end
 
-  always @(sample_event) begin
-    core_pin[edge_count + 1] = rst_n;
-    if (edge_count[0] == 1'b1) axi_pin[edge_count + 1] = axi_rst_n;
-  end
-
   // egress monitor
   logic prior_offer = 1'b0;
   logic [191:0] prior_data;
@@ -360,6 +350,7 @@ module frx_tb;
   logic [15:0] cell_seq;
   logic cell_lost;
   logic [1535:0] cell_data;
+  longint cell_edge;
   int expect_index = 0;
   longint cells_delivered = 0;
   longint cells_lost = 0;
@@ -463,6 +454,7 @@ module frx_tb;
         if (beat == 0) begin
           cell_seq = eg_seq;
           cell_lost = eg_lost;
+          cell_edge = edge_count + 1;
         end else begin
           if (eg_seq != cell_seq) fail($sformatf("eg_seq %04h on beat %0d of cell %04h", eg_seq, beat, cell_seq));
           if (eg_lost != cell_lost) fail($sformatf("eg_lost %0b on beat %0d of cell %04h", eg_lost, beat, cell_seq));
@@ -483,7 +475,8 @@ module frx_tb;
           last_seq = cell_seq;
           if (!done_edge.exists(int'(cell_seq))) done_edge[int'(cell_seq)] = edge_count + 1 - case_base;
           if (trace_cells) $display("cell %04h lost %0b left at edge %0d", cell_seq, cell_lost, edge_count + 1 - case_base);
-          check_cell(cell_seq, cell_lost, cell_data);
+          if (directed_on) record_cell(cell_seq, cell_lost, cell_data, cell_edge);
+          else check_cell(cell_seq, cell_lost, cell_data);
           beat = 0;
         end else begin
           beat++;
@@ -504,10 +497,10 @@ module frx_tb;
     logic blocked;
     coming = edge_count + 1;
     if (coming[0] == 1'b0 && coming >= 4) begin
-      blocked = core_blocks_axi(coming) || axi_in_reset(coming);
+      blocked = core_in_reset(coming) || axi_in_reset(coming);
       if (blocked && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)))
         fail($sformatf("AXI transfer taken at edge %0d while a domain is in reset (core %0b, register %0b)", coming,
-                       core_blocks_axi(coming), axi_in_reset(coming)));
+                       core_in_reset(coming), axi_in_reset(coming)));
       if (awvalid && wvalid && awready != wready) fail($sformatf("awready %0b and wready %0b differ", awready, wready));
       if (axi_in_reset(coming - 2)) begin
         if (bvalid !== 1'b0 || rvalid !== 1'b0)
@@ -888,7 +881,7 @@ module frx_tb;
       wait_axi_drive();
       if (next_edge - case_base < 32) continue;
       if (awvalid || arvalid || bvalid || rvalid) continue;
-      if (core_blocks_axi(next_edge)) access_through_reset(1'b1);
+      if (core_in_reset(next_edge)) access_through_reset(1'b1);
       else if (axi_in_reset(next_edge)) access_through_reset(1'b0);
     end
   endtask
@@ -1122,6 +1115,701 @@ module frx_tb;
     end
   endtask
 
+  // directed stimulus
+  // A plan holds the beats of each plane by edge (key edge * 16 + plane), and the cells of a directed test
+  // are checked against the payload that the plan sent.
+  localparam logic [9:0] ALL_PLANES = 10'h3ff;
+  localparam logic [7:0] ADDR_SKIPPED = 8'h18;
+  localparam logic [7:0] ADDR_RESYNC = 8'h1c;
+  // release to first beat at the egress with eg_ready high, beyond the 48 cycles that a deadline may be late
+  localparam int EGRESS_MARGIN = 40;
+
+  logic [33:0] plan [longint];
+  longint ready_from = 0;
+  logic ready_gaps = 1'b0;
+
+  always @(drive_event) begin
+    longint key;
+    if (directed_on) begin
+      for (int p = 0; p < PLANES; p++) begin
+        key = next_edge * 16 + longint'(p);
+        pl_valid[p] = 1'b0;
+        pl_sos[p] = 1'b0;
+        pl_data[p] = '0;
+        if (plan.exists(key)) begin
+          pl_valid[p] = plan[key][33];
+          pl_sos[p] = plan[key][32];
+          pl_data[p] = plan[key][31:0];
+          plan.delete(key);
+        end
+      end
+      // three cycles in four when gaps are asked for
+      eg_ready = next_edge >= ready_from && !(ready_gaps && next_edge % 4 == 0);
+    end
+  end
+
+  function automatic logic [15:0] crc_step(logic [15:0] crc, logic [31:0] data);
+    /* verilator no_inline_task */
+    for (int i = 31; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    /* verilator no_inline_task */
+    logic [7:0] product = '0;
+    for (int i = 7; i >= 0; i--) begin
+      product = {product[6:0], 1'b0} ^ (product[7] ? 8'h1d : 8'h00);
+      if (b[i]) product ^= a;
+    end
+    return product;
+  endfunction
+
+  // parity of one column, planes 6 to 9 in bits 31:24 to 7:0, data plane 0 in bits 47:40
+  function automatic logic [31:0] encode(logic [47:0] data);
+    /* verilator no_inline_task */
+    logic [31:0] parity = '0;
+    logic [7:0] feedback;
+    for (int p = 0; p < 6; p++) begin
+      feedback = data[47-8*p-:8] ^ parity[31:24];
+      parity = {parity[23:16] ^ gf_mul(feedback, 8'h0f), parity[15:8] ^ gf_mul(feedback, 8'h36),
+                parity[7:0] ^ gf_mul(feedback, 8'h78), gf_mul(feedback, 8'h40)};
+    end
+    return parity;
+  endfunction
+
+  function automatic logic [7:0] data_byte(logic [15:0] seq, int plane, int n);
+    /* verilator no_inline_task */
+    int value = int'(seq) * 29 + (int'(seq) >> 8) * 7 + plane * 53 + n * 11 + 1;
+    return value[7:0];
+  endfunction
+
+  task automatic put_stripe(int plane, logic [15:0] seq, longint at, logic corrupt = 1'b0);
+    logic [31:0] word [10];
+    logic [47:0] column;
+    logic [31:0] parity;
+    logic [15:0] crc;
+    word[0] = {seq, 12'h000, 4'(plane)};
+    for (int n = 0; n < 32; n++) begin
+      for (int p = 0; p < 6; p++) column[47-8*p-:8] = data_byte(seq, p, n);
+      parity = encode(column);
+      word[1+n/4][8*(n%4)+:8] = plane < 6 ? column[47-8*plane-:8] : parity[31-8*(plane-6)-:8];
+    end
+    crc = 16'hffff;
+    for (int b = 0; b < 9; b++) crc = crc_step(crc, word[b]);
+    word[9] = {16'h0000, corrupt ? ~crc : crc};
+    for (int b = 0; b < 10; b++) plan[(at + longint'(b)) * 16 + longint'(plane)] = {1'b1, b == 0, word[b]};
+  endtask
+
+  // count cells in step, one stripe every 10 edges on each plane of the mask
+  task automatic put_cells(logic [9:0] planes, logic [15:0] first, int count, longint at, logic [9:0] corrupt = '0);
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < PLANES; p++)
+        if (planes[p]) put_stripe(p, first + 16'(i), at + 10 * longint'(i), corrupt[p]);
+  endtask
+
+  // the worked figures of the interface, so that the plan itself is known good
+  task automatic check_stimulus_code();
+    logic [31:0] word;
+    logic [15:0] crc = crc_step(16'hffff, 32'h1234_0003);
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 4; j++) word[8*j+:8] = 8'(4 * b + j);
+      crc = crc_step(crc, word);
+    end
+    if (crc != 16'h8cd1) fail($sformatf("stimulus CRC of the worked stripe is %04h, not 8cd1", crc));
+    if (encode(48'h112233445566) != 32'hd4e9fab0)
+      fail($sformatf("stimulus parity of the worked column is %08h, not d4e9fab0", encode(48'h112233445566)));
+  endtask
+
+  // delivered cells
+  logic [15:0] got_seq [$];
+  logic got_lost [$];
+  longint got_edge [$];
+
+  function automatic void record_cell(logic [15:0] seq, logic lost, logic [1535:0] data, longint at);
+    got_seq.push_back(seq);
+    got_lost.push_back(lost);
+    got_edge.push_back(at);
+    if (lost) return;
+    for (int lane = 0; lane < 6; lane++)
+      for (int n = 0; n < 32; n++)
+        if (data[256*lane+8*n+:8] !== data_byte(seq, lane, n)) begin
+          fail($sformatf("cell %04h lane %0d byte %0d: expected %02h, got %02h", seq, lane, n,
+                         data_byte(seq, lane, n), data[256*lane+8*n+:8]));
+          return;
+        end
+  endfunction
+
+  function automatic int find_cell(logic [15:0] seq);
+    foreach (got_seq[i]) if (got_seq[i] == seq) return i;
+    return -1;
+  endfunction
+
+  // cells index to index+count-1 must be first, first+1, ... with the given lost flag
+  function automatic int expect_run(int index, logic [15:0] first, int count, logic lost, string what);
+    for (int i = 0; i < count; i++) begin
+      if (index + i >= got_seq.size()) begin
+        fail($sformatf("%s: cell %04h never delivered (%0d cells in all)", what, first + 16'(i), got_seq.size()));
+        return index + count;
+      end
+      if (got_seq[index+i] != first + 16'(i) || got_lost[index+i] != lost) begin
+        fail($sformatf("%s: delivery %0d is cell %04h lost %0b, expected cell %04h lost %0b", what, index + i,
+                       got_seq[index+i], got_lost[index+i], first + 16'(i), lost));
+        return index + count;
+      end
+    end
+    return index + count;
+  endfunction
+
+  task automatic expect_counter(string name, logic [31:0] want, string what);
+    csr_expect(counter_addr(name), want, {what, ": ", name});
+  endtask
+
+  task automatic wait_until(longint at);
+    while (next_edge < at) wait_drive();
+  endtask
+
+  task automatic directed_setup(logic [31:0] ctrl, logic [31:0] timeout);
+    check_stimulus_code();
+    directed_on = 1'b1;
+    monitor_on = 1'b1;
+    ready_from = 0;
+    ready_gaps = 1'b0;
+    reset_both();
+    csr_write(ADDR_CTRL, ctrl);
+    csr_write(ADDR_TIMEOUT, timeout);
+    plan.delete();
+    got_seq.delete();
+    got_lost.delete();
+    got_edge.delete();
+  endtask
+
+  // core reset alone, so that CTRL and TIMEOUT stay
+  task automatic core_reset();
+    wait_axi_drive();
+    rst_n = 1'b0;
+    wait_edges(8);
+    rst_n = 1'b1;
+    wait_edges(8);
+    plan.delete();
+    got_seq.delete();
+    got_lost.delete();
+    got_edge.delete();
+  endtask
+
+  // release edges and load edges, taken from inside the block only to place stimulus and name figures
+  longint rp_advance [int];
+  longint valid_rise_edge = -1;
+  longint valid_fall_edge = -1;
+  longint sync_edge [int];
+  logic [15:0] last_rp = '0;
+  logic last_ptr_valid = 1'b0;
+  logic [19:0] last_lock = '0;
+
+  always @(sample_event) begin
+    if (dut.ptr_valid && last_ptr_valid && dut.release_ptr != last_rp) rp_advance[int'(last_rp)] = edge_count;
+    if (dut.ptr_valid && !last_ptr_valid) valid_rise_edge = edge_count;
+    if (!dut.ptr_valid && last_ptr_valid) valid_fall_edge = edge_count;
+    for (int p = 0; p < PLANES; p++)
+      if (dut.plane_lock[2*p+:2] == 2'd2 && last_lock[2*p+:2] != 2'd2) sync_edge[p] = edge_count;
+    last_rp = dut.release_ptr;
+    last_ptr_valid = dut.ptr_valid;
+    last_lock = dut.plane_lock;
+  end
+
+  // reads offered back to back in turn from a list of addresses, each logged with the edge that took it
+  longint read_edges [$];
+  logic [7:0] read_addrs [$];
+  logic [31:0] read_values [$];
+
+  task automatic read_back_to_back(logic [7:0] addrs [$], longint stop_edge);
+    int turn = 0;
+    read_edges.delete();
+    read_addrs.delete();
+    read_values.delete();
+    rready = 1'b1;
+    while (next_edge < stop_edge || read_values.size() < read_edges.size()) begin
+      wait_axi_drive();
+      arvalid = next_edge < stop_edge && read_edges.size() == read_values.size();
+      araddr = addrs[turn];
+      @(sample_event);
+      if (rvalid) read_values.push_back(rdata);
+      if (arvalid && arready) begin
+        read_edges.push_back(next_edge);
+        read_addrs.push_back(addrs[turn]);
+        turn = (turn + 1) % addrs.size();
+      end
+    end
+    wait_axi_drive();
+    arvalid = 1'b0;
+    araddr = '0;
+  endtask
+
+  // 1. silent plane in SYNC
+  task automatic silent_sync_test();
+    logic [9:0] nine;
+    longint t;
+    longint trailer;
+    longint due;
+    longint relock;
+    int index;
+    int head;
+    logic [15:0] reload;
+
+    // nine planes lose lock at the stripe that files the last cell of the silent plane 3
+    directed_setup(CTRL_RESET, 32'd168);
+    nine = ALL_PLANES & ~10'(1 << 3);
+    t = next_edge + 4;
+    put_cells(ALL_PLANES, 16'hc029, 8, t);
+    put_cells(ALL_PLANES, 16'hc031, 12, t + 120);
+    put_cells(nine, 16'hc03d, 7, t + 240, ALL_PLANES);
+    trailer = t + 240 + 69;
+    wait_until(t + 250);
+    csr_expect(ADDR_STATUS, 32'h800a_aaaa, "case A: STATUS after plane 3 falls silent");
+    wait_until(trailer + 20);
+    csr_expect(ADDR_STATUS, 32'h8000_0080, "case A: STATUS after the seventh bad stripe of the nine planes");
+    due = trailer + 168 + 48 + EGRESS_MARGIN;
+    wait_until(due);
+    head = find_cell(16'hc043);
+    if (head < 0) fail("case A: cell c043, filed by the planes that lost lock, never left");
+    else if (got_edge[head] > due || got_edge[head] < trailer + 168)
+      fail($sformatf("case A: cell c043 left at edge %0d, its last stripe ended at %0d and TIMEOUT is 168",
+                     got_edge[head], trailer));
+    csr_expect(ADDR_STATUS, 32'h0000_0000, "case A: STATUS after plane 3's seventh miss");
+
+    // the nine planes lock again 40 cells on and the resync reloads from them
+    relock = t + 700;
+    put_cells(nine, 16'hc06b, 8, relock);
+    put_cells(nine, 16'hc073, 20, relock + 120);
+    wait_until(relock + 115);
+    csr_expect(ADDR_STATUS, 32'h800a_aa2a, "case A: STATUS after the reload");
+    wait_until(relock + 320 + 150);
+    index = expect_run(0, 16'hc031, 12, 1'b0, "case A");
+    index = expect_run(index, 16'hc03d, 7, 1'b1, "case A");
+    index = expect_run(index, 16'hc073, 20, 1'b0, "case A after the reload");
+    if (index != got_seq.size()) fail($sformatf("case A: %0d cells delivered, expected %0d", got_seq.size(), index));
+    expect_counter("CELLS", 32'd39, "case A");
+    expect_counter("LOST", 32'd7, "case A");
+    expect_counter("RESYNC", 32'd1, "case A");
+    expect_counter("SKIPPED", 32'h2f, "case A");
+    for (int p = 0; p < PLANES; p++)
+      expect_counter($sformatf("ERASED%0d", p), p == 3 ? 32'd27 : 32'd7, "case A");
+    $display("case A: %0d cells delivered, c043 left at edge %0d, %0d edges after its last stripe", got_seq.size(),
+             head < 0 ? -1 : got_edge[head], head < 0 ? -1 : got_edge[head] - trailer);
+  endtask
+
+  task automatic far_sync_test();
+    logic [15:0] b = 16'h5a10;
+    logic [9:0] nine;
+    longint t;
+    longint start;
+    int index;
+    int after;
+    logic [15:0] reload;
+    int lost_after;
+
+    // plane 0 locks alone, falls silent, and the other nine start sixty cells later
+    directed_setup(CTRL_RESET, 32'd168);
+    nine = ALL_PLANES & ~10'h001;
+    t = next_edge + 4;
+    put_cells(10'h001, b, 8, t);
+    wait_until(t + 110);
+    csr_expect(ADDR_STATUS, 32'h8000_0002, "case B: STATUS with plane 0 alone in SYNC");
+    start = t + 680;
+    put_cells(nine, b + 16'd68, 250, start);
+    wait_until(start + 60);
+    if (got_seq.size() != 0) fail($sformatf("case B: cell %04h left before any cell started", got_seq[0]));
+    wait_until(start + 2500 + 300);
+
+    // the head's deadline runs once the nine far planes are in SYNC
+    index = expect_run(0, b + 16'd8, 7, 1'b1, "case B");
+    if (got_seq.size() > 0 && (got_edge[0] > start + 79 + 8 + 168 + 48 + EGRESS_MARGIN || got_edge[0] < start + 79 + 168))
+      fail($sformatf("case B: cell %04h left at edge %0d, the nine planes reach SYNC about edge %0d", got_seq[0],
+                     got_edge[0], start + 82));
+    if (got_seq.size() <= index) begin
+      fail("case B: no cell delivered after the resync");
+      return;
+    end
+    reload = got_seq[index];
+    after = int'(b + 16'd318 - reload);
+
+    // The nine planes send back to back, so the headers of the first one or two cells after the reload
+    // arrive before the pointers are valid and those cells leave lost.
+    lost_after = 0;
+    while (index + lost_after < got_seq.size() && lost_after < 3 && got_lost[index+lost_after]) lost_after++;
+    if (lost_after > 2) fail($sformatf("case B: %0d cells lost after the reload at %04h", lost_after, reload));
+    if (after < 50 || after > 250) fail($sformatf("case B: reload at cell %04h", reload));
+    else begin
+      index = expect_run(index, reload, lost_after, 1'b1, "case B after the reload");
+      index = expect_run(index, reload + 16'(lost_after), after - lost_after, 1'b0, "case B after the reload");
+    end
+    if (index != got_seq.size()) fail($sformatf("case B: %0d cells delivered, expected %0d", got_seq.size(), index));
+    csr_expect(ADDR_STATUS, 32'h800a_aaa8, "case B: STATUS at the end");
+    expect_counter("CELLS", 32'(got_seq.size()), "case B");
+    expect_counter("LOST", 32'(7 + lost_after), "case B");
+    expect_counter("RESYNC", 32'd1, "case B");
+    expect_counter("SKIPPED", 32'(reload - b - 16'd15), "case B");
+    for (int p = 0; p < PLANES; p++)
+      expect_counter($sformatf("ERASED%0d", p), p == 0 ? 32'(got_seq.size()) : 32'(7 + lost_after), "case B");
+    $display("case B: %0d cells delivered, first at edge %0d, reload at cell %04h", got_seq.size(),
+             got_seq.size() > 0 ? got_edge[0] - start : -1, reload);
+  endtask
+
+  // 2 and 6. a late stripe of plane 1 for the head 92d3, around the edge of its deadline release
+  localparam logic [15:0] LATE_HEAD = 16'h92d3;
+
+  typedef struct {
+    longint trailer;
+    longint release_edge;
+    logic [31:0] status_six;
+    logic [31:0] status_seven;
+    logic [31:0] erased;
+  } late_result_t;
+
+  longint late_calibration = -1;
+
+  // plane 1's stripe of the head ends at the pins at edge trailer (or 400 edges after the others' when
+  // trailer is negative), and six stripes of plane 1 with CRC errors follow in step with the others, then a
+  // seventh
+  task automatic late_trial(longint lead, output late_result_t result);
+    longint t;
+    longint next;
+    int index;
+    core_reset();
+    rp_advance.delete();
+    t = next_edge + 4;
+    put_cells(ALL_PLANES, LATE_HEAD - 16'd10, 8, t);
+    put_cells(ALL_PLANES, LATE_HEAD - 16'd2, 2, t + 120);
+    put_cells(ALL_PLANES & ~10'h002, LATE_HEAD, 1, t + 140);
+    if (late_calibration < 0) result.trailer = t + 540;
+    else result.trailer = t + late_calibration - lead;
+    put_stripe(1, LATE_HEAD, result.trailer - 9);
+    next = result.trailer + 20;
+    if (late_calibration >= 0 && t + late_calibration + 20 > next) next = t + late_calibration + 20;
+    put_cells(ALL_PLANES, LATE_HEAD + 16'd1, 6, next, 10'h002);
+    wait_until(next + 100);
+    csr_read(ADDR_STATUS, result.status_six);
+    next = next_edge + 4;
+    put_cells(ALL_PLANES, LATE_HEAD + 16'd7, 1, next, 10'h002);
+    wait_until(next + 60);
+    csr_read(ADDR_STATUS, result.status_seven);
+    csr_read(counter_addr("ERASED1"), result.erased);
+    result.release_edge = rp_advance.exists(int'(LATE_HEAD)) ? rp_advance[int'(LATE_HEAD)] : -1;
+    index = expect_run(0, LATE_HEAD - 16'd2, 10, 1'b0, $sformatf("late stripe %0d edges ahead", lead));
+    if (index != got_seq.size()) fail($sformatf("late stripe: %0d cells delivered, expected 10", got_seq.size()));
+    if (late_calibration < 0) late_calibration = result.release_edge - t;
+    result.trailer -= t;
+    result.release_edge -= t;
+  endtask
+
+  late_result_t late_results [$];
+
+  task automatic late_sweep();
+    late_result_t result;
+    directed_setup(CTRL_RESET, 32'd82);
+    late_calibration = -1;
+    late_trial(0, result);
+    late_results.push_back(result);
+    $display("late stripe: the head's deadline release advances rp at edge %0d", late_calibration);
+    for (int lead = -3; lead <= 9; lead++) begin
+      late_trial(lead, result);
+      late_results.push_back(result);
+      $display("late stripe: trailer at %0d, rp advances at %0d (%0d edges later), STATUS %08h then %08h, ERASED1 %0d",
+               result.trailer, result.release_edge, result.release_edge - result.trailer, result.status_six,
+               result.status_seven, result.erased);
+    end
+  endtask
+
+  task automatic late_good_test();
+    logic [9:0] covered = '0;
+    longint t;
+    logic [31:0] status;
+    late_sweep();
+    foreach (late_results[i]) begin
+      if (late_results[i].status_six !== 32'h800a_aaaa)
+        fail($sformatf("late stripe %0d edges before the release: STATUS %08h after six bad stripes, expected 800aaaaa",
+                       late_results[i].release_edge - late_results[i].trailer, late_results[i].status_six));
+      if (late_results[i].status_seven !== 32'h800a_aaa2)
+        fail($sformatf("late stripe %0d edges before the release: STATUS %08h after seven bad stripes, expected 800aaaa2",
+                       late_results[i].release_edge - late_results[i].trailer, late_results[i].status_seven));
+      if (late_results[i].release_edge - late_results[i].trailer inside {[1:6]})
+        covered[late_results[i].release_edge - late_results[i].trailer] = 1'b1;
+    end
+    if (covered[6:1] != 6'h3f) fail($sformatf("late stripe: leads 1 to 6 not all reached (%b)", covered[6:1]));
+
+    // a silent plane still leaves SYNC at its seventh miss
+    core_reset();
+    t = next_edge + 4;
+    put_cells(ALL_PLANES, 16'h4400, 8, t);
+    put_cells(ALL_PLANES & ~10'h100, 16'h4408, 6, t + 120);
+    wait_until(t + 180 + 82 + 48 + 20);
+    csr_read(ADDR_STATUS, status);
+    if (status !== 32'h800a_aaaa) fail($sformatf("STATUS %08h after six misses of plane 8, expected 800aaaaa", status));
+    t = next_edge + 4;
+    put_cells(ALL_PLANES & ~10'h100, 16'h440e, 1, t);
+    wait_until(t + 10 + 82 + 48 + 20);
+    csr_read(ADDR_STATUS, status);
+    if (status !== 32'h8008_aaaa) fail($sformatf("STATUS %08h after seven misses of plane 8, expected 8008aaaa", status));
+    if (expect_run(0, 16'h4408, 7, 1'b0, "silent plane 8") != got_seq.size())
+      fail($sformatf("silent plane 8: %0d cells delivered, expected 7", got_seq.size()));
+    expect_counter("ERASED8", 32'd7, "silent plane 8");
+  endtask
+
+  task automatic release_view_test();
+    longint lead;
+    longint seen_least = 1000;
+    longint unseen_most = -1000;
+    logic seen;
+    late_sweep();
+    foreach (late_results[i]) begin
+      lead = late_results[i].release_edge - late_results[i].trailer;
+      seen = late_results[i].erased == 32'd7;
+      if (late_results[i].erased != 32'd7 && late_results[i].erased != 32'd8)
+        fail($sformatf("ERASED1 %0d after the late stripe, expected 7 or 8", late_results[i].erased));
+      if (seen && lead < seen_least) seen_least = lead;
+      if (!seen && lead > unseen_most) unseen_most = lead;
+      if (seen != (lead >= 7))
+        fail($sformatf("plane 1's trailer sampled %0d edges before rp advanced is %0s by the release", lead,
+                       seen ? "seen" : "not seen"));
+    end
+    $display("FIGURE release_view_least_seen %0d", seen_least);
+    $display("FIGURE release_view_most_unseen %0d", unseen_most);
+  endtask
+
+  // 3. pointer load after a core reset, planes locking two cycles apart and each a cell behind the last
+  // STATUS is read back to back from six stimulus phases, so that together the reads cover every edge.
+  task automatic load_time_test();
+    logic [15:0] b = 16'h3100;
+    longint t;
+    int status_plane0 [longint];
+    int status_valid [longint];
+    longint rel;
+    longint sync_first = 1000;
+    longint sync_last_not = -1000;
+    longint valid_first = 1000;
+    longint valid_last_not = -1000;
+    longint port_sync;
+    longint port_valid;
+    int index;
+    logic [7:0] status_only [$] = '{ADDR_STATUS};
+
+    directed_setup(CTRL_RESET, TIMEOUT_RESET);
+    for (int shift = 0; shift < 6; shift++) begin
+      core_reset();
+      sync_edge.delete();
+      valid_rise_edge = -1;
+      t = next_edge + 10 + shift;
+      for (int p = 0; p < PLANES; p++)
+        for (int i = 0; i < 30 + p; i++) put_stripe(p, b - 16'(p) + 16'(i), t + 2 * p + 10 * i);
+      read_back_to_back(status_only, t + 130);
+      foreach (read_edges[i]) begin
+        rel = read_edges[i] - t;
+        if (read_values[i][1:0] == 2'd2 && rel < sync_first) sync_first = rel;
+        if (read_values[i][1:0] != 2'd2 && rel > sync_last_not) sync_last_not = rel;
+        if (read_values[i][31] && rel < valid_first) valid_first = rel;
+        if (!read_values[i][31] && rel > valid_last_not) valid_last_not = rel;
+      end
+      wait_until(t + 500);
+      if (!sync_edge.exists(0) || valid_rise_edge < 0) fail("load time: plane 0 never in SYNC or pointers never valid");
+      else $display("load time, phase %0d: plane 0 in SYNC from edge %0d, pointers valid from edge %0d (%0d later)", shift,
+                    sync_edge[0] - t, valid_rise_edge - t, valid_rise_edge - sync_edge[0]);
+
+      // the first cell is the E that plane 2, the slowest in SYNC six edges before the load, had one edge before it
+      index = expect_run(0, b + 16'd6, 24, 1'b0, $sformatf("load time, phase %0d", shift));
+      if (index != got_seq.size())
+        fail($sformatf("load time, phase %0d: %0d cells delivered, expected 24", shift, got_seq.size()));
+    end
+
+    // a read taken at edge k shows the state left by edge k-1
+    if (sync_first != sync_last_not + 1 || valid_first != valid_last_not + 1) begin
+      fail($sformatf("load time: the reads do not fix the edges (plane 0 in SYNC from %0d to %0d, pointers %0d to %0d)",
+                     sync_last_not, sync_first - 1, valid_last_not, valid_first - 1));
+    end else begin
+      port_sync = sync_first - 1;
+      port_valid = valid_first - 1;
+      $display("FIGURE load_edges_after_sync %0d", port_valid - port_sync);
+      if (port_valid - port_sync > 16)
+        fail($sformatf("pointers valid %0d edges after the first plane reached SYNC, the limit is 16", port_valid - port_sync));
+      if (port_valid - port_sync != 11)
+        fail($sformatf("pointers valid from edge X+%0d, X being the edge at which the first plane reached SYNC, expected X+11",
+                       port_valid - port_sync));
+    end
+  endtask
+
+  // 4. LOST counts a lost cell at its release, also while the egress stalls
+  task automatic lost_at_release_test();
+    logic [15:0] b = 16'h6750;
+    logic [9:0] enabled = 10'h1b3;
+    logic [9:0] senders;
+    logic [7:0] turns [$] = '{ADDR_STATUS, ADDR_LOST, ADDR_CELLS};
+    longint t;
+    logic [31:0] cells_before;
+    logic [31:0] cells_after;
+    logic hunt_seen;
+    logic [31:0] lost_value;
+    int index;
+
+    directed_setup(32'h1b3, 32'd89);
+    senders = enabled & ~10'h080;
+    for (int stalled = 6; stalled <= 11; stalled++) begin
+      core_reset();
+      t = next_edge + 4;
+      ready_from = t + 130 + 10 * stalled;
+      ready_gaps = 1'b1;
+      put_cells(enabled, b, 8, t);
+      put_cells(senders, b + 16'd8, 40, t + 130);
+      read_back_to_back(turns, t + 130 + 700);
+      hunt_seen = 1'b0;
+      cells_before = 0;
+      foreach (read_edges[i]) begin
+        if (read_addrs[i] == ADDR_STATUS && read_values[i][31] && read_values[i][15:14] == 2'd0) hunt_seen = 1'b1;
+        if (read_addrs[i] == ADDR_CELLS) cells_before = read_values[i];
+        if (read_addrs[i] != ADDR_LOST) continue;
+        lost_value = read_values[i];
+        cells_after = i + 1 < read_edges.size() ? read_values[i+1] : lost_value;
+        if (lost_value < cells_before || lost_value > cells_after)
+          fail($sformatf("eg_ready low for %0d cells: LOST %0d at edge %0d, CELLS %0d before and %0d after, every cell lost",
+                         stalled, lost_value, read_edges[i] - t, cells_before, cells_after));
+        if (hunt_seen && lost_value < 7)
+          fail($sformatf("eg_ready low for %0d cells: LOST %0d at edge %0d after STATUS showed plane 7's seventh miss",
+                         stalled, lost_value, read_edges[i] - t));
+      end
+      if (!hunt_seen) fail($sformatf("eg_ready low for %0d cells: plane 7 never seen in HUNT", stalled));
+      ready_gaps = 1'b0;
+      index = expect_run(0, b + 16'd8, 40, 1'b1, $sformatf("eg_ready low for %0d cells", stalled));
+      if (index != got_seq.size()) fail($sformatf("%0d cells delivered, expected 40", got_seq.size()));
+      expect_counter("CELLS", 32'd40, "lost at release");
+      expect_counter("LOST", 32'd40, "lost at release");
+      expect_counter("ERASED7", 32'd40, "lost at release");
+      expect_counter("ERASED2", 32'd0, "lost at release");
+    end
+  endtask
+
+  // 5. AXI transfers held offered while rst_n falls and rises at every position within two clk cycles
+  longint write_takes [$];
+  longint read_takes [$];
+  logic log_takes = 1'b0;
+
+  always @(sample_event) begin
+    if (log_takes && next_edge[0] == 1'b0) begin
+      if (awvalid && wvalid && awready && wready) write_takes.push_back(next_edge);
+      if (arvalid && arready) read_takes.push_back(next_edge);
+    end
+  end
+
+  function automatic longint first_axi_edge(longint k);
+    return k[0] ? k + 1 : k;
+  endfunction
+
+  // edge 0 of a pin change: the first edge at or after from that samples rst_n at level
+  function automatic longint first_sample(longint from, logic level);
+    for (longint k = from; core_pin.exists(k); k++)
+      if (core_pin[k] == level) return k;
+    return -1;
+  endfunction
+
+  task automatic check_takes(longint takes [$], string kind, longint fall, longint rise, longint start,
+                             inout int last_seen [2]);
+    longint last_edge = first_axi_edge(fall + 2);
+    longint first_edge = first_axi_edge(rise + 2) + 4;
+    longint after = -1;
+    foreach (takes[i]) begin
+      if (takes[i] == last_edge) last_seen[last_edge - fall - 2]++;
+      if (takes[i] > last_edge && takes[i] < first_edge)
+        fail($sformatf("%s taken at edge %0d, rst_n sampled low from edge %0d and high from %0d (slave stops after %0d, starts at %0d)",
+                       kind, takes[i] - start, fall - start, rise - start, last_edge - start, first_edge - start));
+      if (takes[i] > last_edge && after < 0) after = takes[i];
+    end
+    if (after != first_edge)
+      fail($sformatf("%s held through a core reset first taken at edge %0d, rst_n sampled high from %0d, expected edge %0d",
+                     kind, after - start, rise - start, first_edge - start));
+  endtask
+
+  task automatic reset_axi_test();
+    int write_last [2] = '{0, 0};
+    int read_last [2] = '{0, 0};
+    longint start;
+    longint fall;
+    longint rise;
+    logic [15:0] b = 16'h2200;
+    longint t;
+    logic [31:0] status;
+
+    reset_both();
+    bready = 1'b1;
+    rready = 1'b1;
+    for (int offer = 0; offer < 3; offer++)
+      for (int position = 0; position < 16; position++) begin
+        wait_axi_drive();
+        start = next_edge;
+        awaddr = ADDR_STATUS;
+        wdata = 32'h0;
+        wstrb = 4'hf;
+        araddr = ADDR_CTRL;
+        awvalid = 1'b1;
+        wvalid = 1'b1;
+        arvalid = 1'b1;
+        write_takes.delete();
+        read_takes.delete();
+        log_takes = 1'b1;
+        wait_edges(6 + 2 * offer);
+        @(posedge axi_clk);
+        #(period_ns * (real'(position) + 0.5) / 8.0);
+        rst_n = 1'b0;
+        #(period_ns * 11.0);
+        rst_n = 1'b1;
+        wait_edges(20);
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
+        wait_edges(6);
+        log_takes = 1'b0;
+        fall = first_sample(start, 1'b0);
+        rise = first_sample(fall, 1'b1);
+        check_takes(write_takes, "write", fall, rise, start, write_last);
+        check_takes(read_takes, "read", fall, rise, start, read_last);
+      end
+    foreach (write_last[i])
+      if (write_last[i] == 0 || read_last[i] == 0)
+        fail($sformatf("no transfer seen at edge %0d of a core reset, which the interface gives as the last that can take one",
+                       i + 2));
+    $display("transfers taken at the last edge before a core reset: writes %0d and %0d, reads %0d and %0d (edge 2, edge 3)",
+             write_last[0], write_last[1], read_last[0], read_last[1]);
+
+    // the core logic is reset at edge 4: a beat held by a low eg_ready stays up to edge 3
+    directed_on = 1'b1;
+    monitor_on = 1'b1;
+    for (int position = 0; position < 4; position++) begin
+      core_reset();
+      ready_from = 1 << 40;
+      t = next_edge + 4;
+      put_cells(ALL_PLANES, b, 8, t);
+      put_cells(ALL_PLANES, b + 16'd8, 1, t + 120);
+      wait_until(t + 200);
+      if (eg_valid !== 1'b1) fail("no beat offered with eg_ready low");
+      @(posedge clk);
+      #(period_ns * (real'(position) + 0.5) / 2.0);
+      rst_n = 1'b0;
+      fall = edge_count + 1;
+      for (longint k = fall; k < fall + 6; k++) begin
+        while (edge_count < k) @(sample_event);
+        if (eg_valid !== (k < fall + 4))
+          fail($sformatf("eg_valid %b after edge %0d of a core reset, the logic is reset from edge 4", eg_valid, k - fall));
+      end
+      ready_from = 0;
+
+      // the links are read again from edge 4 after rst_n is sampled high
+      wait_edges(4);
+      rst_n = 1'b1;
+      rise = next_edge;
+      put_cells(ALL_PLANES, b, 8, rise + 3 + longint'(position % 2));
+      wait_until(rise + 120);
+      csr_read(ADDR_STATUS, status);
+      if (status !== (position % 2 == 0 ? 32'h0005_5555 : 32'h800a_aaaa))
+        fail($sformatf("STATUS %08h after eight stripes from edge %0d after rst_n rose, expected %08h", status,
+                       3 + position % 2, position % 2 == 0 ? 32'h0005_5555 : 32'h800a_aaaa));
+    end
+  endtask
+
   // watchdog
   longint watchdog_edges = 100000;
 
@@ -1147,6 +1835,20 @@ module frx_tb;
     if (test == "csr") begin
       register_tests();
       run_case("window", 1'b1);
+    end else if (test == "silent_sync") begin
+      silent_sync_test();
+    end else if (test == "far_sync") begin
+      far_sync_test();
+    end else if (test == "late_good") begin
+      late_good_test();
+    end else if (test == "load_time") begin
+      load_time_test();
+    end else if (test == "lost_at_release") begin
+      lost_at_release_test();
+    end else if (test == "reset_axi") begin
+      reset_axi_test();
+    end else if (test == "release_view") begin
+      release_view_test();
     end else begin
       run_case(test);
     end
