@@ -1650,7 +1650,7 @@ module frx_tb;
 
     directed_setup(32'h1b3, 32'd89);
     senders = enabled & ~10'h080;
-    for (int stalled = 6; stalled <= 11; stalled++) begin
+    for (int stalled = 6; stalled <= 21; stalled++) begin
       core_reset();
       t = next_edge + 4;
       ready_from = t + 130 + 10 * stalled;

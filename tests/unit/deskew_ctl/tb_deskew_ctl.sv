@@ -41,8 +41,9 @@ module tb_deskew_ctl;
 
   assign loc_ready = !loc_busy && !loc_stall;
 
+  // the dut's default of three Forney units
   function automatic bit lost_of(logic [9:0] mask);
-    return $countones(mask) > 4;
+    return $countones(mask) > 4 || $countones(mask[5:0]) > 3;
   endfunction
 
   always @(posedge clk) begin
@@ -389,6 +390,7 @@ module tb_deskew_ctl;
   int count_skipped = 0;
   int count_erasures [Planes];
   int lost_takes = 0;
+  int lost_releases = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -896,7 +898,12 @@ module tb_deskew_ctl;
       loc_result_valid <= 1'b1;
       wait_cycles(20);
     end
-    check("counters", count_losts == lost_takes, $sformatf("LOST %0d for %0d", count_losts, lost_takes));
+    // LOST counts at the release, with CELLS
+    lost_releases = 0;
+    foreach (released[k])
+      lost_releases += int'(released[k].lost);
+    check("counters", count_losts == lost_releases, $sformatf("LOST %0d for %0d", count_losts, lost_releases));
+    check("counters", lost_takes == lost_releases, $sformatf("locator lost %0d for %0d", lost_takes, lost_releases));
     for (int p = 0; p < Planes; p++) begin
       int want;
       want = 0;
