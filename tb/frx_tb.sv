@@ -1567,7 +1567,8 @@ module frx_tb;
         fail($sformatf("ERASED1 %0d after the late stripe, expected 7 or 8", late_results[i].erased));
       if (seen && lead < seen_least) seen_least = lead;
       if (!seen && lead > unseen_most) unseen_most = lead;
-      if (seen != (lead >= 7))
+      // ERASED1 shows the erasure mask, which sees a filing six or more edges before rp advances
+      if (seen != (lead >= 6))
         fail($sformatf("plane 1's trailer sampled %0d edges before rp advanced is %0s by the release", lead,
                        seen ? "seen" : "not seen"));
     end
