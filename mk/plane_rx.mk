@@ -11,7 +11,7 @@ PLANE_RX_SEEDS := 1 2 3
 # every fault breaks the input of the check of the same name, which must then fail
 PLANE_RX_FAULTS := crc_reference lock_acquire crc_intact crc_error jump spurious_sos header_seq_error \
   header_behind duplicate window_refusal pointer_refusal resync_refusal window_moved erased_outside late_open \
-  late_words withdraw_resync withdraw_pointers withdraw_lock deadline_miss regain good_and_miss double_event lock_loss wrap gaps back_to_back latency disabled \
+  late_words withdraw_resync withdraw_pointers withdraw_lock deadline_miss regain miss_passed good_and_miss double_event lock_loss wrap gaps back_to_back latency disabled \
   reset slot_reuse scoreboard
 
 .PHONY: unit-plane-rx unit-plane-rx-faults

@@ -105,7 +105,13 @@ module tb_plane_rx;
     return crc;
   endfunction
 
+  // a release_ptr move scheduled for a cycle not yet put
+  int rp_move_at = -1;
+  logic [15:0] rp_move_to;
+
   function automatic void put(input logic valid, input logic sos, input logic [31:0] data);
+    if (cursor == rp_move_at)
+      now_rp = rp_move_to;
     stim_valid[cursor] = valid;
     stim_sos[cursor] = sos;
     stim_data[cursor] = data;
@@ -175,13 +181,24 @@ module tb_plane_rx;
     now_span = 5'd31;
   endfunction
 
-  function automatic void miss_at(input int cycle);
+  // a deadline miss released for the given sequence, with release_ptr one past it from the miss on, as the
+  // deskew control drives it after a release
+  function automatic void miss_at(input int cycle, input logic [15:0] released);
     stim_miss[cycle] = 1'b1;
+    if (cycle < cursor) begin
+      for (int c = cycle; c < cursor; c++)
+        stim_rp[c] = released + 16'd1;
+      now_rp = released + 16'd1;
+    end else begin
+      rp_move_at = cycle;
+      rp_move_to = released + 16'd1;
+    end
   endfunction
 
-  function automatic void misses(input int count);
+  // misses for successive sequences from first, as a silent plane takes them
+  function automatic void misses(input int count, input logic [15:0] first);
     for (int k = 0; k < count; k++) begin
-      miss_at(cursor);
+      miss_at(cursor, first + 16'(k));
       idle(3);
     end
   endfunction
@@ -264,6 +281,7 @@ module tb_plane_rx;
     logic cut;
     logic intact;
     logic [15:0] offset;
+    logic [15:0] miss_offset;
     logic [31:0] data;
 
     want_file_valid = 1'b0;
@@ -329,6 +347,7 @@ module tb_plane_rx;
 
     intact = complete && crc_of(ref_beats) == ref_beats[9][15:0] && ref_beats[0][3:0] == Plane;
     offset = ref_seq - ref_expected;
+    miss_offset = ref_expected - stim_rp[c];
     case (ref_state)
       Hunt: begin
         if (intact) begin
@@ -373,7 +392,8 @@ module tb_plane_rx;
         end
         if (cut)
           events++;
-        if (stim_miss[c])
+        // a miss for a cell that E has passed is dropped
+        if (stim_miss[c] && miss_offset[15])
           events++;
         if (intact && offset == 16'd0) begin
           ref_bad = 0;
@@ -460,6 +480,9 @@ module tb_plane_rx;
   int regain_from;
   int regain_end;
   int good_miss_end;
+  int miss_passed_from;
+  int miss_passed_six;
+  int miss_passed_seven;
   int double_trailer;
   int loss_trailer6;
   int loss_trailer7;
@@ -751,21 +774,23 @@ module tb_plane_rx;
     build(seq, 6);
     emit(3, 0);
     idle(20);
-    if (fault != "late_words") begin
-      now_rp = seq + 16'd1;
-      miss_at(cursor);
-    end
+    if (fault != "late_words")
+      miss_at(cursor, seq);
     idle(20);
     emit_rest(7);
     late_words_end = trailer_at + FileLatency;
     seq = seq + 16'd1;
     idle(3);
 
-    // resync, invalid pointers or a loss of lock withdraw the grant, which stays withdrawn when they pass
+    // resync, invalid pointers or a loss of lock withdraw the grant, which stays withdrawn when they pass.
+    // For the loss of lock the plane is silent for six cells and takes their misses, and its next stripe
+    // jumps over them and is still in the window when the seventh miss arrives.
     for (int kind = 0; kind < 3; kind++) begin
       window_at(seq);
-      if (kind == 2)
-        misses(6);
+      if (kind == 2) begin
+        misses(6, seq);
+        seq = seq + 16'd7;
+      end
       withdraw_seq[kind] = seq;
       withdraw_from[kind] = cursor;
       build(seq, 7);
@@ -775,7 +800,7 @@ module tb_plane_rx;
         case (kind)
           0: now_resync = 1'b1;
           1: now_ptr_valid = 1'b0;
-          default: miss_at(cursor);
+          default: miss_at(cursor, seq - 16'd1);
         endcase
       end
       idle(4);
@@ -794,7 +819,7 @@ module tb_plane_rx;
     misses_from = cursor;
     for (int k = 0; k < 7; k++) begin
       if (!(fault == "deadline_miss" && k == 6))
-        miss_at(cursor);
+        miss_at(cursor, seq + 16'(k));
       idle(3);
       miss_marks[k] = cursor;
       idle(3);
@@ -813,14 +838,34 @@ module tb_plane_rx;
     regain_end = trailer_at + FileLatency;
     idle(3);
 
-    // a stripe in order and a deadline miss in one cycle clear the count
-    misses(1);
+    // a miss for a cell that E has passed is dropped, and one for a cell it has not passed counts
+    miss_passed_from = cursor;
+    miss_at(cursor, seq - 16'h8000);
+    idle(3);
+    miss_at(cursor, seq - 16'd21);
+    idle(3);
+    miss_at(cursor, seq - 16'd2);
+    idle(3);
+    miss_at(cursor, fault == "miss_passed" ? seq : seq - 16'd1);
+    idle(3);
+    misses(6, seq);
+    miss_passed_six = cursor;
+    miss_at(cursor, seq + 16'h7FFE);
+    idle(3);
+    miss_passed_seven = cursor;
+    idle(3);
+    send_run(8);
+    idle(3);
+
+    // a stripe in order and a deadline miss in one cycle clear the count. The miss is for the next cell, which
+    // E has not passed after the stripe either.
+    misses(1, seq);
     window_at(seq);
     send(seq);
-    miss_at(trailer_at + DecideLatency + (fault == "good_and_miss" ? 2 : 0));
+    miss_at(trailer_at + DecideLatency + (fault == "good_and_miss" ? 2 : 0), seq + 16'd1);
     seq = seq + 16'd1;
     idle(8);
-    misses(6);
+    misses(6, seq + 16'd1);
     good_miss_end = cursor + 2;
     idle(2);
     send(seq);
@@ -828,10 +873,10 @@ module tb_plane_rx;
     idle(3);
 
     // a bad stripe and a deadline miss in one cycle count two
-    misses(fault == "double_event" ? 4 : 5);
+    misses(fault == "double_event" ? 4 : 5, seq);
     window_at(seq);
     send_bad(seq);
-    miss_at(trailer_at + DecideLatency);
+    miss_at(trailer_at + DecideLatency, seq);
     double_trailer = trailer_at;
     seq = seq + 16'd1;
     idle(5);
@@ -861,7 +906,8 @@ module tb_plane_rx;
     if (fault != "slot_reuse")
       now_slot_used[seq[4:0]] = 1'b1;
     idle(5);
-    misses(7);
+    misses(7, seq + 16'd1);
+    window_at(seq);
     for (int k = 8; k > 0; k--)
       send(seq - 16'(k));
     idle(3);
@@ -871,7 +917,7 @@ module tb_plane_rx;
     reuse_end = trailer_at + FileLatency;
     seq = seq + 16'd2;
     idle(5);
-    misses(7);
+    misses(7, seq);
     now_slot_used = 32'd0;
 
     // relock near the wrap and jump across it
@@ -1026,6 +1072,8 @@ module tb_plane_rx;
     check("deadline_miss",
           log_state[miss_marks[5]] == Sync && log_state[miss_marks[6]] == Hunt && state_held(Sync, misses_from, miss_marks[5]));
     check("regain", log_state[regain_end] == Sync && writes(-1, regain_from, regain_end) == 0);
+    check("miss_passed",
+          state_held(Sync, miss_passed_from, miss_passed_six) && log_state[miss_passed_seven] == Hunt);
     check("good_and_miss", log_state[good_miss_end] == Sync);
     check("double_event",
           log_state[double_trailer + FileLatency - 1] == Sync && log_state[double_trailer + FileLatency] == Hunt);
