@@ -100,6 +100,8 @@ module tb_deskew_ctl;
     if (!in_window(seq))
       return;
     plane_file_slot[5*p +: 5] = seq[4:0];
+    if (!start_at.exists(int'(seq)))
+      start_at[int'(seq)] = cycle;
     if (as_valid) begin
       plane_file_valid[p] = 1'b1;
       if (!filed_valid[p].exists(int'(seq)))
@@ -173,6 +175,7 @@ module tb_deskew_ctl;
     bit resync;
     bit by_deadline;
     int at;
+    int started;
   } cell_t;
 
   cell_t released [$];
@@ -180,18 +183,26 @@ module tb_deskew_ctl;
   int read_index = 0;
   int beat_index = 0;
 
-  // cell starts as the specification defines them, tracked from the dut's own pointers
+  // cell starts as the specification defines them, tracked from the dut's own pointers. A filing starts its
+  // cell in the cycle that the dut samples it, which is the cycle recorded by file(). A reload can bring back
+  // sequences of the last pointers, so the starts go with the pointers.
   int start_at [int];
 
   always @(posedge clk) begin
     int lead;
+    bit head_start;
+    if (!ptr_valid)
+      start_at.delete();
     if (!rst && ptr_valid && !resync) begin
       lead = 0;
+      head_start = 0;
       for (int p = 0; p < Planes; p++) begin
         int d;
         d = sdiff(expect_seq[p], release_ptr);
         if (enable[p] && lock[p] == SYNC && d >= -32 && d <= 32 && d > lead)
           lead = d;
+        if (enable[p] && lock[p] == SYNC && (d >= 1 || d < -32))
+          head_start = 1;
       end
       for (int k = 0; k < lead && k <= int'(window_span); k++) begin
         int seq;
@@ -199,6 +210,8 @@ module tb_deskew_ctl;
         if (!start_at.exists(seq))
           start_at[seq] = cycle;
       end
+      if (head_start && !start_at.exists(int'(release_ptr)))
+        start_at[int'(release_ptr)] = cycle;
     end
   end
 
@@ -253,6 +266,7 @@ module tb_deskew_ctl;
     c.resync = resync;
     c.by_deadline = deadline_miss != '0;
     c.at = cycle;
+    c.started = start_at.exists(int'(seq)) ? start_at[int'(seq)] : -1;
     check("start_ready", loc_ready, "loc_start while the locator is busy");
     // a release with a miss comes no sooner than TIMEOUT after the start
     if (c.by_deadline)
@@ -735,9 +749,9 @@ module tb_deskew_ctl;
     wait_cycles(value + 100);
     check("deadline_early", released.size() >= 20, $sformatf("%0d cells released", released.size()));
     foreach (released[k]) begin
-      if (start_at.exists(int'(released[k].seq)) && released[k].seq != 16'h3000) begin
+      if (released[k].started >= 0 && released[k].seq != 16'h3000) begin
         int wait_time;
-        wait_time = released[k].at - 1 - start_at[int'(released[k].seq)];
+        wait_time = released[k].at - 1 - released[k].started;
         if (released[k].by_deadline)
           check("deadline_early", wait_time >= value, $sformatf("seq %h after %0d", released[k].seq, wait_time));
         check("deadline_late", wait_time <= value + Slack, $sformatf("seq %h after %0d", released[k].seq, wait_time));

@@ -3,6 +3,7 @@
 module tb_deskew_ctl_x;
 
   localparam int Planes = 10;
+  localparam int Slack = 48;
 
   `include "deskew_ctl_dut.svh"
 
@@ -58,6 +59,31 @@ module tb_deskew_ctl_x;
 
   logic [15:0] seq [Planes];
   logic [15:0] head;
+  bit released_ok;
+
+  // once the filed cells have gone, the silent plane lies more than 32 cells behind and still in SYNC, so each
+  // later head starts as it becomes the head and leaves by its deadline
+  localparam logic [15:0] LastFiled = 16'h013B;
+  int last_release = -1;
+  int late_heads = 0;
+  int bad_gaps = 0;
+
+  always @(posedge clk) begin
+    logic [15:0] past_filed;
+    past_filed = release_ptr - 16'd1 - LastFiled;
+    if (!in_reset_window && loc_start) begin
+      if (past_filed != 16'd0 && !past_filed[15]) begin
+        late_heads = late_heads + 1;
+        if (cycles - last_release < int'(timeout) || cycles - last_release > int'(timeout) + Slack + 8) begin
+          if (bad_gaps < 5)
+            $display("MISMATCH head %h released %0d cycles after the last release", release_ptr - 16'd1,
+                     cycles - last_release);
+          bad_gaps = bad_gaps + 1;
+        end
+      end
+      last_release = cycles;
+    end
+  end
 
   initial begin
     if (!$value$plusargs("fault=%s", fault))
@@ -106,9 +132,11 @@ module tb_deskew_ctl_x;
 
     $display("CHECK unknown_output %0d cycles, %0d with an unknown control output %s", cycles, unknown,
              unknown == 0 ? "PASS" : "FAIL");
-    $display("CHECK x_released     %0d cells released %s", 16'(head - 16'h0100),
-             ptr_valid === 1'b1 && 16'(head - 16'h0100) >= 16'd50 && 16'(head - 16'h0100) <= 16'd60 ? "PASS" : "FAIL");
-    if (unknown == 0 && ptr_valid === 1'b1 && 16'(head - 16'h0100) >= 16'd50 && 16'(head - 16'h0100) <= 16'd60)
+    released_ok = ptr_valid === 1'b1 && 16'(head - 16'h0100) == 16'(60 + late_heads) && late_heads > 0 && bad_gaps == 0
+                  && cycles - last_release <= int'(timeout) + Slack + 8;
+    $display("CHECK x_released     %0d cells released, %0d after the filed ones, %0d off their deadline %s",
+             16'(head - 16'h0100), late_heads, bad_gaps, released_ok ? "PASS" : "FAIL");
+    if (unknown == 0 && released_ok)
       $display("PASS");
     else
       $display("FAIL");
