@@ -9,7 +9,8 @@ and found correct, and its worked case is kept in the interface specification as
 the deskew protocol later added the write grant rules, and its counterexamples are listed in
 *Presteigne-FRX specification*, section Protocol model check.
 
-Bench runs are named by their ``+test`` argument. Model properties are those of ``make model``, in the
+Findings B1 to B6 came from tests at the block's ports after the layout of release 1.1, each with an input
+that the interface allows. Bench runs are named by their ``+test`` argument. Model properties are those of ``make model``, in the
 message model (frx_messages.m) unless the pipeline model (frx_pipeline.m) is named. The floorplan check is the
 flow's CI check of the placed database (``make check_floorplan``). A row marked "now" is covered by a run that
 exists now, and every bench run and both models pass on the current design. A row marked "to come" waits for
@@ -71,10 +72,11 @@ a run that does not exist yet, the first full pass through clock tree and routin
        before its first write. Each such head waited a full timeout, and at a long timeout the buffer
        overflowed.
      - serious
-     - Covered by the settled rule of R4. The supported skew is stated as 30 cells, because the oldest-slot
-       pointer trails the release pointer while a cell is read.
-     - ``+test=window`` (lag of 30 cells held, 31 refused), ``+test=timeout`` (lag of 28 to 30 cells held),
-       ``+test=lock`` (a plane regaining lock)
+     - Covered by the settled rule of R4. The supported skew is stated as 29 cells, because the oldest-slot
+       pointer trails the release pointer while a cell is read and the head trails the slowest stripe by the
+       release latency.
+     - ``+test=window`` (30 cells by sequence and 29 cell times held, 31 refused), ``+test=timeout`` (27.5
+       to 29.5 cell times held), ``+test=lock`` (a plane regaining lock)
      - now
    * - R6
      - ``advance`` also gated the egress register. With beat k held and beat k+1 in the skid, ``eg_ready``
@@ -372,3 +374,52 @@ run named in runs/signoff.rst.
        repair round on the final extraction when hold ends under the margin was not written.
      - ``13_eco.after.rpt``, sign-off slack
      - open: +5.8 ps after the stage on release 1.1, +5.8 ps (FF) at sign-off; the stage still has no check of hold after its own changes
+   * - B1
+     - A plane stays in SYNC and silent at the head while the other nine file the head erased and drop to
+       HUNT at the same trailer, or lie in SYNC more than 32 cells ahead. No plane that the start rule counted
+       had passed the head, so it never got a deadline, the silent plane took no miss and kept the block out
+       of resync, and no cell was released again.
+     - serious
+     - A filing starts its cell, and the head also starts in any cycle in which a plane in SYNC has passed it
+       or is not active. One case stays open (M9 in *Presteigne-FRX specification*, Protocol model check): a
+       plane that jumps over the head and loses lock at that trailer, with the only other plane in SYNC
+       silent at the head, leaves the head waiting until some plane reaches SYNC again.
+     - ``+test=silent_sync``, ``+test=far_sync``, the message model's deadline invariant
+     - now, M9 open
+   * - B2
+     - A plane's good stripe for the head reached the pins a few cycles before the head's deadline release,
+       which decided the miss from older flags. The good stripe cleared the bad count and the late miss set
+       it to 1, so six bad stripes later the plane lost lock.
+     - minor
+     - A plane drops a miss for a cell that its E has passed by the edge after the release.
+     - ``+test=late_good``, ``+test=release_view``
+     - now
+   * - B3
+     - Planes reaching SYNC one after another, each behind the probe, restarted the slowest-plane search, and
+       the pointers loaded 25 to 30 cycles after the first plane reached SYNC, against 16.
+     - minor
+     - A two-round search loads the lowest E as it sampled it, 11 edges after the first plane reached SYNC.
+     - ``+test=load_time``
+     - now
+   * - B4
+     - ``LOST`` counted a lost cell with the locator's take, which waits for the egress, so it trailed
+       ``CELLS`` and the deadline miss while ``eg_ready`` was low.
+     - minor
+     - ``LOST`` counts from the erasure mask at the release.
+     - ``+test=lost_at_release``
+     - now
+   * - B5
+     - The ECO stage's input hash left out two scripts that it sources and runs, so a change to either kept
+       the old ECO database in an existing build folder.
+     - minor
+     - Both scripts are in the stage's hash. No other stage reads a project script outside its list.
+     - reading of mk/flow.mk and every stage script
+     - now
+   * - B6
+     - The register slave took a transfer at the edge at which the core logic was reset, because the core
+       reset reached the slave one ``axi_clk`` edge late. The bench's AXI check had been eased to allow it.
+     - serious
+     - The core logic takes its reset two ``clk`` edges after the register domain sees it, and the bench
+       checks the requirement again at both ``axi_clk`` phases and every reset position.
+     - ``+test=reset_axi``, ``+test=resets``, ``+test=csr``
+     - now

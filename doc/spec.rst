@@ -255,6 +255,35 @@ model and the clock gate's latch model, the clock and every input free in every 
 with ten memories of 8,192 bits and 9,021 flops on both sides, ran out of its 30 minutes without a verdict in
 three attempts, so the proof stands at the wrapper. The locked testbench passes on the changed RTL.
 
+Five further changes were made after the freeze, each for a failing top-level bench run named here, which
+fails on the RTL before the change and passes after it (runs/bench.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - bench run
+     - failing case
+     - change
+   * - ``silent_sync``, ``far_sync``
+     - a plane in SYNC that is silent at the head while the other planes file it erased and lose lock, or
+       lie far ahead in SYNC, left the head without a deadline and stopped the block
+     - a filing starts its cell, and the head starts while a plane in SYNC has passed it or is not active
+   * - ``late_good``
+     - a good stripe that the release did not see was followed by a deadline miss that set the bad count
+       to 1
+     - a plane drops a miss for a cell that its E has passed
+   * - ``load_time``
+     - planes reaching SYNC one after another behind the probe restarted the search, and the pointers
+       loaded up to 28 cycles after the first plane reached SYNC
+     - a two-round search loads the lowest E as it sampled it, 11 edges after the first plane reached SYNC
+   * - ``lost_at_release``
+     - ``LOST`` counted a lost cell at its first read, behind ``CELLS`` while the egress stalled
+     - ``LOST`` counts from the erasure mask at the release
+   * - ``reset_axi``
+     - the register slave took a transfer at the edge at which the core logic was reset
+     - the core logic takes its reset two edges after the register domain sees it
+
 Floorplan
 ---------
 
@@ -796,13 +825,13 @@ cells (M7, M8) and a miss that counts whatever the plane's E. All twelve are cau
      - Plane 0 files the head erased with its last bad event and drops to HUNT at the same trailer. Plane 1
        stays in SYNC one cell behind the head, so no active plane has passed the head and it never starts.
      - A filing starts its cell.
-     - to come
+     - ``silent_sync``
    * - M8
      - messages
      - Plane 1 is at E = rp and plane 0 is in SYNC three cells ahead, beyond reach. The head has no
        deadline, and plane 1 holds the block out of resync.
      - The head starts in any cycle in which an enabled plane in SYNC has passed it or is not active.
-     - to come
+     - ``far_sync``
 
 The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
 taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),

@@ -588,7 +588,8 @@ def case_timeout():
     faults[6] = {s: "miss" for s in range(late_from, late_from + 40)}
     aligned_start(case, second, 200, cycle=resume, faults=faults)
     case.drain = 800
-    case.notes.append("# plane 7 lags 28 cells (cells %04x..), 29 from %04x, 30 from %04x" %
+    case.notes.append("# plane 7 lags 28 cells by sequence (cells %04x..), 29 from %04x, 30 from %04x, each half a "
+                      "cell time less by time" %
                       (first, first + 40, first + 70))
     case.notes.append("# TIMEOUT 200 written at edge %d; plane 3 silent for cells %04x..%04x and plane 6 for cells "
                       "%04x..%04x at full rate" % (resume - 100, dead_from, dead_from + 39, late_from, late_from + 39))
@@ -609,7 +610,8 @@ def case_window():
         pauses = {90: 10} if p == slow else {130: 10}
         case.stream(p, TRAFFIC_START + offsets[p], first, count, lock_gap=LOCK_GAP, pauses=pauses)
     case.drain = 800
-    case.notes.append("# sequence wraps through ffff; plane %d lags 30 cells (held), 31 cells from its cell %04x "
+    case.notes.append("# sequence wraps through ffff; plane %d lags 30 cells by sequence and 29 cell times (held), 31 "
+                      "cells from its cell %04x "
                       "(refused), 30 again from the others' cell %04x" % (slow, (first + 90) & 0xFFFF,
                                                                          (first + 130) & 0xFFFF))
     return case
