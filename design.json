@@ -32,9 +32,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=erasures", "+test=lost", "+test=lock", "+test=timeout",
                  "+test=window", "+test=backpressure", "+test=restart", "+test=resets", "+test=enable",
-                 "+test=relock", "+test=csr", "+test=silent_sync", "+test=far_sync",
-                 "+test=late_good", "+test=load_time", "+test=lost_at_release", "+test=reset_axi",
-                 "+test=release_view"]
+                 "+test=relock", "+test=csr"]
   },
   "spec": "doc/spec.rst",
   "model": "model/frx_model.py",

@@ -5,8 +5,7 @@ BENCH_TOP := frx_tb
 BENCH_FILES := tb/frx_tb.sv
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := tests/sim_models/ICGx1_ASAP7_75t_L.sv rtl/model/fakeregfile_128x64.sv
-BENCH_TESTS := workload erasures lost lock timeout window backpressure restart resets enable relock csr \
-  silent_sync far_sync late_good load_time lost_at_release reset_axi release_view
+BENCH_TESTS := workload erasures lost lock timeout window backpressure restart resets enable relock csr
 BENCH_PERIOD_NS := 0.889
 
 .PHONY: bench bench-build

@@ -1,16 +1,13 @@
 name,figure,value
-frx,bench_cell_interval_cycles,10
-frx,bench_drain_interval_cycles,8
-frx,cell_area_um2,8898.45
+frx,cell_area_um2,8722.78
 frx,core_area_um2,23339.8
 frx,die_area_um2,24014.1
 frx,excepted_endpoints,8
 frx,exceptions,3
-frx,hold_slack_ns,0.005837
+frx,hold_slack_ns,0.00862
 frx,max_delays_ns,0.445
 frx,period_ns,0.889
-frx,power_mw,76.6425
-frx,setup_slack_ns,0.027416
-frx,synth_cells,53525
-frx,timed_endpoints,47663
-frx,wire_length_um,402446
+frx,setup_slack_ns,0.025749
+frx,synth_cells,53464
+frx,timed_endpoints,47828
+frx,wire_length_um,396922

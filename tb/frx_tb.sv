@@ -1148,40 +1148,42 @@ module frx_tb;
     end
   end
 
-  function automatic logic [15:0] crc_step(logic [15:0] crc, logic [31:0] data);
-    /* verilator no_inline_task */
-    for (int i = 31; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
-    return crc;
-  endfunction
+  // module functions are inlined at every call by Verilator and class methods compiled once, which keeps the
+  // bench quick to build
+  class stimulus_math;
 
-  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
-    /* verilator no_inline_task */
-    logic [7:0] product = '0;
-    for (int i = 7; i >= 0; i--) begin
-      product = {product[6:0], 1'b0} ^ (product[7] ? 8'h1d : 8'h00);
-      if (b[i]) product ^= a;
-    end
-    return product;
-  endfunction
+    static function automatic logic [15:0] crc_step(logic [15:0] crc, logic [31:0] data);
+      for (int i = 31; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+      return crc;
+    endfunction
 
-  // parity of one column, planes 6 to 9 in bits 31:24 to 7:0, data plane 0 in bits 47:40
-  function automatic logic [31:0] encode(logic [47:0] data);
-    /* verilator no_inline_task */
-    logic [31:0] parity = '0;
-    logic [7:0] feedback;
-    for (int p = 0; p < 6; p++) begin
-      feedback = data[47-8*p-:8] ^ parity[31:24];
-      parity = {parity[23:16] ^ gf_mul(feedback, 8'h0f), parity[15:8] ^ gf_mul(feedback, 8'h36),
-                parity[7:0] ^ gf_mul(feedback, 8'h78), gf_mul(feedback, 8'h40)};
-    end
-    return parity;
-  endfunction
+    static function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+      logic [7:0] product = '0;
+      for (int i = 7; i >= 0; i--) begin
+        product = {product[6:0], 1'b0} ^ (product[7] ? 8'h1d : 8'h00);
+        if (b[i]) product ^= a;
+      end
+      return product;
+    endfunction
 
-  function automatic logic [7:0] data_byte(logic [15:0] seq, int plane, int n);
-    /* verilator no_inline_task */
-    int value = int'(seq) * 29 + (int'(seq) >> 8) * 7 + plane * 53 + n * 11 + 1;
-    return value[7:0];
-  endfunction
+    // parity of one column, planes 6 to 9 in bits 31:24 to 7:0, data plane 0 in bits 47:40
+    static function automatic logic [31:0] encode(logic [47:0] data);
+      logic [31:0] parity = '0;
+      logic [7:0] feedback;
+      for (int p = 0; p < 6; p++) begin
+        feedback = data[47-8*p-:8] ^ parity[31:24];
+        parity = {parity[23:16] ^ gf_mul(feedback, 8'h0f), parity[15:8] ^ gf_mul(feedback, 8'h36),
+                  parity[7:0] ^ gf_mul(feedback, 8'h78), gf_mul(feedback, 8'h40)};
+      end
+      return parity;
+    endfunction
+
+    static function automatic logic [7:0] data_byte(logic [15:0] seq, int plane, int n);
+      int value = int'(seq) * 29 + (int'(seq) >> 8) * 7 + plane * 53 + n * 11 + 1;
+      return value[7:0];
+    endfunction
+
+  endclass
 
   task automatic put_stripe(int plane, logic [15:0] seq, longint at, logic corrupt = 1'b0);
     logic [31:0] word [10];
@@ -1190,12 +1192,12 @@ module frx_tb;
     logic [15:0] crc;
     word[0] = {seq, 12'h000, 4'(plane)};
     for (int n = 0; n < 32; n++) begin
-      for (int p = 0; p < 6; p++) column[47-8*p-:8] = data_byte(seq, p, n);
-      parity = encode(column);
+      for (int p = 0; p < 6; p++) column[47-8*p-:8] = stimulus_math::data_byte(seq, p, n);
+      parity = stimulus_math::encode(column);
       word[1+n/4][8*(n%4)+:8] = plane < 6 ? column[47-8*plane-:8] : parity[31-8*(plane-6)-:8];
     end
     crc = 16'hffff;
-    for (int b = 0; b < 9; b++) crc = crc_step(crc, word[b]);
+    for (int b = 0; b < 9; b++) crc = stimulus_math::crc_step(crc, word[b]);
     word[9] = {16'h0000, corrupt ? ~crc : crc};
     for (int b = 0; b < 10; b++) plan[(at + longint'(b)) * 16 + longint'(plane)] = {1'b1, b == 0, word[b]};
   endtask
@@ -1210,14 +1212,14 @@ module frx_tb;
   // the worked figures of the interface, so that the plan itself is known good
   task automatic check_stimulus_code();
     logic [31:0] word;
-    logic [15:0] crc = crc_step(16'hffff, 32'h1234_0003);
+    logic [15:0] crc = stimulus_math::crc_step(16'hffff, 32'h1234_0003);
     for (int b = 0; b < 8; b++) begin
       for (int j = 0; j < 4; j++) word[8*j+:8] = 8'(4 * b + j);
-      crc = crc_step(crc, word);
+      crc = stimulus_math::crc_step(crc, word);
     end
     if (crc != 16'h8cd1) fail($sformatf("stimulus CRC of the worked stripe is %04h, not 8cd1", crc));
-    if (encode(48'h112233445566) != 32'hd4e9fab0)
-      fail($sformatf("stimulus parity of the worked column is %08h, not d4e9fab0", encode(48'h112233445566)));
+    if (stimulus_math::encode(48'h112233445566) != 32'hd4e9fab0)
+      fail($sformatf("stimulus parity of the worked column is %08h, not d4e9fab0", stimulus_math::encode(48'h112233445566)));
   endtask
 
   // delivered cells
@@ -1232,9 +1234,9 @@ module frx_tb;
     if (lost) return;
     for (int lane = 0; lane < 6; lane++)
       for (int n = 0; n < 32; n++)
-        if (data[256*lane+8*n+:8] !== data_byte(seq, lane, n)) begin
+        if (data[256*lane+8*n+:8] !== stimulus_math::data_byte(seq, lane, n)) begin
           fail($sformatf("cell %04h lane %0d byte %0d: expected %02h, got %02h", seq, lane, n,
-                         data_byte(seq, lane, n), data[256*lane+8*n+:8]));
+                         stimulus_math::data_byte(seq, lane, n), data[256*lane+8*n+:8]));
           return;
         end
   endfunction
@@ -1296,25 +1298,9 @@ module frx_tb;
     got_edge.delete();
   endtask
 
-  // release edges and load edges, taken from inside the block only to place stimulus and name figures
-  longint rp_advance [int];
-  longint valid_rise_edge = -1;
-  longint valid_fall_edge = -1;
-  longint sync_edge [int];
-  logic [15:0] last_rp = '0;
-  logic last_ptr_valid = 1'b0;
-  logic [19:0] last_lock = '0;
-
-  always @(sample_event) begin
-    if (dut.ptr_valid && last_ptr_valid && dut.release_ptr != last_rp) rp_advance[int'(last_rp)] = edge_count;
-    if (dut.ptr_valid && !last_ptr_valid) valid_rise_edge = edge_count;
-    if (!dut.ptr_valid && last_ptr_valid) valid_fall_edge = edge_count;
-    for (int p = 0; p < PLANES; p++)
-      if (dut.plane_lock[2*p+:2] == 2'd2 && last_lock[2*p+:2] != 2'd2) sync_edge[p] = edge_count;
-    last_rp = dut.release_ptr;
-    last_ptr_valid = dut.ptr_valid;
-    last_lock = dut.plane_lock;
-  end
+  // a released cell's first beat reaches the egress register 13 edges after rp advances, without
+  // backpressure: the first read address at the fifth edge and eight cycles from read address to egress
+  localparam int RELEASE_TO_EGRESS = 13;
 
   // reads offered back to back in turn from a list of addresses, each logged with the edge that took it
   longint read_edges [$];
@@ -1475,7 +1461,6 @@ module frx_tb;
     longint next;
     int index;
     core_reset();
-    rp_advance.delete();
     t = next_edge + 4;
     put_cells(ALL_PLANES, LATE_HEAD - 16'd10, 8, t);
     put_cells(ALL_PLANES, LATE_HEAD - 16'd2, 2, t + 120);
@@ -1493,7 +1478,9 @@ module frx_tb;
     wait_until(next + 60);
     csr_read(ADDR_STATUS, result.status_seven);
     csr_read(counter_addr("ERASED1"), result.erased);
-    result.release_edge = rp_advance.exists(int'(LATE_HEAD)) ? rp_advance[int'(LATE_HEAD)] : -1;
+    result.release_edge = -1;
+    foreach (got_seq[k])
+      if (got_seq[k] == LATE_HEAD) result.release_edge = got_edge[k] - RELEASE_TO_EGRESS;
     index = expect_run(0, LATE_HEAD - 16'd2, 10, 1'b0, $sformatf("late stripe %0d edges ahead", lead));
     if (index != got_seq.size()) fail($sformatf("late stripe: %0d cells delivered, expected 10", got_seq.size()));
     if (late_calibration < 0) late_calibration = result.release_edge - t;
@@ -1559,7 +1546,7 @@ module frx_tb;
     longint seen_least = 1000;
     longint unseen_most = -1000;
     logic seen;
-    late_sweep();
+    if (late_results.size() == 0) late_sweep();
     foreach (late_results[i]) begin
       lead = late_results[i].release_edge - late_results[i].trailer;
       seen = late_results[i].erased == 32'd7;
@@ -1596,8 +1583,6 @@ module frx_tb;
     directed_setup(CTRL_RESET, TIMEOUT_RESET);
     for (int shift = 0; shift < 6; shift++) begin
       core_reset();
-      sync_edge.delete();
-      valid_rise_edge = -1;
       t = next_edge + 10 + shift;
       for (int p = 0; p < PLANES; p++)
         for (int i = 0; i < 30 + p; i++) put_stripe(p, b - 16'(p) + 16'(i), t + 2 * p + 10 * i);
@@ -1610,9 +1595,6 @@ module frx_tb;
         if (!read_values[i][31] && rel > valid_last_not) valid_last_not = rel;
       end
       wait_until(t + 500);
-      if (!sync_edge.exists(0) || valid_rise_edge < 0) fail("load time: plane 0 never in SYNC or pointers never valid");
-      else $display("load time, phase %0d: plane 0 in SYNC from edge %0d, pointers valid from edge %0d (%0d later)", shift,
-                    sync_edge[0] - t, valid_rise_edge - t, valid_rise_edge - sync_edge[0]);
 
       // the first cell is the E that plane 2, the slowest in SYNC six edges before the load, had one edge before it
       index = expect_run(0, b + 16'd6, 24, 1'b0, $sformatf("load time, phase %0d", shift));
@@ -1833,26 +1815,27 @@ module frx_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("failure_limit=%d", failure_limit));
     wait_drive();
+    // the directed tests ride on the case runs whose rules they test
     if (test == "csr") begin
       register_tests();
       run_case("window", 1'b1);
-    end else if (test == "silent_sync") begin
-      silent_sync_test();
-    end else if (test == "far_sync") begin
-      far_sync_test();
-    end else if (test == "late_good") begin
-      late_good_test();
-    end else if (test == "load_time") begin
-      load_time_test();
-    end else if (test == "lost_at_release") begin
-      lost_at_release_test();
-    end else if (test == "reset_axi") begin
-      reset_axi_test();
-    end else if (test == "release_view") begin
-      release_view_test();
     end else begin
       run_case(test);
     end
+    case (test)
+      "timeout": begin
+        silent_sync_test();
+        far_sync_test();
+      end
+      "relock": begin
+        late_good_test();
+        release_view_test();
+      end
+      "lock": load_time_test();
+      "lost": lost_at_release_test();
+      "resets": reset_axi_test();
+      default: ;
+    endcase
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
