@@ -264,7 +264,7 @@ run named in runs/signoff.rst.
        of 0 against the mean clock arrival) and flop outputs on scan hops and on the plane receivers' own
        registers. No change was made.
      - ``11_stitch.hold_buffers.rpt``
-     - open: release 1.1 has 6,174 hold buffers (9.9% of 62,190 cells: 5,981 at the stitch, 193 at global route). ``make hold_report`` classes the stitch's 5,981 by their worst path: 2,273 end on the plane receivers' D pins, which are clocked 10.7 to 30.2 ps after the core mean at SS while the plane inputs' minimum delay of 0 counts from the mean, 1,791 on logic paths, 1,172 on memory pins and 726 on scan hops. Since release 1.1 the stitch's hold repair uses the LVT HB delay cells, which gave 2,925 buffers at the stitch (commit 63fbcd4, built to the stitch only). The plane-input clock arrival, the cause of the largest class, is not changed (runs/flow.rst, Hold buffers by cause)
+     - closed: the stitch's hold repair uses the LVT HB delay cells (commit 63fbcd4). The build of 5f70df7 has 2,899 hold buffers (2,820 at the stitch, 79 at global route), 4.9% of 58,726 standard cells, against 6,174 on release 1.1. Of the stitch's 2,820, 2,168 end on logic paths and 343 on the plane receivers' D pins. The plane-input clock arrival is not changed (runs/flow.rst)
    * - P7
      - An incremental route of 172 repaired nets made the router take up the whole block, so the ECO stage
        could only swap Vt.

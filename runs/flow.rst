@@ -1,6 +1,57 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
+Build of 5f70df7
+----------------
+
+Commit 5f70df7 carries the RTL changes after the freeze that *Presteigne-FRX specification*, RTL freeze,
+lists (deadline starts, dropped misses, the pointer load, ``LOST`` at the release and the later core reset),
+and the stitch's hold repair with the HB delay cells (63fbcd4), which release 1.1 did not have. It was built
+in an emptied build folder, every stage on 8 threads, on the Intel Xeon of 15 cores at 2.0 GHz, while other
+simulations shared the machine. Views and stage digests from this build were committed as 7d81614.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - stage
+     - cells
+     - setup WNS
+     - hold WNS
+     - note
+   * - 9_repair (placement)
+     - 54,004
+     - +66.9 ps
+     - n/a
+     - 71 min placement (seven routability rounds, final weighted congestion 0.975), 2 min repair
+   * - 11_stitch (chains, repair)
+     -
+     - +9.6 ps
+     - +15.0 ps
+     - 2,820 hold buffers, the LVT HB delay cells among them (5,981 on release 1.1); 13 min for the tree, 12
+       min for the stitch
+   * - 12_route, global route
+     -
+     - +14.1 ps
+     - +15.0 ps
+     - after the repair at global route (-0.6 and +5.8 ps before it; 2 cells resized, 79 hold buffers), zero
+       overflow
+   * - 12_route, detailed route
+     -
+     - see sign-off
+     - see sign-off
+     - clean, 396,920 um of wire; 89 min for the stage, 24.3 GB
+   * - 13_eco
+     -
+     - +29.1 ps
+     - +8.3 ps
+     - on the extraction (+26.9 and +8.1 ps before): 2 drivers to SLVT for slew, no hold repair, the axi_clk
+       pad trimmed; 14 nets routed, one checker round; 12 min, 8.5 GB
+
+The ECO stage's own slew guard of 288 ps holds on every pin after its changes (``13_eco.after.rpt``). The
+memory clock pins stand 53.4 to 59.8 ps ahead of the core flops' mean at SS on the final database, inside the
+50 to 70 ps of R10, without any ECO trim of the memory taps.
+
 Release 1.1 build
 -----------------
 

@@ -421,7 +421,8 @@ module frx_tb;
     logic [15:0] gap;
     reset_last = core_in_reset(edge_count);
 
-    if (edge_count >= 2 && reset_last) begin
+    // the core logic takes its first reset at edge 4, so the egress is undefined before it
+    if (edge_count >= 4 && reset_last) begin
       if (eg_valid !== 1'b0) fail($sformatf("eg_valid %b after a core reset edge", eg_valid));
       if (beat != 0) $display("note: cell %04h cut by a core reset after %0d beats", cell_seq, beat);
       beat = 0;
@@ -433,7 +434,7 @@ module frx_tb;
       cells_reset_count++;
       polled.delete();
       prior_offer = 1'b0;
-    end else if (edge_count >= 2 && monitor_on) begin
+    end else if (edge_count >= 4 && monitor_on) begin
       if ($isunknown(eg_valid)) fail("eg_valid unknown");
       if (prior_offer) begin
         if (!eg_valid) fail("eg_valid fell before its beat transferred");
