@@ -12,70 +12,57 @@ doc/integration.rst.
 
 ## Status
 
-Release 1.1 is commit 1ddb78f. It gates each memory's clocks by access, which takes the power on the workload
-from 117.67 mW to 76.64 mW at 889 ps (TT), under the 85 mW target. A clean checkout of b551d4d was built to GDS
-in an empty build folder at the frozen outline, every stage on 8 threads, and `make signoff
-SIGNOFF_ARGS=--record` on it at 1ddb78f, with the locked limits beside the checkout, ends **SIGNOFF PASS**: 29
-checks pass, among them lock, slack, clocks, electrical, routing, IR drop, DRC on the run's 54 windows, LVS,
-equivalence, gate simulation, bench, coverage, mutants, power, rebuilt views and goals. The stage digests equal
-runs/stage_digests.txt at all 15 stages. The design is **not signed off** in full, because the project's own
-clock tree check fails: the memory clock pins of planes 7 and 5 stand 48.0 and 49.7 ps ahead of the core mean
-at SS, against the 50 to 70 ps of R10 (signoff/pending). The scan flush failed in that run for want of a
-simulation model of the memory gates' ICGx5, and passed on the same database once the model was added (commit e136240). The
-other own checks pass. `signoff run signoff/frx.toml --release` on the same database, alone, also ends SIGNOFF
-PASS, with 30 checks passing, lock and record among them (runs/release.rst).
+The RTL was changed after the freeze for five failing bench runs (doc/spec.rst, RTL freeze): a head left
+without a deadline by a silent plane in SYNC (`silent_sync`, `far_sync`), a deadline miss counted after a good
+stripe the release had not seen (`late_good`), a pointer load up to 28 cycles after the first plane reached
+SYNC (`load_time`), `LOST` counted at the first read (`lost_at_release`), and a register transfer taken at the
+edge at which the core logic was reset (`reset_axi`, with the bench's AXI check restored to the requirement).
+The interface now gives the latencies of the links, the release, the misses, the counters, the resync and the
+load, and the supported skew as 29 cells. The ECO stage's hash now covers the two scripts it runs.
 
-Release 1.0.1 (commit b502a10) remains the last release with every check passing, at 117.67 mW. Release 1.0
-(commit 8ead088) was signed off on one build only, and its views cannot be rebuilt.
+Commit 5f70df7 (this RTL) was built to GDS in an emptied build folder, every stage on 8 threads, and its views
+and stage digests were committed as 7d81614. `make signoff SIGNOFF_ARGS=--record` on that build at 19ee556
+ended **SIGNOFF FAIL**: 28 checks passed and only gatesim failed, because the bench judged the egress at edges
+2 and 3 of power-up, before the core logic first takes its reset at edge 4 (random initial states). The bench
+was corrected at the commit after 19ee556, and `signoff run --only gatesim,bench` on the same database was
+started; its result is not recorded here. So the build is **not signed off** yet. The own checks all pass on it,
+R10 among them (memory clock leads 53.4 to 59.8 ps), and the stage digests equal the record at 15 stages.
 
-Builds repeat. Every stage gives the same output from the same input at 8 threads, on an AMD EPYC and on an
-Intel Xeon alike (runs/flow.rst, Repeatability), and a second build of b551d4d in another folder equals the
-release build at 1_synth to 9_repair.
+Release 1.1 (commit 1ddb78f) is the last release: its own clock tree check failed on R10. Release 1.0.1
+(commit b502a10) remains the last release with every check passing.
 
-The RTL is frozen at commit ae432a2 (doc/spec.rst, RTL freeze), with `FORNEY_UNITS` at 3, and changed after
-the freeze only by the memory clock gates (commit 36bb2f8), whose reason is the power report. The outline
-derived from the frozen netlist (183.384 x 130.950 um, 46.0% at 1.4:1) is fixed in the floorplan stage. All
-figures below come from the release 1.1 build and the `make signoff SIGNOFF_ARGS=--record` run of 1ddb78f on it
-(runs/flow.rst, runs/signoff.rst, runs/signoff.csv, runs/power.rst). Later commits on main (the stitch's hold
-repair with delay cells, the gating report, records) are not in that build.
-
-| target | required | measured | run |
+| target | required | measured on the build of 5f70df7 | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +27.4 ps, worst over func and shift at SS, TT and FF | runs/signoff.rst |
-| hold | met at every corner | hold slack +5.8 ps (FF) | runs/signoff.rst |
-| power | at most 85 mW on the workload at 889 ps (TT) | 76.64 mW, of which 25.00 mW is the 2.5 mW a memory assumed; memory clock pins 19.52 mW (60.52 mW in 1.0.1) | runs/power.rst |
-| cell interval at full link rate | at most 10 cycles | 10.0 (`FIGURE cell_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
-| drain interval of a backlog | at most 8 cycles | 8.0 (`FIGURE drain_interval_cycles`) | runs/signoff.rst, runs/bench.rst |
-| latency, read address to egress register | at most 10 cycles | 8 cycles (by construction, doc/spec.rst) | |
-| cells | about 50,000 placed | 54,129 placed, 62,190 routed with the clock trees and 6,174 hold buffers (53,525 synthesized) | runs/flow.rst |
-| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist, 46.107% with the memory gates; die 183.384 x 130.950 um; goals pass on die_area_um2 | runs/flow.rst, runs/signoff.rst |
-| SLVT share | at most 35% | 3.98% (2,477 of 62,190) of standard cells (`make layout_checks`) | runs/signoff.rst |
-| port skew | within 5% of the period of the mean, SS | worst 29.6 ps against 44.45 ps, every mode and corner | runs/signoff.rst |
-| core clock tree skew | at most 60 ps at SS (aim) | 51.3 ps on the final database (`make clock_report`) | runs/signoff.rst |
-| memory clock lead (R10) | 50 to 70 ps at SS | **48.0** to 63.8 ps on the final database, planes 5 and 7 under 50 ps | runs/signoff.rst |
-| axi_clk against the core mean (R9) | within 8 ps at SS and FF | -1.3 ps at SS, +0.5 ps at FF on the final database | runs/signoff.rst |
-| scan | full scan, at most 24 chains | 16 chains, 9,021 flops, all 16 flushed by `make scan_shift` on the final database | runs/signoff.rst |
-| reserved M7 tracks | every third track free | 0 block shapes on or within 32 nm of the 956 reserved tracks in the GDS | runs/signoff.rst |
-| global route overflow | zero | 0 on every layer | runs/flow.rst |
-| static IR drop | at most 3%, the block's own 1% | 0.56% on VSS, 0.65% on VDD (`make ir_budget`) | runs/signoff.rst |
-| hold buffers | about half of 5,998 | 6,174 on release 1.1; 2,925 at the stitch with delay cells since, not yet built further | runs/flow.rst |
-| reset | no control output unknown after reset | none in a four-state Icarus run of the RTL (`make reset_x`, in CI) | |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +25.7 ps | `make signoff` at 19ee556 |
+| hold | met at every corner | hold slack +8.6 ps | same |
+| power | at most 85 mW on the workload at 889 ps (TT) | 75.45 mW | same |
+| cell interval at full link rate | at most 10 cycles | 10.0 | same |
+| drain interval of a backlog | at most 8 cycles | 8.0 | same |
+| pointer load | within 16 cycles of the first plane reaching SYNC | 11 edges (`FIGURE load_edges_after_sync`) | same |
+| cells | about 50,000 placed | 54,004 placed, 58,726 standard cells routed (53,464 synthesized) | runs/flow.rst |
+| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist, 46.084% now | `make layout_checks` |
+| SLVT share | at most 35% | 4.01% | `make layout_checks` |
+| core clock tree skew | at most 60 ps at SS (aim) | 39.4 ps | `make clock_report` |
+| memory clock lead (R10) | 50 to 70 ps at SS | 53.4 to 59.8 ps | `make layout_checks` |
+| axi_clk against the core mean (R9) | within 8 ps at SS and FF | +3.1 ps at SS, +3.9 ps at FF | same |
+| scan | full scan, at most 24 chains | 16 chains, 9,054 flops, all flushed | `make scan_shift` |
+| global route overflow | zero | 0 on every layer | `make layout_checks` |
+| static IR drop | at most 3%, the block's own 1% | 0.70% on VDD, 0.53% on VSS | `make ir_budget` |
+| hold buffers | about half of 5,998 | 2,899 (2,820 at the stitch, 79 at global route) | runs/flow.rst |
 
 ## Open items
 
 | item | state |
 |---|---|
-| memory clock lead (R10, P15) | planes 7 and 5 at 48.0 and 49.7 ps at SS on release 1.1, against 50 to 70 ps. The ECO stage's trim had no LVT stage left on those two branches; a trim that also removes or resizes a delay stage was not written (signoff/pending) |
-| hold buffers (P6) | 6,174 on release 1.1 (9.9% of cells). `make hold_report` classes the stitch's 5,981 by their worst path: 2,273 on the plane receivers' D pins (clocked 10.7 to 30.2 ps after the core mean at SS, while the plane inputs' minimum delay of 0 counts from the mean), 1,791 on logic paths, 1,172 on memory pins, 726 on scan hops. The stitch's hold repair now uses the HB delay cells (commit 63fbcd4), 2,925 at the stitch; that change is built to the stitch only, and the plane-input clock arrival is not changed (runs/flow.rst) |
-| register clock gating (P16) | 55.4% of flops behind a gate on release 1.1 (`make gating_report`). Folding sync resets into the data gated 348 more, but raised the core skew and the hold buffers at the stitch and was not released; the largest ungated groups have no shared enable in the frozen RTL (runs/power.rst) |
-| ECO hold margin (P17) | the stage repairs hold once, on its first extraction, with no check after its own changes. On release 1.1 it began at +7.3 ps, repaired nothing and ended at +5.8 ps; on 1.0.1 it ended at +1.5 ps. A second round when hold ends under the margin was not written |
-| DRC coverage (P11) | each whole run judges 54 of the 266 windows. On the 1.1 GDS seeds 9, 77, 57, 89, 93 and 46 of the recorded list passed and, with the run's own draw, cover 213 windows; 53 stay unchecked. Seeds 9 and 77 drew windows other than recorded, so `make drc_windows` stops and the list must be probed again (`make drc_seeds`, over two hours); the other 9 seeds were not run (runs/signoff.rst) |
-| repeatability (P12) | every stage repeats from equal inputs at 8 threads, on an AMD EPYC and an Intel Xeon. runs/stage_digests.txt is the release 1.1 build's; CI compares 1_synth to 9_repair wherever a stage's inputs equal the recorded ones (`make stage_digests_ci`, 9 of 9 equal at 1ddb78f) and names the others as not compared. Tool versions, the thread count and make's recipes are not in the stage hashes |
-| memory gate proof | the gated memory wrapper is proved equal to the frozen one (`make memory-gate-equiv`); the whole-block miter got no verdict in three 30-minute attempts |
-| mutants | the sign-off lists three survivors in the deskew control: 21 is proved equivalent at the block's ports (`make mutant-equiv`), while 28 (the wait before a drain) and 95 (the phase of the overdue scan) show at the ports only in what the specification leaves open, and stay listed with that behaviour (runs/bench.rst) |
-| protocol models | both pass; to fit five minutes the message model leaves out planes far from the head (runs/model.rst) |
-| CI time | a dry run of commit b551d4d from a clean clone with an empty HOME passed its 8 steps in 26.6 minutes on an Intel Xeon at 2.0 GHz beside a release build, against the 20-minute aim; the recorded CI run took 16.4 minutes. The flow lane (synthesis, placement, early sign-off) sets it |
-| four-state reset run | covers the RTL only; Icarus takes the else branch of an `if` on X, so the netlist's reset is not shown by it |
+| sign-off of the build of 5f70df7 | gatesim failed in the record run (bench timing at power-up, corrected); the rerun of gatesim and bench on the same database is not recorded; `signoff run --release` was not run |
+| M9, a head without a deadline | a plane that jumps over the head and loses lock at that trailer, with the only other plane in SYNC silent at the head, leaves the head waiting until some plane reaches SYNC again (doc/spec.rst, Protocol model check; design review B1). No RTL change was made for it |
+| a plane in SYNC far behind the head | the head then starts in every cycle, so during a pause of all links the planes at the head take misses (found by the deskew unit bench) |
+| model departure | the reference model brackets the latency of the first release during a resync, which the interface does not give |
+| register clock gating (P16) | 55.4% of flops behind a gate on release 1.1; not revisited |
+| ECO hold margin (P17) | the stage still has no hold check after its own changes; on this build it ended at +8.3 ps |
+| DRC coverage (P11) | each whole run judges 54 of the 266 windows; the seed list was not probed again |
+| memory gate proof | proved at the wrapper; the whole-block miter got no verdict in three attempts |
+| CI time | placement of this RTL took 71 minutes beside other runs (seven routability rounds), so the CI flow lane is far over the 20-minute aim |
 | duplicated make macros | the fault targets of mk/power.mk, mk/gating.mk and mk/hold_report.mk each define the same expect macros |
 
 ## Tools
@@ -90,7 +77,7 @@ and Python 3.11 with pytest for the reference model.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which CI runs: the steps of scripts/ci_steps.txt in two lanes side by side, ending with a count of passed and failed steps |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs, the directed tests riding on the case runs whose rules they test |
 | `make cases`, `make cases-check` | regenerates the bench cases from the reference model, or checks that they are current |
 | `make test-model` | tests of the reference model |
 | `make model` | the two Murphi models under rumur (outside CI, each under five minutes) |
