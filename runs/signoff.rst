@@ -1,6 +1,34 @@
 Whole sign-off run
 ==================
 
+Build of 5f70df7, commits 19ee556 and 5733360
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the build of 5f70df7 at commit 19ee556 (views and digests of
+7d81614), with the locked limits beside the checkout, failed on gate simulation alone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   FAIL  gatesim      0 of 24 items passed
+           fail synth/test=workload: fails from seed3, ones: BENCH FAIL edge 2: eg_valid 1 after a core reset edge
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL frx (not signed off): 28 passed; failed: gatesim
+   PASS repeat: 15 stages, 1_synth to final, equal to runs/stage_digests.txt
+   PASS drop_VDD  0.704 % (at most 1.0)
+   PASS drop_VSS  0.532 % (at most 1.0)
+
+The core logic now takes its first reset at edge 4 of power-up, and the bench still judged the egress from
+edge 2, where a gate netlist started from ones drives ``eg_valid`` high. The bench judges it from edge 4 since
+commit 5733360, and ``signoff run --only gatesim,bench`` on the same database then passed both (gatesim 24 of
+24, bench 16 of 16). The own checks all passed in the record run: clock tree (core skew 39.4 ps at SS, memory
+leads 53.4 to 59.8 ps, axi_clk +3.1 and +3.9 ps), layout checks, scan flush of 16 chains, four-state reset,
+top check and stage digests. Power is 75.45 mW, setup slack +25.7 ps and hold slack +8.6 ps. No whole run has
+yet passed on this build.
+
 Release 1.1 build, commit 1ddb78f
 ---------------------------------
 
