@@ -26,8 +26,14 @@ edge 2, where a gate netlist started from ones drives ``eg_valid`` high. The ben
 commit 5733360, and ``signoff run --only gatesim,bench`` on the same database then passed both (gatesim 24 of
 24, bench 16 of 16). The own checks all passed in the record run: clock tree (core skew 39.4 ps at SS, memory
 leads 53.4 to 59.8 ps, axi_clk +3.1 and +3.9 ps), layout checks, scan flush of 16 chains, four-state reset,
-top check and stage digests. Power is 75.45 mW, setup slack +25.7 ps and hold slack +8.6 ps. No whole run has
-yet passed on this build.
+top check and stage digests. Power is 75.45 mW, setup slack +25.7 ps and hold slack +8.6 ps. A whole
+``signoff run signoff/frx.toml`` on the same database at commit df981c5 then ended:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Release 1.1 build, commit 1ddb78f
 ---------------------------------

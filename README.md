@@ -25,8 +25,9 @@ and stage digests were committed as 7d81614. `make signoff SIGNOFF_ARGS=--record
 ended **SIGNOFF FAIL**: 28 checks passed and only gatesim failed, because the bench judged the egress at edges
 2 and 3 of power-up, before the core logic first takes its reset at edge 4 (random initial states). The bench
 was corrected at commit 5733360, and `signoff run --only gatesim,bench` on the same database then
-passed both (gatesim 24 of 24, bench 16 of 16). The 29 checks have therefore passed, but not in one whole run,
-so the build is **not signed off** yet. The own checks all pass on it,
+passed both (gatesim 24 of 24, bench 16 of 16). A whole `signoff run signoff/frx.toml` on the same database at commit df981c5, with the locked limits beside
+the checkout, then ended **SIGNOFF PASS** with 30 checks passing, lock and record among them, so the build of
+5f70df7 is signed off. The own checks passed in the record run at 19ee556 and were not run again. The own checks all pass on it,
 R10 among them (memory clock leads 53.4 to 59.8 ps), and the stage digests equal the record at 15 stages.
 
 Release 1.1 (commit 1ddb78f) is the last release: its own clock tree check failed on R10. Release 1.0.1
@@ -55,7 +56,7 @@ Release 1.1 (commit 1ddb78f) is the last release: its own clock tree check faile
 
 | item | state |
 |---|---|
-| sign-off of the build of 5f70df7 | gatesim failed in the record run (bench timing at power-up, corrected) and passed in a rerun of gatesim and bench alone; no whole run has passed yet, and `signoff run --release` was not run |
+| release | the signed-off build of 5f70df7 was not tagged as a release, and `signoff run --release` was not run on it |
 | M9, a head without a deadline | a plane that jumps over the head and loses lock at that trailer, with the only other plane in SYNC silent at the head, leaves the head waiting until some plane reaches SYNC again (doc/spec.rst, Protocol model check; design review B1). No RTL change was made for it |
 | a plane in SYNC far behind the head | the head then starts in every cycle, so during a pause of all links the planes at the head take misses (found by the deskew unit bench) |
 | model departure | the reference model brackets the latency of the first release during a resync, which the interface does not give |
