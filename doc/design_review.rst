@@ -391,7 +391,7 @@ run named in runs/signoff.rst.
        which decided the miss from older flags. The good stripe cleared the bad count and the late miss set
        it to 1, so six bad stripes later the plane lost lock.
      - minor
-     - A plane drops a miss for a cell that its E has passed by the edge after the release.
+     - A plane drops a miss for a cell that its E, as it stands after the release edge, has passed.
      - ``+test=late_good``, ``+test=release_view``
      - now
    * - B3

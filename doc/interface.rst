@@ -617,7 +617,7 @@ Concurrent requests
      - the read returns the old value
    * - a trailer for the head sampled at the pins less than six ``clk`` edges before its release
      - the release does not see the flag, so the plane is erased in that cell, and it takes no deadline miss
-       when its E has passed the cell by the edge after the release
+       when its E, as it stands after the release edge, has passed the cell
    * - memory write and read of one row in one cycle
      - the read returns the old contents, which are unused because the writing plane's grant was withdrawn
        when the cell was released, so the plane files nothing valid for it
