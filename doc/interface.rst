@@ -383,10 +383,14 @@ Deadlines
 
 A cell starts when the first active plane's E passes it, or when a plane files it. If that happens while the
 cell lies beyond the write window, the cell starts when it enters the window, and cells that a plane's E has
-already passed when the pointers load or when the plane becomes active start then. The head also starts in
-any cycle in which some enabled plane in SYNC has passed it (at any distance) or is not active, so that no
+already passed when the pointers load or when the plane becomes active start then. A plane that leaves SYNC
+or is disabled still counts as active in the cycle after that edge, with the E that it has after the edge, so
+the cells that its last lock action passed start as well. The head also starts in any cycle in which some
+enabled plane in SYNC has passed it (at any distance) or is not active, or in which it lies behind the
+furthest E with which some plane has left SYNC or been disabled since the pointers loaded. Every cell that a
+plane's E passes while the plane is enabled and in SYNC therefore starts by the time it is the head, and no
 head is left without a deadline while a plane that is not settled for it keeps the block out of resync. A
-plane that files a cell and loses lock at the same trailer therefore still starts it. Its deadline expires
+plane that files a cell and loses lock at the same trailer still starts it. Its deadline expires
 ``TIMEOUT`` core cycles after the start. The block may act on a deadline up to 48 cycles late and never early.
 A timeout of 0 makes a cell due as soon as it starts. Each slot keeps its own deadline, so the timeouts of
 successive cells overlap and a dead link costs latency and not throughput. A cell whose deadline expired

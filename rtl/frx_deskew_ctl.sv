@@ -79,12 +79,21 @@ module frx_deskew_ctl #(
   logic [Planes-1:0] sync_a;
   logic [Planes-1:0] active_a;
   logic [Planes-1:0] passed_a;
+  logic [Planes-1:0] left_a;
   logic [5:0] lead_a [Planes];
   logic [6:0] order_a [Planes];
   logic [15:0] expected [Planes];
 
   for (genvar p = 0; p < Planes; p++) begin : g_plane
     logic in_sync;
+    logic was_sync;
+    logic counted;
+    logic [15:0] left_e;
+    logic left_valid;
+    logic [15:0] left_offset;
+    logic left_further;
+    logic left_take;
+    logic left_ahead;
     logic [15:0] offset;
     logic near;
     logic [6:0] order;
@@ -94,11 +103,17 @@ module frx_deskew_ctl #(
     always_ff @(posedge clk) begin
       if (rst) begin
         in_sync <= 1'b0;
+        was_sync <= 1'b0;
       end else begin
         in_sync <= enable[p] && plane_lock[2*p+1:2*p] == SYNC;
+        was_sync <= in_sync;
       end
       expected[p] <= plane_expected[16*p+15:16*p];
     end
+
+    // the lock action that takes a plane out of SYNC, and a disable, arrive with the E that the plane has
+    // after that edge, so a plane that was enabled and in SYNC one cycle earlier still counts for the starts
+    assign counted = in_sync || was_sync;
 
     // carry select on the upper byte, so the range tests below start early enough for one cycle
     logic [8:0] offset_low;
@@ -120,14 +135,40 @@ module frx_deskew_ctl #(
         sync_a[p] <= 1'b0;
         active_a[p] <= 1'b0;
         passed_a[p] <= 1'b0;
+        left_a[p] <= 1'b0;
         lead_a[p] <= 6'd0;
         order_a[p] <= 7'd0;
       end else begin
         sync_a[p] <= in_sync;
         active_a[p] <= in_sync && near;
         passed_a[p] <= !offset[15] && expected[p] != rp;
-        lead_a[p] <= (in_sync && near && !offset[15]) ? offset[5:0] : 6'd0;
+        lead_a[p] <= (counted && near && !offset[15]) ? offset[5:0] : 6'd0;
         order_a[p] <= order;
+        left_a[p] <= left_valid && left_ahead;
+      end
+    end
+
+    // the furthest E with which the plane has left SYNC or been disabled since the pointers loaded. The head
+    // starts while it lies behind that E, so that each cell the plane passed in SYNC beyond the cells that
+    // started then starts at the latest when it becomes the head
+    assign left_offset = left_e - rp;
+    assign left_ahead = !left_offset[15] && left_offset != 16'd0;
+    assign left_further = 16'(expected[p] - left_e) < 16'h8000;
+    assign left_take = was_sync && !in_sync && (!left_valid || left_further);
+
+    always_ff @(posedge clk) begin
+      if (rst || !ptr_valid) begin
+        left_valid <= 1'b0;
+      end else if (left_take) begin
+        left_valid <= 1'b1;
+      end else if (!left_ahead) begin
+        left_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (left_take) begin
+        left_e <= expected[p];
       end
     end
   end
@@ -524,8 +565,8 @@ module frx_deskew_ctl #(
                              : rotate[stage];
   end
 
-  // a filing starts its cell, and the head also starts once a plane in SYNC has passed it or is not active.
-  // A plane that files and loses lock at the same trailer is out of SYNC before the offset stage sees its E.
+  // a filing starts its cell, and the head also starts once a plane in SYNC has passed it or is not active,
+  // or lies behind the E with which a plane left SYNC or was disabled.
   logic [Slots-1:0] filed_b;
   logic head_start_b;
   logic [4:0] head_slot_b;
@@ -537,7 +578,7 @@ module frx_deskew_ctl #(
     end else begin
       filed_b <= slot_flag_a & ~released_a;
       head_start_b <= frame_ok_a && !resync
-                      && (|head_valid_a || |head_erased_a || |(sync_a & (~active_a | passed_a)));
+                      && (|head_valid_a || |head_erased_a || |(sync_a & (~active_a | passed_a)) || |left_a);
     end
     head_slot_b <= frame_rp_a;
   end
