@@ -1441,6 +1441,249 @@ module frx_tb;
              got_seq.size() > 0 ? got_edge[0] - start : -1, reload);
   endtask
 
+  // a cell that left with the given lost flag, its first beat from earliest to latest edges after from
+  function automatic int expect_left(logic [15:0] seq, logic lost, longint from, longint earliest, longint latest,
+                                     string what);
+    int index = find_cell(seq);
+    if (index < 0) begin
+      fail($sformatf("%s: cell %04h never left", what, seq));
+      return -1;
+    end
+    if (got_lost[index] != lost)
+      fail($sformatf("%s: cell %04h left with lost %0b, expected %0b", what, seq, got_lost[index], lost));
+    if (got_edge[index] - from < earliest || got_edge[index] - from > latest)
+      fail($sformatf("%s: cell %04h left %0d edges after edge %0d, expected %0d to %0d", what, seq,
+                     got_edge[index] - from, from, earliest, latest));
+    return index;
+  endfunction
+
+  // every counter in the order of counter_names, with one failure that lists each difference
+  task automatic expect_counters(logic [31:0] want [$], string what);
+    logic [31:0] data;
+    string wrong = "";
+    foreach (counter_names[i]) begin
+      csr_read(counter_addr(counter_names[i]), data);
+      if (data !== want[i]) wrong = {wrong, $sformatf(" %s %0d (expected %0d)", counter_names[i], data, want[i])};
+    end
+    if (wrong != "") fail({what, ": counters", wrong});
+  endtask
+
+  // 7. six planes jump over the head at their seventh bad event, and plane 7 is silent in SYNC
+  task automatic jump_over_head_test();
+    logic [15:0] b = 16'h81c4;
+    logic [15:0] c;
+    logic [15:0] h;
+    logic [9:0] seven = 10'h0bf;
+    logic [9:0] data_planes = 10'h03f;
+    longint t;
+    longint trailer;
+    int index;
+    int head;
+    int next;
+    logic [31:0] status;
+    logic [31:0] counts [$];
+
+    directed_setup(CTRL_RESET, 32'd78);
+    t = next_edge + 4;
+    put_cells(ALL_PLANES, b, 8, t);
+    put_cells(ALL_PLANES, b + 16'd8, 2, t + 120);
+
+    // planes 6, 8 and 9 fall silent and take seven deadline misses
+    put_cells(seven, b + 16'd10, 9, t + 140);
+
+    // six bad stripes of planes 0 to 5, settled by the filings once 6, 8 and 9 have left SYNC
+    c = b + 16'd19;
+    h = c + 16'd6;
+    put_cells(seven, c, 6, t + 230, data_planes);
+
+    // Planes 0 to 5 skip h and plane 7 sends nothing more. The deadline releases of the silent cells still
+    // hold the head well behind h at the jump, so h must start from the planes' pass and not as the head.
+    put_cells(data_planes, h + 16'd1, 1, t + 300);
+    trailer = t + 309;
+    wait_until(trailer - 20);
+    csr_read(ADDR_STATUS, status);
+    if ((status & ~32'h000f_3000) !== 32'h8000_8aaa)
+      fail($sformatf("jump over head: STATUS %08h before the jump, expected planes 0 to 5 and 7 in SYNC", status));
+    wait_until(trailer + 40);
+    csr_expect(ADDR_STATUS, 32'h8000_8000, "jump over head: STATUS after the jump and the seventh miss of 6, 8 and 9");
+
+    // h starts as the planes' E passes it at the lock action, three edges after the trailer
+    wait_until(trailer + 3 + 78 + 48 + RELEASE_TO_EGRESS + 60);
+    index = expect_run(0, b + 16'd8, 11, 1'b0, "jump over head");
+    index = expect_run(index, c, 6, 1'b1, "jump over head");
+    head = expect_left(h, 1'b1, trailer, 3 + 78 + RELEASE_TO_EGRESS, 4 + 78 + 48 + RELEASE_TO_EGRESS,
+                       "jump over head");
+    next = expect_left(h + 16'd1, 1'b0, trailer, 3 + 78 + RELEASE_TO_EGRESS + 8,
+                       4 + 78 + 48 + RELEASE_TO_EGRESS + 8, "jump over head");
+    if (head >= 0 && next >= 0 && got_edge[next] - got_edge[head] != 8)
+      fail($sformatf("jump over head: cell %04h left %0d edges after cell %04h, whose deadline had expired, expected 8",
+                     h + 16'd1, got_edge[next] - got_edge[head], h));
+    if (got_seq.size() != index + 2 || (head >= 0 && head != index) || (next >= 0 && next != index + 1))
+      fail($sformatf("jump over head: %0d cells delivered, expected %0d ending with %04h and %04h", got_seq.size(),
+                     index + 2, h, h + 16'd1));
+    csr_expect(ADDR_STATUS, 32'h8000_8000, "jump over head: STATUS at the end");
+    counts = '{32'd19, 32'd7, 32'd0, 32'd0, 32'd7, 32'd7, 32'd7, 32'd7, 32'd7, 32'd7, 32'd17, 32'd2, 32'd17, 32'd17};
+    expect_counters(counts, "jump over head");
+    $display("jump_over_head: %0d cells delivered, %04h left %0d edges after the jump's trailer and %04h %0d edges later",
+             got_seq.size(), h, head < 0 ? -1 : got_edge[head] - trailer, h + 16'd1,
+             head < 0 || next < 0 ? -1 : got_edge[next] - got_edge[head]);
+  endtask
+
+  // 8. six planes jump over the head as a CTRL write disables them, and parity plane 9 is silent in SYNC
+  // The write is taken at edges T+3 to T+6, T being the edge that samples the six trailers. At T+3 the core
+  // still has the planes enabled at their lock action and sees them disabled from T+4. An earlier write
+  // reaches the planes at or before the lock action, where the interface leaves open whether the jump is
+  // taken, so it is not tried.
+  task automatic disable_at_pass_test();
+    logic [15:0] b;
+    logic [15:0] h;
+    logic [9:0] senders = 10'h23f;
+    logic [9:0] data_planes = 10'h03f;
+    logic [1:0] resp;
+    longint offered;
+    longint taken;
+    longint lag;
+    longint t;
+    longint trailer;
+    int index;
+    int head;
+    int next;
+    int rebuilt;
+    string what;
+    string leaves = "";
+    logic [31:0] counts [$];
+
+    directed_setup(CTRL_RESET, 32'd90);
+
+    // edges from the offer of a write to the edge that takes it on an idle slave
+    wait_axi_drive();
+    offered = next_edge;
+    axi_write(ADDR_TIMEOUT, 32'd90, 4'hf, resp, taken);
+    lag = taken - offered;
+    if (lag % 2 != 0) fail($sformatf("disable at pass: a write taken %0d edges after its offer", lag));
+
+    // with two cells ahead of h the head is h at the jump, and with six cells held by a low eg_ready it is not
+    for (int ahead = 2; ahead <= 6; ahead += 4)
+      for (int position = 3; position <= 6; position++) begin
+        what = $sformatf("disable at pass, %0d cells ahead, write at T+%0d", ahead, position);
+        core_reset();
+        csr_write(ADDR_CTRL, CTRL_RESET);
+        b = 16'h3e7a + 16'(64 * position + 100 * ahead);
+        h = b + 16'd8 + 16'(ahead);
+        t = next_edge + 4;
+        trailer = t + 120 + 10 * ahead + 19;
+        if ((trailer + position) % 2 != 0) begin
+          t++;
+          trailer++;
+        end
+        if (ahead > 2) ready_from = trailer + 20;
+        put_cells(senders, b, 8, t);
+        put_cells(senders, b + 16'd8, ahead, t + 120);
+        put_cells(data_planes, h + 16'd1, 1, trailer - 9);
+        wait_until(trailer - 40);
+        csr_expect(ADDR_STATUS, 32'h8008_0aaa, {what, ": STATUS before the jump"});
+
+        wait_until(trailer + position - lag);
+        axi_write(ADDR_CTRL, 32'h0000_03c0, 4'hf, resp, taken);
+        if (taken != trailer + position) fail($sformatf("%s: CTRL write taken at T+%0d", what, taken - trailer));
+
+        wait_until(trailer + 3 + 90 + 48 + RELEASE_TO_EGRESS + 60);
+        ready_from = 0;
+        // cells released once the core sees the write have planes 0 to 5 disabled and leave lost
+        rebuilt = 0;
+        while (rebuilt < ahead && rebuilt < got_seq.size() && !got_lost[rebuilt]) rebuilt++;
+        if (ahead == 2 && rebuilt != 2)
+          fail($sformatf("%s: %0d cells rebuilt ahead of h, expected 2 filed well before the jump", what, rebuilt));
+        if (ahead > 2 && rebuilt == ahead)
+          fail($sformatf("%s: all %0d cells ahead of h released before the write, so h was the head at the jump",
+                         what, ahead));
+        index = expect_run(0, b + 16'd8, rebuilt, 1'b0, what);
+        index = expect_run(index, b + 16'd8 + 16'(rebuilt), ahead - rebuilt, 1'b1, what);
+        head = expect_left(h, 1'b1, trailer, 3 + 90 + RELEASE_TO_EGRESS, 4 + 90 + 48 + RELEASE_TO_EGRESS, what);
+        next = expect_left(h + 16'd1, 1'b1, trailer, 3 + 90 + RELEASE_TO_EGRESS + 8,
+                           4 + 90 + 48 + RELEASE_TO_EGRESS + 8, what);
+        if (head >= 0 && next >= 0 && got_edge[next] - got_edge[head] != 8)
+          fail($sformatf("%s: cell %04h left %0d edges after cell %04h, expected 8", what, h + 16'd1,
+                         got_edge[next] - got_edge[head], h));
+        if (got_seq.size() != index + 2 || (head >= 0 && head != index) || (next >= 0 && next != index + 1))
+          fail($sformatf("%s: %0d cells delivered, expected %0d ending with %04h and %04h", what, got_seq.size(),
+                         index + 2, h, h + 16'd1));
+        csr_expect(ADDR_STATUS, 32'h8008_0000, {what, ": STATUS at the end"});
+        counts = '{32'(ahead + 2), 32'(ahead - rebuilt + 2), 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+                   32'(ahead + 2), 32'(ahead + 2), 32'(ahead + 2), 32'd2};
+        expect_counters(counts, what);
+        leaves = {leaves, $sformatf(" %0d", head < 0 ? -1 : got_edge[head] - trailer)};
+      end
+    $display("disable_at_pass: writes at T+3 to T+6 with 2 and then 6 cells ahead, h left%s edges after T", leaves);
+  endtask
+
+  // 9. plane 2, two cells ahead of the head, jumps at its seventh bad event to an E 34 cells past the head, beyond
+  // reach and the write window, and plane 8, the other plane in SYNC, is silent at the head
+  task automatic far_jump_test();
+    logic [15:0] b = 16'hffe9;
+    logic [15:0] h;
+    logic [15:0] r;
+    logic [9:0] pair = 10'h104;
+    logic [9:0] jumper = 10'h004;
+    longint t;
+    longint trailer;
+    longint relock;
+    int index;
+    int left [7];
+    string intervals = "";
+    logic [31:0] counts [$];
+
+    directed_setup(CTRL_RESET, 32'd80);
+    t = next_edge + 4;
+    put_cells(pair, b, 8, t);
+    put_cells(pair, b + 16'd8, 4, t + 120, jumper);
+
+    // plane 8 falls silent at h, plane 2 files h and h+1 erased and then jumps by 31 cells
+    h = b + 16'd12;
+    put_cells(jumper, h, 2, t + 160, jumper);
+    put_stripe(2, h + 16'd33, t + 180);
+    trailer = t + 189;
+    wait_until(trailer + 4);
+    csr_expect(ADDR_STATUS, 32'h8002_0000, "far jump: STATUS after the jump");
+
+    // h and h+1 start as plane 2 passes them, each later cell as it becomes the head
+    wait_until(trailer + 7 * (80 + 49) + 200);
+    index = expect_run(0, b + 16'd8, 4, 1'b1, "far jump");
+    left[0] = expect_left(h, 1'b1, trailer - 20, 3 + 80 + RELEASE_TO_EGRESS, 4 + 80 + 48 + RELEASE_TO_EGRESS,
+                          "far jump");
+    left[1] = expect_left(h + 16'd1, 1'b1, trailer - 10, 3 + 80 + RELEASE_TO_EGRESS,
+                          4 + 80 + 48 + RELEASE_TO_EGRESS + 8, "far jump");
+    for (int k = 2; k < 7; k++) left[k] = -1;
+    for (int k = 2; k < 7 && left[k-1] >= 0; k++) begin
+      left[k] = expect_left(h + 16'(k), 1'b1, got_edge[left[k-1]], 80, 80 + 49, "far jump");
+    end
+    index = expect_run(index, h, 7, 1'b1, "far jump");
+    if (index != got_seq.size()) fail($sformatf("far jump: %0d cells delivered, expected %0d", got_seq.size(), index));
+    csr_expect(ADDR_STATUS, 32'h0000_0000, "far jump: STATUS after the seventh miss of plane 8");
+    counts = '{32'd11, 32'd11, 32'd0, 32'd0, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd7, 32'd11};
+    expect_counters(counts, "far jump");
+
+    // every plane locks again 200 cells on and the resync reloads from them
+    r = h + 16'd200;
+    relock = next_edge + 4;
+    put_cells(ALL_PLANES, r, 8, relock);
+    put_cells(ALL_PLANES, r + 16'd8, 6, relock + 120);
+    wait_until(relock + 180 + 150);
+    index = expect_run(index, r + 16'd8, 6, 1'b0, "far jump after the reload");
+    if (index != got_seq.size())
+      fail($sformatf("far jump: %0d cells delivered after the reload, expected %0d", got_seq.size(), index));
+    csr_expect(ADDR_STATUS, 32'h800a_aaaa, "far jump: STATUS after the reload");
+    counts[0] = 32'd17;
+    counts[2] = 32'd201;
+    counts[3] = 32'd1;
+    expect_counters(counts, "far jump after the reload");
+    for (int k = 1; k < 7; k++)
+      intervals = {intervals, $sformatf(" %0d", left[k] < 0 || left[k-1] < 0 ? -1
+                                                 : got_edge[left[k]] - got_edge[left[k-1]])};
+    $display("far_jump: %0d cells delivered, %04h to %04h left at intervals of%s edges", got_seq.size(), h, h + 16'd6,
+             intervals);
+  endtask
+
   // 2 and 6. a late stripe of plane 1 for the head 92d3, around the edge of its deadline release
   localparam logic [15:0] LATE_HEAD = 16'h92d3;
 
@@ -1827,7 +2070,10 @@ module frx_tb;
       "timeout": begin
         silent_sync_test();
         far_sync_test();
+        jump_over_head_test();
+        far_jump_test();
       end
+      "enable": disable_at_pass_test();
       "relock": begin
         late_good_test();
         release_view_test();
