@@ -375,17 +375,19 @@ run named in runs/signoff.rst.
      - ``13_eco.after.rpt``, sign-off slack
      - open: +5.8 ps after the stage on release 1.1, +5.8 ps (FF) at sign-off; the stage still has no check of hold after its own changes
    * - B1
-     - A plane stays in SYNC and silent at the head while the other nine file the head erased and drop to
-       HUNT at the same trailer, or lie in SYNC more than 32 cells ahead. No plane that the start rule counted
-       had passed the head, so it never got a deadline, the silent plane took no miss and kept the block out
-       of resync, and no cell was released again.
+     - A plane stays in SYNC and silent at the head while the other planes file the head erased and drop to
+       HUNT at the same trailer, lie in SYNC more than 32 cells ahead, jump over the head at their seventh
+       bad event, or jump over it as they are disabled. No plane that the start rule counted had passed the
+       head, so it never got a deadline, the silent plane took no miss and kept the block out of resync,
+       and no cell was released again.
      - serious
-     - A filing starts its cell, and the head also starts in any cycle in which a plane in SYNC has passed it
-       or is not active. One case stays open (M9 in *Presteigne-FRX specification*, Protocol model check): a
-       plane that jumps over the head and loses lock at that trailer, with the only other plane in SYNC
-       silent at the head, leaves the head waiting until some plane reaches SYNC again.
-     - ``+test=silent_sync``, ``+test=far_sync``, the message model's deadline invariant
-     - now, M9 open
+     - A filing starts its cell. A plane that leaves SYNC or is disabled counts for the starts in the cycle
+       after that edge, with its new E. The head also starts in any cycle in which a plane in SYNC has passed
+       it or is not active, or in which it lies behind the furthest E with which a plane left SYNC or was
+       disabled since the pointers loaded.
+     - ``+test=silent_sync``, ``+test=far_sync``, ``+test=jump_over_head``, ``+test=disable_at_pass``,
+       ``+test=far_jump``, the message model's deadline invariant
+     - now
    * - B2
      - A plane's good stripe for the head reached the pins a few cycles before the head's deadline release,
        which decided the miss from older flags. The good stripe cleared the bad count and the late miss set

@@ -255,7 +255,7 @@ model and the clock gate's latch model, the clock and every input free in every 
 with ten memories of 8,192 bits and 9,021 flops on both sides, ran out of its 30 minutes without a verdict in
 three attempts, so the proof stands at the wrapper. The locked testbench passes on the changed RTL.
 
-Five further changes were made after the freeze, each for a failing top-level bench run named here, which
+Six further changes were made after the freeze, each for a failing top-level bench run named here, which
 fails on the RTL before the change and passes after it (runs/bench.rst):
 
 .. list-table::
@@ -283,6 +283,12 @@ fails on the RTL before the change and passes after it (runs/bench.rst):
    * - ``reset_axi``
      - the register slave took a transfer at the edge at which the core logic was reset
      - the core logic takes its reset two edges after the register domain sees it
+   * - ``jump_over_head``, ``disable_at_pass``, ``far_jump``
+     - planes that jumped over the head at their seventh bad event, or as a write of ``CTRL`` disabled
+       them, or jumped past the reach at their seventh bad event, left the cells they passed without a
+       deadline while a silent plane in SYNC kept the block out of resync
+     - a plane counts for the starts in the cycle after it leaves SYNC or is disabled, and the head starts
+       while it lies behind the furthest E with which a plane left SYNC or was disabled
 
 Floorplan
 ---------
