@@ -341,6 +341,9 @@ class Receiver:
         self.resync_at = None
         self.start = {}
         self.expiry = {}
+        self.sync_before = [False] * PLANES
+        self.counted = [False] * PLANES
+        self.left = [None] * PLANES
         self.locator_cell = None
         self.locator_free_at = 0
         self.reading = None
@@ -462,6 +465,7 @@ class Receiver:
 
     def step_deskew(self, t):
         self.apply_filings(t)
+        self.track_leaving()
         if not self.ptr_valid:
             self.load_pointers(t)
             return
@@ -546,10 +550,32 @@ class Receiver:
             self.start[seq] = t
             self.expiry[seq] = t + self.timeout + self.timing.late()
 
+    def track_leaving(self):
+        """Planes that count for the starts, and the furthest E with which each left SYNC or was disabled.
+
+        A plane enabled and in SYNC at the previous step still counts at this one, with the E that its last
+        lock action gave it.
+        """
+        in_sync = [self.enabled(pl.index) and pl.state == SYNC for pl in self.planes]
+        for pl in self.planes:
+            p = pl.index
+            self.counted[p] = in_sync[p] or self.sync_before[p]
+            kept = self.left[p]
+            if not self.ptr_valid:
+                kept = None
+            elif self.sync_before[p] and not in_sync[p] and (kept is None or sdiff(pl.expected, kept) >= 0):
+                kept = pl.expected
+            elif kept is not None and sdiff(kept, self.rp) < 1:
+                kept = None
+            self.left[p] = kept
+        self.sync_before = in_sync
+
     def start_deadlines(self, t):
         lead = None
         for pl in self.planes:
-            if self.active(pl) and (lead is None or sdiff(pl.expected, lead) > 0):
+            if not self.counted[pl.index] or not self.near(pl.expected):
+                continue
+            if lead is None or sdiff(pl.expected, lead) > 0:
                 lead = pl.expected
         span = (self.op + 31 - self.rp) & 0xFFFF
         if lead is not None:
@@ -559,7 +585,8 @@ class Receiver:
                     break
                 self.start_cell(seq, t)
 
-        # the head also starts while a plane in SYNC that is not settled by it may hold the block
+        # the head also starts while a plane in SYNC that is not settled by it may hold the block, and while it
+        # lies behind an E with which a plane left SYNC
         if self.resync:
             return
         for pl in self.planes:
@@ -567,6 +594,8 @@ class Receiver:
                     (not self.near(pl.expected) or sdiff(pl.expected, self.rp) >= 1):
                 self.start_cell(self.rp, t)
                 break
+        if any(e is not None and sdiff(e, self.rp) >= 1 for e in self.left):
+            self.start_cell(self.rp, t)
 
     def release(self, t):
         if self.locator_cell is not None or t < self.locator_free_at:

@@ -40,7 +40,7 @@ def test_silent_plane_with_the_others_losing_lock_at_a_filing_does_not_stall():
     cells = cells_by_seq(rx)
     assert last_bad in cells and cells[last_bad].lost
     assert [e[2] for e in events(rx, "lock_lost")].count(silent) == 1
-    assert len([e for e in events(rx, "deadline_miss") if e[2] == silent]) == 7
+    assert len([e for e in events(rx, "deadline_miss") if e[2] == SILENT]) == 7
     assert rx.counters["RESYNC"] == 1
     after = list(range(resume + 8, resume + 108))
     assert [c.seq for c in rx.delivered if c.seq in after] == after
@@ -284,3 +284,114 @@ def test_lost_counts_at_the_release_with_cells():
     rx.idle(case.drain)
     assert lost_in_backlog >= 3
     assert rx.counters["LOST"] == sum(c.lost for c in rx.delivered) >= 30
+
+
+# starts of cells passed by a plane as it leaves SYNC
+
+SILENT = 3
+NINE = [p for p in range(fm.PLANES) if p != SILENT]
+HEAD = FIRST + 0x3D
+
+
+def jump_case(seed, silent_from, bad_before):
+    """Plane 3 falls silent from silent_from. The nine others have crc errors in the bad_before cells before
+    HEAD, skip HEAD and send HEAD + 1. Returns the case, HEAD and the edge of the jump's lock action.
+    """
+    case = gc.Case("test", seed)
+    case.timeout = 120
+    faults = {s: "crc" for s in range(HEAD - bad_before, HEAD)}
+    faults[HEAD] = "miss"
+    case.stream(SILENT, gc.TRAFFIC_START, FIRST, silent_from - FIRST, lock_gap=gc.LOCK_GAP)
+    for p in NINE:
+        end = case.stream(p, gc.TRAFFIC_START, FIRST, HEAD + 2 - FIRST, faults=faults, lock_gap=gc.LOCK_GAP)
+    case.drain = 600
+    return case, HEAD, end - 1 + fm.LINK_EDGES
+
+
+def released_before(rx, cycle):
+    return [c for c in rx.delivered if c.release_cycle < cycle]
+
+
+BRACKETS = fm.Timing.variants(2, 0)
+
+
+def due_after(cell, edge, timeout):
+    return timeout <= cell.release_cycle - edge <= timeout + fm.DEADLINE_SLACK + 8
+
+
+@pytest.mark.parametrize("timing", BRACKETS, ids=["fastest", "slowest"])
+def test_jump_over_the_head_at_the_seventh_bad_event_starts_the_head(timing):
+    # the jump files head + 1 valid, leaves E at head + 2 and takes the nine planes out of SYNC
+    case, head, lock_action = jump_case(19, silent_from=HEAD - 6, bad_before=6)
+    rx = case.simulate(timing)
+
+    assert sorted(e[2] for e in events(rx, "lock_lost") if e[0] == lock_action) == NINE
+    cells = cells_by_seq(rx)
+    assert head in cells, "the head passed by the jump never left"
+    cell = cells[head]
+    assert cell.lost and cell.by_deadline
+    assert due_after(cell, lock_action, case.timeout)
+    # the head's miss is the silent plane's seventh, so it leaves SYNC and the resync drains the filed cell
+    assert [e[3] for e in events(rx, "deadline_miss") if e[2] == SILENT] == list(range(head - 6, head + 1))
+    assert [e[2] for e in events(rx, "lock_lost") if e[0] > lock_action] == [SILENT]
+    assert len(events(rx, "resync_done")) == 1 and not rx.ptr_valid
+    after = cells[head + 1]
+    assert not after.lost and after.erased == [p == SILENT for p in range(fm.PLANES)]
+    assert after.lanes == case.payload(head + 1)[:6]
+
+
+@pytest.mark.parametrize("timing", BRACKETS, ids=["fastest", "slowest"])
+def test_disable_at_the_edge_after_a_jump_over_the_head_starts_the_head(timing):
+    # the jump is the nine planes' first bad event, and CTRL disables them at the next edge
+    case, head, lock_action = jump_case(20, silent_from=HEAD, bad_before=0)
+    case.csr.append((lock_action + 1 - timing.csr_lat, 0x00, 1 << SILENT))
+    rx = case.simulate(timing)
+
+    assert not events(rx, "lock_lost")
+    assert not any(c.by_deadline for c in released_before(rx, lock_action))
+    cells = cells_by_seq(rx)
+    assert head in cells, "the head passed by the jump never left"
+    assert cells[head].lost and cells[head].by_deadline
+    assert due_after(cells[head], lock_action, case.timeout)
+    # the filed cell behind it follows by its own deadline, and the silent plane then holds an idle block
+    assert cells[head + 1].lost and cells[head + 1].by_deadline
+    assert [c.seq for c in rx.delivered][-2:] == [head, head + 1]
+    assert [e[3] for e in events(rx, "deadline_miss") if e[2] == SILENT] == [head, head + 1]
+    assert rx.ptr_valid and not rx.resync and rx.planes[SILENT].state == fm.SYNC
+
+
+def test_far_jump_at_the_seventh_bad_event_starts_every_passed_cell_as_the_head():
+    case = gc.Case("test", 21)
+    case.timeout = 0
+    slow = 3
+    jump_from = FIRST + 60
+    jump_to = jump_from + 6 + 31
+    lag = 200
+    faults = {s: "crc" for s in range(jump_from, jump_from + 6)}
+    for p in NINE:
+        cycle = case.stream(p, gc.TRAFFIC_START, FIRST, jump_from + 6 - FIRST, faults=faults,
+                            lock_gap=gc.LOCK_GAP)
+        end = case.stripe(p, cycle, jump_to)
+    # the slow plane runs 20 cells behind, in SYNC and behind the head, so it keeps the block out of resync
+    # and never passes a head while a deadline can take it
+    case.stream(slow, gc.TRAFFIC_START + lag, FIRST, jump_to + 20 - FIRST, lock_gap=gc.LOCK_GAP)
+    # a stall holds rp back while the nine planes send their bad stripes, so that the jump lands beyond reach
+    lock_action = end - 1 + fm.LINK_EDGES
+    case.ready_low(lock_action - 60, 60)
+    case.drain = 600
+    rx = case.simulate(fm.Timing())
+
+    assert sorted(e[2] for e in events(rx, "lock_lost") if e[0] == lock_action) == NINE
+    released = released_before(rx, lock_action + 1)
+    rp = (released[-1].seq + 1) & 0xFFFF if released else FIRST
+    assert fm.sdiff(jump_to + 1, rp) > 32
+    cells = cells_by_seq(rx)
+    passed = list(range(jump_from + 6, jump_to + 1))
+    missing = [s for s in passed if s not in cells]
+    assert not missing
+    for seq in passed:
+        cell = cells[seq]
+        assert cell.lost and cell.by_deadline, "cell %04x left when the slow plane filed it" % seq
+        slow_trailer = gc.at(FIRST, seq, gc.TRAFFIC_START + lag) + 9
+        assert cell.release_cycle < slow_trailer + fm.LINK_EDGES
+    assert rx.planes[slow].state == fm.SYNC
