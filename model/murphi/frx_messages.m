@@ -5,6 +5,8 @@
 -- HUNT and PRESYNC are merged: a plane enters SYNC at any expected sequence within reach of the head
 -- a plane in SYNC that drifts out of reach is far: it is not active, its E is dropped, and it may come back
 -- within reach at any E or lose its lock
+-- a plane that leaves SYNC counts once more for the starts within reach; the E that the design keeps for the
+-- later heads is left out
 -- a ghost bit per slot and plane checks that a released cell's valid planes hold that cell's data
 -- the pointers load in one step from the slowest plane in SYNC, where the design searches over several cycles
 
@@ -176,10 +178,25 @@ begin
   far[p] := false;
 end;
 
+-- a plane that leaves SYNC still counts as active for the starts, with the E of its last lock action
+procedure leave(p: plane_t);
+var c: seq_t;
+begin
+  if !resync & is_active(p) then
+    for k := 0 to SLOTS - 1 do
+      c := (rp + k) % MODULUS;
+      if in_window(c) & signed(expected[p], c) >= 1 then
+        started[slot(c)] := true;
+      end;
+    end;
+  end;
+  drop_lock(p);
+end;
+
 procedure count_bad(p: plane_t);
 begin
   if bad[p] = LOSE_BAD - 1 then
-    drop_lock(p);
+    leave(p);
   else
     bad[p] := bad[p] + 1;
   end;
@@ -541,6 +558,13 @@ invariant "an unsettled head has a deadline once a plane has filed it, passed it
   ptr_valid & !resync & !all_settled() & !started[slot(rp)]
   -> forall p: plane_t do
        !valid[slot(rp)][p] & !erased[slot(rp)][p] & (in_sync[p] -> is_active(p) & signed(expected[p], rp) <= 0)
+     endforall;
+
+-- a later cell's deadline does not wait for a plane that holds the head, because the head starts no later
+invariant "no later cell has a deadline before an unsettled head"
+  ptr_valid & !resync & !all_settled() & !started[slot(rp)]
+  -> forall k: 1..SLOTS-1 do
+       !(in_window((rp + k) % MODULUS) & started[slot((rp + k) % MODULUS)])
      endforall;
 
 -- with one cell in flight a released cell waits for its read, so this says a release is always reachable
