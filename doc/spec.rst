@@ -693,14 +693,14 @@ CI. The figures below are from its last run (rumur 2025.02.02).
    * - frx_messages.m
      - 2 planes, 2 slots, sequences modulo 8, payload written with the trailer, lock lost after 2 bad
        events, reach of 2 cells from the head
-     - 1,878,513
-     - 190 s
+     - 1,702,231
+     - 162 s
      - no error, both liveness properties hold, both cover checks reached
    * - frx_pipeline.m
      - 1 writing plane, 3 slots, sequences modulo 6, 4 reads per cell, 2 write parts per stripe, locator
        latency 2
      - 9,093,726
-     - 219 s
+     - 193 s
      - no error
 
 The message model interleaves stripe headers, payload words, trailers, pointer loads, releases and reads in
@@ -709,7 +709,8 @@ any order. A link may send any sequence, which covers losses, jumps, skew, corru
 sequence. A plane in SYNC that drifts out of reach of the head is kept in SYNC as a far plane, which is not
 active, has no E and may later come back within reach at any E or lose its lock. The model holds the deadline
 starts of the Deadlines section: a cell starts when an active plane's E passes it or a plane files it, and the
-head starts in any step in which a plane in SYNC has passed it or is not active. A deadline miss reaches the
+head starts in any step in which a plane in SYNC has passed it or is not active. A plane that leaves SYNC
+still counts as active in that step, with the E of its last lock action. A deadline miss reaches the
 plane at any step after its release and before the next one, and is dropped when the plane's E has passed
 the released cell by then.
 
@@ -718,9 +719,10 @@ always has its own stripe's good data in the slot and that no other data overwri
 stay in order, and that flags and resync exist only with valid pointers. It checks that a head without a
 deadline, while a plane is unsettled for it, has no flag and no plane in SYNC that has passed it or is not
 active ("an unsettled head has a deadline once a plane has filed it, passed it or left reach"), because
-otherwise the unsettled plane would hold the block out of resync while the head never becomes due. It checks
-that a miss never counts against a plane that has sent an intact stripe in sequence for the released cell
-since the release. Its liveness properties are that a release can be reached from every state ("a cell is
+otherwise the unsettled plane would hold the block out of resync while the head never becomes due, and that no
+cell after an unsettled head has a deadline while the head has none ("no later cell has a deadline before an
+unsettled head"). It checks that a miss never counts against a plane that has sent an intact stripe in
+sequence for the released cell since the release. Its liveness properties are that a release can be reached from every state ("a cell is
 always released again") and that every resync ends ("resync always completes").
 
 The pipeline model runs one rule per core cycle. It holds the flags, the pointers, the hold of two cycles
@@ -749,9 +751,13 @@ several cycles and takes the found plane's E one edge before the load. A plane b
 is still explored, because a plane may enter SYNC behind the head at any time. The unit benches cover these.
 To keep each run under five minutes the message model also forgets the E of a far plane (so the sequence wrap
 of M6 is not explored), merges the last payload word with the trailer, and sends headers at E or E+1 only, so
-the refusal of a header more than 31 ahead of E is left to the unit benches. The pipeline model uses a locator latency of 2 where the RTL
-has 3, which leaves less time between a release and its reads and so tightens its checks. At latency 3 it
-passed 12,146,610 states in 289 s, too close to the limit for ``make model``.
+the refusal of a header more than 31 ahead of E is left to the unit benches. For the same reason it leaves out
+the furthest E that the design keeps for each plane that left SYNC, so the cells that such a plane passed
+beyond reach or beyond the window, which start as they become the head, are left to the reference model's
+tests. A run of the message model that kept that E passed 4,424,949 states without error in 460 s. The
+pipeline model uses a locator latency of 2 where the RTL has 3, which leaves less time between a release and
+its reads and so tightens its checks. At latency 3 it passed 12,146,610 states in 289 s, too close to the
+limit for ``make model``.
 
 Writing the models needed these decisions:
 
@@ -770,10 +776,13 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each counterexample came from a variant of a model that lacked a rule. ``make model-faults`` removes each such
-rule from the models in turn and requires an error from the edited model. There are twelve such faults, among
-them the write grant without the flag test (the M3 trace), the rejected flag clear (which loses a stripe
+rule from the models in turn and requires an error from the edited model. There are thirteen such faults,
+among them the write grant without the flag test (the M3 trace), the rejected flag clear (which loses a stripe
 filed before a loss of lock), a drain without its wait, the start rule before filings and the head started
-cells (M7, M8) and a miss that counts whatever the plane's E. All twelve are caught, in 112 s in all.
+cells (M7, M8), the start rule before a plane leaving SYNC counted (M9) and a miss that counts whatever the
+plane's E. All thirteen are caught, in 67 s in all. A plane that files a cell passes it within reach at the
+same trailer, so in the message model a filing starts no cell that the pass does not, and the M7 fault removes
+the start by the leaving plane's pass as well.
 
 .. list-table::
    :header-rows: 1
@@ -832,6 +841,16 @@ cells (M7, M8) and a miss that counts whatever the plane's E. All twelve are cau
        deadline, and plane 1 holds the block out of resync.
      - The head starts in any cycle in which an enabled plane in SYNC has passed it or is not active.
      - ``far_sync``
+   * - M9
+     - messages
+     - Plane 1 jumps over the head at its last bad event, files the next cell valid and leaves SYNC at the
+       same trailer, while plane 0 stays in SYNC at E = rp with no flag. The next cell has a deadline and the
+       head has none, and a silent plane 0 holds the block out of resync.
+     - A plane that leaves SYNC or is disabled still counts as active in the cycle after that edge, with the E
+       that it has after the edge. The head also starts while it lies behind the furthest E with which a
+       plane has left SYNC or been disabled since the pointers loaded.
+     - none. The reference model's tests cover a jump over the head at the seventh bad event, a disable at
+       the edge after a jump over the head, and a far jump at the seventh bad event past reach.
 
 The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
 taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),
@@ -844,11 +863,3 @@ taken for the cells of the wrapped sequence. It needs a stall of about 650,000 c
 link that stays in SYNC while ``eg_ready`` is held low. This is a limit of the design, and no run covers it.
 The same aliasing showed in the first runs of the message model at a smaller modulus. A model's sequence
 modulus must exceed 2 (R + J + 1), where R is the reach of the window and J the largest jump.
-
-The start rules still leave one head without a deadline (M9, open). A plane jumps over the head, files the
-next cell valid and loses lock at the same trailer, while another plane stays in SYNC at E = rp with no flag.
-The next cell has a deadline and the head has none, and the head starts only when some plane in SYNC passes
-it or is not active. If the plane in SYNC is silent and no other plane reaches SYNC, the head and the filed
-cell behind it wait for ever and no resync starts. A probe invariant of the message model, that no later cell
-has a deadline before an unsettled head, fails on this trace after 1,217 states. No check of ``make model``
-covers it.
