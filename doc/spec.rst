@@ -855,8 +855,7 @@ the start by the leaving plane's pass as well.
      - A plane that leaves SYNC or is disabled still counts as active in the cycle after that edge, with the E
        that it has after the edge. The head also starts while it lies behind the furthest E with which a
        plane has left SYNC or been disabled since the pointers loaded.
-     - none. The reference model's tests cover a jump over the head at the seventh bad event, a disable at
-       the edge after a jump over the head, and a far jump at the seventh bad event past reach.
+     - ``jump_over_head``, ``disable_at_pass``, ``far_jump``
 
 The model proposed its own fix for M3, to clear a plane's flags while the plane is not active. That fix was not
 taken, because it would undo the second review's case on loss of lock (S5 in *Presteigne-FRX design review*),
