@@ -121,3 +121,37 @@ before, in 351 s:
 The bench and the RTL are unchanged, so the figures in the table above still stand and CI takes no longer.
 The equivalence runs are not part of CI. They take about 2 minutes for mutant 21, 3 minutes for each
 undecided run of mutant 95 and under 3 minutes for the two fault runs on two threads.
+
+Start rule runs
+---------------
+
+Three directed runs check that every cell a plane passes while enabled and in SYNC gets a deadline. They ride
+on the ``timeout`` run (``jump_over_head``, ``far_jump``) and the ``enable`` run (``disable_at_pass``), and
+were run with ``make bench`` on the RTL before the start-rule change (commit ae0c356) and after it (664b32c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - run
+     - before the change
+     - after it
+   * - ``jump_over_head``
+     - ``cell 81dd never left``, 17 cells delivered against 19, ``CELLS`` 17, ``LOST`` 6
+     - 19 cells, 81dd left 103 edges after the jump's trailer and 81de 8 edges later
+   * - ``disable_at_pass``
+     - with the ``CTRL`` write at T+3, ``cell 400c never left`` (and 41a0 with six cells ahead); writes at
+       T+4 to T+6 pass
+     - h left 120 to 129 edges after T in all eight trials (writes at T+3 to T+6, two and six cells ahead)
+   * - ``far_jump``
+     - ``cell fff7 never left``, STATUS 80020000 after the silent plane's seventh miss
+     - 17 cells, fff5 to fffb left at intervals of 8, 88, 96, 96, 96 and 96 edges
+
+On 664b32c the other ten runs pass as before. Two scratch copies of the RTL, each without one half of the
+change, were run once and not kept: without the one-cycle count of a plane that leaves SYNC,
+``jump_over_head`` fails on its release window (h at T+167 against T+143) and so does the six-cell trial of
+``disable_at_pass``. Without the kept E, ``far_jump`` fails with ``cell fff7 never left``.
+
+The filing start may now add nothing that the one-cycle count does not, since a plane that files a cell passes
+it within reach at the same trailer. A mutant that removes it could then survive the bench. This follows from
+the rule and was not run.
