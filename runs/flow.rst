@@ -1,6 +1,58 @@
 Full flow of the frozen RTL to GDS
 ==================================
 
+Build of 664b32c
+----------------
+
+Commit 664b32c adds the start rule for planes that leave SYNC or are disabled (*Presteigne-FRX specification*,
+RTL freeze) to the RTL of 5f70df7. Each plane gains a 16-bit kept E with its compare against rp, so synthesis
+grew from 53,464 to 55,517 cells. The build ran in an emptied build folder on another machine of the same
+kind (Intel Xeon, 15 cores at 2.0 GHz), every stage on 8 threads, with unit and model runs beside it. Views and
+stage digests from this build were committed as 1094d5e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - stage
+     - cells
+     - setup WNS
+     - hold WNS
+     - note
+   * - 9_repair (placement)
+     - 56,160
+     - +75.7 ps
+     - n/a
+     - 7 min placement (routability ended when weighted congestion fell to 0.994), 1 min repair
+   * - 11_stitch (chains, repair)
+     -
+     - +14.4 ps
+     - +15.0 ps
+     - 2,932 hold buffers; 8 min for the tree, 10 min for the stitch
+   * - 12_route, global route
+     -
+     - +1.5 ps
+     - +7.0 ps
+     - after the repair at global route (-17.9 and +2.3 ps before it; 13 cells resized, 7 buffers, 103 hold
+       buffers), zero overflow
+   * - 12_route, detailed route
+     -
+     - see sign-off
+     - see sign-off
+     - clean after five router iterations, 417,733 um of wire; 64 min for the stage, 24.5 GB
+   * - 13_eco
+     -
+     - +5.8 ps
+     - +4.7 ps
+     - on the extraction (-4.1 and +2.8 ps before): 4 drivers to SLVT and 8 cells added for slew and setup,
+       no hold repair, 2 axi_clk pads taken out; 44 nets routed, four checker rounds; 25 min, 12.4 GB
+
+Setup is 20 ps tighter than on the build of 5f70df7. The worst paths at global route run from
+``u_deskew_ctl.release_ptr[0]`` through a five-stage buffer tree (470 ps from the flop's clock pin to the
+last buffer) into the head-slot multiplexers (``head_stamp_a``). The kept E of each plane adds ten 16-bit
+subtractors on rp to the ten offset subtractors that it already fed. Hold at FF ends at +4.7 ps, under the ECO
+stage's own 5 ps margin, because the stage repairs hold only on its first extraction (design review P17).
+
 Build of 5f70df7
 ----------------
 
