@@ -1619,49 +1619,58 @@ module frx_tb;
 
   // 9. plane 2, two cells ahead of the head, jumps at its seventh bad event to an E 34 cells past the head, beyond
   // reach and the write window, and plane 8, the other plane in SYNC, is silent at the head
-  task automatic far_jump_test();
-    logic [15:0] b = 16'hffe9;
-    logic [15:0] h;
-    logic [15:0] r;
-    logic [9:0] pair = 10'h104;
-    logic [9:0] jumper = 10'h004;
+  // h and h+1 start as the jumping plane passes them, each later cell as it becomes the head
+  task automatic far_jump_trial(int plane, int silent, logic [15:0] b, string what, output int index,
+                                output string intervals);
+    logic [15:0] h = b + 16'd12;
+    logic [9:0] jumper = 10'(1 << plane);
+    logic [9:0] pair = jumper | 10'(1 << silent);
     longint t;
     longint trailer;
-    longint relock;
-    int index;
     int left [7];
-    string intervals = "";
     logic [31:0] counts [$];
 
-    directed_setup(CTRL_RESET, 32'd80);
     t = next_edge + 4;
     put_cells(pair, b, 8, t);
     put_cells(pair, b + 16'd8, 4, t + 120, jumper);
-
-    // plane 8 falls silent at h, plane 2 files h and h+1 erased and then jumps by 31 cells
-    h = b + 16'd12;
     put_cells(jumper, h, 2, t + 160, jumper);
-    put_stripe(2, h + 16'd33, t + 180);
+    put_stripe(plane, h + 16'd33, t + 180);
     trailer = t + 189;
     wait_until(trailer + 4);
-    csr_expect(ADDR_STATUS, 32'h8002_0000, "far jump: STATUS after the jump");
+    csr_expect(ADDR_STATUS, 32'h8000_0000 | (32'd2 << (2 * silent)), {what, ": STATUS after the jump"});
 
-    // h and h+1 start as plane 2 passes them, each later cell as it becomes the head
     wait_until(trailer + 7 * (80 + 49) + 200);
-    index = expect_run(0, b + 16'd8, 4, 1'b1, "far jump");
-    left[0] = expect_left(h, 1'b1, trailer - 20, 3 + 80 + RELEASE_TO_EGRESS, 4 + 80 + 48 + RELEASE_TO_EGRESS,
-                          "far jump");
+    index = expect_run(0, b + 16'd8, 4, 1'b1, what);
+    left[0] = expect_left(h, 1'b1, trailer - 20, 3 + 80 + RELEASE_TO_EGRESS, 4 + 80 + 48 + RELEASE_TO_EGRESS, what);
     left[1] = expect_left(h + 16'd1, 1'b1, trailer - 10, 3 + 80 + RELEASE_TO_EGRESS,
-                          4 + 80 + 48 + RELEASE_TO_EGRESS + 8, "far jump");
+                          4 + 80 + 48 + RELEASE_TO_EGRESS + 8, what);
     for (int k = 2; k < 7; k++) left[k] = -1;
-    for (int k = 2; k < 7 && left[k-1] >= 0; k++) begin
-      left[k] = expect_left(h + 16'(k), 1'b1, got_edge[left[k-1]], 80, 80 + 49, "far jump");
-    end
-    index = expect_run(index, h, 7, 1'b1, "far jump");
-    if (index != got_seq.size()) fail($sformatf("far jump: %0d cells delivered, expected %0d", got_seq.size(), index));
-    csr_expect(ADDR_STATUS, 32'h0000_0000, "far jump: STATUS after the seventh miss of plane 8");
-    counts = '{32'd11, 32'd11, 32'd0, 32'd0, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd7, 32'd11};
-    expect_counters(counts, "far jump");
+    for (int k = 2; k < 7 && left[k-1] >= 0; k++)
+      left[k] = expect_left(h + 16'(k), 1'b1, got_edge[left[k-1]], 80, 80 + 49, what);
+    index = expect_run(index, h, 7, 1'b1, what);
+    if (index != got_seq.size()) fail($sformatf("%s: %0d cells delivered, expected %0d", what, got_seq.size(), index));
+    csr_expect(ADDR_STATUS, 32'h0000_0000, {what, $sformatf(": STATUS after the seventh miss of plane %0d", silent)});
+    counts = '{32'd11, 32'd11, 32'd0, 32'd0, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11,
+               32'd11};
+    counts[4 + silent] = 32'd7;
+    expect_counters(counts, what);
+    intervals = "";
+    for (int k = 1; k < 7; k++)
+      intervals = {intervals, $sformatf(" %0d", left[k] < 0 || left[k-1] < 0 ? -1
+                                                 : got_edge[left[k]] - got_edge[left[k-1]])};
+  endtask
+
+  task automatic far_jump_test();
+    logic [15:0] b = 16'hffe9;
+    logic [15:0] h = b + 16'd12;
+    logic [15:0] r;
+    longint relock;
+    int index;
+    string intervals;
+    logic [31:0] counts [$];
+
+    directed_setup(CTRL_RESET, 32'd80);
+    far_jump_trial(2, 8, b, "far jump", index, intervals);
 
     // every plane locks again 200 cells on and the resync reloads from them
     r = h + 16'd200;
@@ -1673,15 +1682,202 @@ module frx_tb;
     if (index != got_seq.size())
       fail($sformatf("far jump: %0d cells delivered after the reload, expected %0d", got_seq.size(), index));
     csr_expect(ADDR_STATUS, 32'h800a_aaaa, "far jump: STATUS after the reload");
-    counts[0] = 32'd17;
-    counts[2] = 32'd201;
-    counts[3] = 32'd1;
+    counts = '{32'd17, 32'd11, 32'd201, 32'd1, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd11, 32'd7,
+               32'd11};
     expect_counters(counts, "far jump after the reload");
-    for (int k = 1; k < 7; k++)
-      intervals = {intervals, $sformatf(" %0d", left[k] < 0 || left[k-1] < 0 ? -1
-                                                 : got_edge[left[k]] - got_edge[left[k-1]])};
     $display("far_jump: %0d cells delivered, %04h to %04h left at intervals of%s edges", got_seq.size(), h, h + 16'd6,
              intervals);
+  endtask
+
+  // 10. the far jump of test 9 by every plane in turn, each with another plane silent at the head
+  // Bit 12 of the E after the jump is set for the odd planes, so that a kept E wrong in a high bit lies behind
+  // the head.
+  task automatic kept_far_e_test();
+    logic [15:0] e_after;
+    int index;
+    string intervals;
+
+    directed_setup(CTRL_RESET, 32'd80);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      e_after = {3'(plane), plane % 2 == 1, 12'h040};
+      core_reset();
+      far_jump_trial(plane, (plane + 5) % PLANES, e_after - 16'd46, $sformatf("kept far E of plane %0d", plane), index,
+                     intervals);
+    end
+  endtask
+
+  // 11. a plane leaves SYNC twice while the E it first left with is still ahead of the head, the second time
+  // further ahead and beyond reach, and the other plane in SYNC falls silent at a cell between the two E's
+  task automatic kept_further_e_test();
+    logic [15:0] b;
+    logic [15:0] c;
+    logic [9:0] jumper;
+    logic [9:0] steady;
+    int other;
+    longint t;
+    longint last_trailer;
+    int index;
+    int left [7];
+    string what;
+
+    directed_setup(CTRL_RESET, 32'd80);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      other = (plane + 5) % PLANES;
+      what = $sformatf("second leave of plane %0d", plane);
+      jumper = 10'(1 << plane);
+      steady = 10'(1 << other);
+      b = 16'h7f30 + 16'(plane * 16'h0d11);
+      c = b + 16'd50;
+      core_reset();
+      t = next_edge + 4;
+      put_cells(jumper | steady, b, 8, t);
+
+      // first leave: six erased cells and a jump 30 cells on, E at b+45
+      put_cells(jumper, b + 16'd8, 6, t + 80, jumper);
+      put_stripe(plane, b + 16'd44, t + 140);
+
+      // relock far ahead, then six bad stripes and a jump, E at b+95 with the head near b+31
+      put_cells(jumper, b + 16'd60, 8, t + 170);
+      put_cells(jumper, b + 16'd68, 6, t + 250, jumper);
+      put_stripe(plane, b + 16'd94, t + 310);
+
+      // the other plane files every cell up to c-1 and then falls silent
+      put_cells(steady, b + 16'd8, 42, t + 80);
+      last_trailer = t + 80 + 410 + 9;
+      wait_until(t + 330);
+      csr_expect(ADDR_STATUS, 32'h8000_0000 | (32'd2 << (2 * other)), {what, ": STATUS after the second leave"});
+
+      wait_until(last_trailer + 7 * (80 + 49) + 200);
+      index = expect_run(0, b + 16'd8, 42, 1'b1, what);
+      left[0] = expect_left(c, 1'b1, last_trailer, 3 + 80 + RELEASE_TO_EGRESS, 10 + 80 + 48 + RELEASE_TO_EGRESS, what);
+      for (int k = 1; k < 7; k++) left[k] = -1;
+      for (int k = 1; k < 7 && left[k-1] >= 0; k++)
+        left[k] = expect_left(c + 16'(k), 1'b1, got_edge[left[k-1]], 80, 80 + 49, what);
+      index = expect_run(index, c, 7, 1'b1, what);
+      if (index != got_seq.size()) fail($sformatf("%s: %0d cells delivered, expected %0d", what, got_seq.size(), index));
+      csr_expect(ADDR_STATUS, 32'h0000_0000, {what, ": STATUS after the seventh miss of the other plane"});
+    end
+  endtask
+
+  // 12. pointer load by each plane in turn as the only plane in SYNC
+  // The eighth stripe's trailer is sampled at edge t+79, so the lock state changes at X = t+82 and the pointers
+  // are valid from X+11. A read taken at edge k shows the state left by edge k-1.
+  task automatic load_by_plane_test();
+    logic [15:0] b;
+    longint t;
+    longint lock_edge;
+    logic [31:0] want;
+    logic [7:0] status_only [$] = '{ADDR_STATUS};
+    int wrong;
+    int index;
+    string what;
+
+    directed_setup(CTRL_RESET, TIMEOUT_RESET);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      what = $sformatf("load by plane %0d alone", plane);
+      b = 16'h0bd0 + 16'(plane * 16'h1357);
+      core_reset();
+      t = next_edge + 10 + plane % 2;
+      lock_edge = t + 82;
+      put_cells(10'(1 << plane), b, 12, t);
+      read_back_to_back(status_only, t + 110);
+      wrong = 0;
+      foreach (read_edges[i]) begin
+        want = '0;
+        if (read_edges[i] - 1 >= lock_edge) want[2*plane+:2] = 2'd2;
+        else if (read_edges[i] - 1 >= t + 12) want[2*plane+:2] = 2'd1;
+        if (read_edges[i] - 1 >= lock_edge + 11) want[31] = 1'b1;
+        if (read_edges[i] >= t + 60 && read_values[i] !== want) begin
+          if (wrong < 2)
+            fail($sformatf("%s: STATUS %08h in a read taken at edge X+%0d, expected %08h", what, read_values[i],
+                           read_edges[i] - lock_edge, want));
+          wrong++;
+        end
+      end
+      wait_until(t + 250);
+      csr_expect(ADDR_STATUS, 32'h8000_0000 | (32'd2 << (2 * plane)), {what, ": STATUS at the end"});
+      index = expect_run(0, b + 16'd8, 4, 1'b1, what);
+      if (index != got_seq.size()) fail($sformatf("%s: %0d cells delivered, expected 4", what, got_seq.size()));
+      expect_counter("CELLS", 32'd4, what);
+    end
+  endtask
+
+  // 13. each plane files cell s valid and then sends an intact stripe for s+32, which shares its slot and lies
+  // beyond the write window, while data plane 0 (plane 1 for plane 0) is behind at s and then erased in it
+  task automatic outside_window_test();
+    logic [15:0] b;
+    logic [15:0] s;
+    int behind;
+    longint t;
+    string what;
+
+    directed_setup(CTRL_RESET, TIMEOUT_RESET);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      behind = plane == 0 ? 1 : 0;
+      what = $sformatf("stripe s+32 of plane %0d", plane);
+      b = 16'h4e18 + 16'(plane * 16'h0b2d);
+      s = b + 16'd8;
+      core_reset();
+      t = next_edge + 4;
+      put_cells(ALL_PLANES, b, 8, t);
+      put_cells(ALL_PLANES & ~10'(1 << behind), s, 1, t + 100);
+      put_stripe(plane, s + 16'd32, t + 110);
+      put_stripe(behind, s, t + 130, 1'b1);
+      wait_until(t + 300);
+      if (got_seq.size() != 1 || got_seq[0] != s || got_lost[0])
+        fail($sformatf("%s: %0d cells delivered, expected cell %04h rebuilt alone", what, got_seq.size(), s));
+      expect_counter("CELLS", 32'd1, what);
+      expect_counter($sformatf("ERASED%0d", behind), 32'd1, what);
+      expect_counter($sformatf("ERASED%0d", plane), 32'd0, what);
+    end
+  endtask
+
+  // 14. pointers held at least eight edges after the resync flag as the only plane in SYNC is disabled
+  // The core sees a CTRL write taken at edge W from edge W+1, so the flag is set no sooner than W+1 and the
+  // pointers stay valid through edge W+8, which a read taken at edge W+9 shows. No slot holds a flag then.
+  task automatic drain_age_test();
+    logic [15:0] b;
+    longint t;
+    longint written;
+    longint rel;
+    longint first_invalid = 1000;
+    logic [1:0] resp;
+    logic [7:0] status_only [$] = '{ADDR_STATUS};
+    string what;
+
+    directed_setup(CTRL_RESET, TIMEOUT_RESET);
+    for (int shift = 0; shift < 4; shift++) begin
+      what = $sformatf("drain after a disable, phase %0d", shift);
+      b = 16'h25e0 + 16'(shift * 16'h0101);
+      core_reset();
+      csr_write(ADDR_CTRL, CTRL_RESET);
+      t = next_edge + 4;
+      put_cells(10'h001, b, 12, t);
+      wait_until(t + 220);
+      csr_expect(ADDR_STATUS, 32'h8000_0002, {what, ": STATUS before the write"});
+      fork
+        read_back_to_back(status_only, t + 300);
+        begin
+          wait_until(t + 250 + 2 * shift);
+          axi_write(ADDR_CTRL, 32'h0000_03fe, 4'hf, resp, written);
+        end
+      join
+      foreach (read_edges[i]) begin
+        rel = read_edges[i] - written;
+        if (rel < 2) continue;
+        if (read_values[i][1:0] != 2'd0)
+          fail($sformatf("%s: plane 0 in lock state %0d in a read taken at W+%0d", what, read_values[i][1:0], rel));
+        if (!read_values[i][31] && rel <= 9)
+          fail($sformatf("%s: pointers invalid in a read taken at W+%0d, the write taken at W", what, rel));
+        if (!read_values[i][31] && rel < first_invalid) first_invalid = rel;
+      end
+      if (read_values.size() == 0 || read_values[read_values.size()-1] !== 32'h0)
+        fail($sformatf("%s: STATUS %08h at the end, expected 00000000", what,
+                       read_values.size() == 0 ? 32'hx : read_values[read_values.size()-1]));
+      if (expect_run(0, b + 16'd8, 4, 1'b1, what) != got_seq.size())
+        fail($sformatf("%s: %0d cells delivered, expected 4", what, got_seq.size()));
+    end
+    $display("drain after a disable: the first read without pointers taken at W+%0d", first_invalid);
   endtask
 
   // 2 and 6. a late stripe of plane 1 for the head 92d3, around the edge of its deadline release
@@ -2072,14 +2268,21 @@ module frx_tb;
         far_sync_test();
         jump_over_head_test();
         far_jump_test();
+        kept_far_e_test();
+        kept_further_e_test();
       end
       "enable": disable_at_pass_test();
       "relock": begin
         late_good_test();
         release_view_test();
       end
-      "lock": load_time_test();
+      "lock": begin
+        load_time_test();
+        load_by_plane_test();
+      end
       "lost": lost_at_release_test();
+      "window": outside_window_test();
+      "restart": drain_age_test();
       "resets": reset_axi_test();
       default: ;
     endcase
