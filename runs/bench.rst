@@ -155,3 +155,49 @@ change, were run once and not kept: without the one-cycle count of a plane that 
 The filing start may now add nothing that the one-cycle count does not, since a plane that files a cell passes
 it within reach at the same trailer. A mutant that removes it could then survive the bench. This follows from
 the rule and was not run.
+
+Per-plane runs
+--------------
+
+Five directed runs repeat rules that the runs above check on one plane for every plane in turn. They ride on
+the ``timeout`` run (``kept_far_e``, ``kept_further_e``), the ``lock`` run (``load_by_plane``), the
+``window`` run (``outside_window``) and the ``restart`` run (``drain_age``). Each was run on the RTL of
+664b32c and on a scratch copy of it with one survivor of the sign-off's draw applied as a one-line edit.
+The copies were built with ``BENCH_RTL`` pointed at them and were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - mutant
+     - run
+     - first failure on the copy
+   * - 0
+     - ``kept_far_e``, ``kept_further_e``
+     - ``kept far E of plane 5: cell b020 never left``, and ``second leave of plane 5: cell c0b7 never left``
+   * - 19
+     - ``kept_far_e``, ``kept_further_e``
+     - ``kept far E of plane 7: cell f020 never left``, and ``second leave of plane 7: cell dad9 never left``
+   * - 29
+     - ``kept_further_e``
+     - ``second leave of plane 8: cell e7ea never left``
+   * - 16
+     - ``load_by_plane``
+     - ``load by plane 5 alone: STATUS 00000800 in a read taken at edge X+13, expected 80000800``, and no
+       cell delivered
+   * - 31
+     - ``drain_age``
+     - ``drain after a disable, phase 0: pointers invalid in a read taken at W+8, the write taken at W``
+   * - 10
+     - none
+     - every run passes
+
+On the released RTL the first read without pointers in ``drain_age`` is taken at W+12, against W+8 on
+mutant 31. All twelve runs of ``make bench`` pass, the longest (``relock``) in 1.1 s and ``timeout`` in 0.6 s.
+
+Mutant 10 holds the write enable pin of plane 1's memory high, but the write clock gate of the wrapper is
+enabled by the same access, so the memory sees no write edge while the enable is low. With ``scan_en`` low,
+as functional operation requires, the mutant cannot be told apart at the ports, and it stays a survivor.
+``outside_window`` judges the payload of the delivered cell against the stripes sent. It fails on a copy
+whose planes write every payload word whatever the grant (``cell 4e20 lane 0 byte 0: expected c3, got 63``),
+which is the behaviour the mutant would have with the clock gates open.
