@@ -192,7 +192,7 @@ The copies were built with ``BENCH_RTL`` pointed at them and were not kept.
      - none
      - every run passes
 
-On the released RTL the first read without pointers in ``drain_age`` is taken at W+12, against W+8 on
+On the RTL of 664b32c the first read without pointers in ``drain_age`` is taken at W+12, against W+8 on
 mutant 31. All twelve runs of ``make bench`` pass, the longest (``relock``) in 1.1 s and ``timeout`` in 0.6 s.
 
 Mutant 10 holds the write enable pin of plane 1's memory high, but the write clock gate of the wrapper is
