@@ -3,8 +3,7 @@ Testbench, coverage and mutants
 
 The testbench (tb/frx_tb.sv) streams each case that the reference model generates (tests/cases) and checks
 every egress beat, the valid/ready rules in every cycle, STATUS where it is determinate and every counter.
-``signoff run signoff/frx.toml --only lock,design,bench,coverage`` and ``--only mutants -j 4`` were run on
-the RTL of the commit that added the mutant checks.
+The figures below are from the whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` at commit 36077dc.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +21,7 @@ the RTL of the commit that added the mutant checks.
      - 8.0
      - at most 8
    * - simulation time of the twelve runs
-     - 5.2 s
+     - 6.2 s
      - under 40 s
    * - lines covered
      - 99.7%
@@ -34,7 +33,7 @@ the RTL of the commit that added the mutant checks.
      - 28 of 30
      - 26
    * - mutants caught in control logic
-     - 19 of 20
+     - 18 of 20
      - 14
 
 The first mutants run caught 24 of 30 over all modules and failed the bar. Each survivor was answered with a
@@ -44,10 +43,10 @@ slot 6 (the in-flight count), a lone slowest plane sets the reload after a core 
 the loader), deadline releases fall on slots 4 to 10 (the start of slot 9) and a 70,000-cycle stall leaves
 cells long overdue (the overdue scanner).
 
-Surviving mutants
------------------
+Surviving mutants of the earlier draw
+-------------------------------------
 
-Three mutants of the draw survive, all in the deskew control. Each was rebuilt as a one-line edit of a copy of
+Three mutants of that draw survive, all in the deskew control. Each was rebuilt as a one-line edit of a copy of
 rtl/frx_deskew_ctl.sv (tests/equiv/mutant_N.sed) that does what the sign-off's change to the elaborated netlist
 does, and was judged at the ports of the block by ``make mutant-equiv``. That run builds a miter of the mutant
 against the released RTL (tests/equiv/deskew_ctl_miter.sv, read with read_slang) and compares every output in
@@ -201,3 +200,35 @@ as functional operation requires, the mutant cannot be told apart at the ports, 
 ``outside_window`` judges the payload of the delivered cell against the stripes sent. It fails on a copy
 whose planes write every payload word whatever the grant (``cell 4e20 lane 0 byte 0: expected c3, got 63``),
 which is the behaviour the mutant would have with the clock gates open.
+
+The whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` at commit 36077dc, on the build of 664b32c with
+these runs in the bench, caught 28 of 30 mutants over all modules (93.3%, two others proved equivalent and one
+set aside) and 18 of 20 in the control logic (90%). Four survive, and none of them was proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - mutant
+     - change
+     - why no run sees it
+   * - 10
+     - plane 1's memory write enable held high at the macro
+     - the wrapper's write clock gate takes the same enable, so the memory gets no write edge in functional
+       operation
+   * - 24
+     - reset value of each plane's reach (``lead_a``) inverted
+     - the reach is computed again in the first cycle after reset, and no cell starts until the pointers
+       load at least eleven edges later
+   * - 95
+     - reset value of the overdue scan's slot pointer changed from 0 to 1
+     - the scan visits every slot once in 32 cycles from either start, and a deadline may act up to 48
+       cycles late
+   * - 104
+     - plane 9 keeps its E also while it stays in SYNC
+     - while a plane is in SYNC its E only moves forward and the live start rule already starts a head that
+       it has passed, so the kept E adds no start
+
+The reasons are from the rules and were not checked by a miter. ``make mutant-equiv`` still holds the miters of
+the earlier draw's survivors and was not run on this one.
+

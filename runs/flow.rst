@@ -608,5 +608,5 @@ Pictures
 
 runs/final.png (``make layout_image``) shows the routed metals of the final GDS, and runs/final_units.png
 (``make unit_image``) the final database with the cells coloured by unit, the memories, and the clock gates
-and tree buffers marked. runs/congestion.png is drawn by ``make congestion_map``. All three are generated
-files, drawn from the release 1.0.1 build.
+and tree buffers marked. Both are generated files, drawn from the build of 664b32c. runs/congestion.png is
+drawn by ``make congestion_map`` and is still that of the release 1.0.1 build.
