@@ -1,3 +1,61 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 6260e59. It keeps the frozen outline, the memory clock gates of 1.1 and every target,
+and makes every cell that a plane passes while enabled and in SYNC start by the time it is the head, so that
+no head waits without a deadline while a silent plane in SYNC keeps the block out of resync. What changed
+since 1.1:
+
+- the RTL changes after the freeze listed in doc/spec.rst, RTL freeze, each for a failing bench run: deadline
+  starts by filings, by planes in SYNC that have passed the head or are not active, and by planes that leave
+  SYNC or are disabled; dropped misses for cells a plane's E has passed; the two-round pointer load;
+  ``LOST`` at the release; the core reset two edges after the register domain's;
+- the interface's latencies of links, release, misses, counters, resync and load, and a supported skew of 29
+  cells;
+- the bench's directed and per-plane runs, the reference model and the message model for these rules;
+- the stitch's hold repair with the HB delay cells, which halved the hold buffers (3,035 against 5,981).
+
+The build ran from commit 664b32c in an emptied build folder, every stage on 8 threads (runs/flow.rst), and
+its views and stage digests were committed as 1094d5e. ``make signoff SIGNOFF_ARGS=--record`` at 36077dc
+passed with the own checks and the drop budget (runs/signoff.rst). ``signoff run signoff/frx.toml -D
+flow=build/flow -j 10 --release`` on the same database at 6260e59, with the locked limits beside the checkout
+and two documents (README.md, runs/signoff.rst) edited but not yet committed, then passed every release bar:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 578 s
+   PASS  gatesim      24 of 24 items passed, 580 s
+   PASS  drc          3 of 3 items passed, 676 s
+   PASS  mutants      2 of 2 items passed, 772 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - setup slack (func, SS)
+     - +27.4 ps
+     - +5.8 ps
+   * - hold slack (func, FF)
+     - +5.8 ps
+     - +4.7 ps
+   * - power on the workload (TT)
+     - 76.64 mW
+     - 76.06 mW
+   * - memory clock leads at SS (R10)
+     - 48.0 to 63.8 ps, two under 50
+     - 54.2 to 63.1 ps
+   * - wire
+     - 402,446 um
+     - 417,733 um
+
+Setup and hold margins are thinner than in 1.1 (README, Open items). The hand-off views are in views/, and the
+GDS, netlist and SPEF are rebuilt by ``make signoff`` (build/views).
+
 Release 1.1
 ===========
 

@@ -1,6 +1,37 @@
 Whole sign-off run
 ==================
 
+Build of 664b32c, commits 1094d5e and 36077dc
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the build of 664b32c at commit 1094d5e (its views and digests),
+with the locked limits beside the checkout, failed on mutants alone: the draw on the changed RTL caught 23 of
+30 over all modules (76.7% against 85%), with survivors in the new kept E of planes 5, 7 and 8, the load
+search of plane 5 and the drain age. Five per-plane bench runs were added for them (runs/bench.rst), and the
+same target at commit 36077dc, on the same database, then passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 199 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  power        4 of 4 items passed, 780 s
+   PASS  bench        16 of 16 items passed, 1004 s
+   PASS  gatesim      24 of 24 items passed, 1047 s
+   PASS  drc          3 of 3 items passed, 1094 s
+   PASS  mutants      2 of 2 items passed, 1207 s
+   SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   own checks exit 0, sign-off exit 0, block drop budget exit 0
+
+The worst setup path (+5.8 ps, func, SS) runs from ``u_deskew_ctl.release_ptr[1]`` to
+``u_deskew_ctl.head_stamp_a[2]``, and the worst hold path (+4.7 ps, func, FF) lies inside the locator. The
+own checks all passed: clock tree (core skew 52.8 ps at SS, memory leads 54.2 to 63.1 ps, axi_clk +0.3 and
++3.9 ps), layout checks, scan flush of 16 chains and 9,234 flops, four-state reset, top check and the stage
+digests at 15 stages. Power is 76.06 mW and the block's own drop 0.78% on VDD and 0.56% on VSS.
+
+``signoff run signoff/frx.toml -D flow=build/flow -j 10 --release`` on the same database at commit 6260e59
+then ended **SIGNOFF PASS** with 30 checks, record 20 of 20 among them, so the build is release 1.2
+(runs/release.rst).
+
 Build of 5f70df7, commits 19ee556 and 5733360
 ---------------------------------------------
 

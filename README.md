@@ -8,64 +8,68 @@ to the switch core as eight 192-bit beats. It is built as one flat ASAP7 macro f
 doc/interface.rst, the review table in doc/design_review.rst and the notes for the top level in
 doc/integration.rst.
 
-![Final database of release 1.1, cells coloured by unit, clock gates and tree buffers marked](runs/final_units.png)
+![Final database of the build of 664b32c, cells coloured by unit, clock gates and tree buffers marked (make unit_image)](runs/final_units.png)
 
 ## Status
 
-The RTL was changed after the freeze for five failing bench runs (doc/spec.rst, RTL freeze): a head left
-without a deadline by a silent plane in SYNC (`silent_sync`, `far_sync`), a deadline miss counted after a good
-stripe the release had not seen (`late_good`), a pointer load up to 28 cycles after the first plane reached
-SYNC (`load_time`), `LOST` counted at the first read (`lost_at_release`), and a register transfer taken at the
-edge at which the core logic was reset (`reset_axi`, with the bench's AXI check restored to the requirement).
-The interface now gives the latencies of the links, the release, the misses, the counters, the resync and the
-load, and the supported skew as 29 cells. The ECO stage's hash now covers the two scripts it runs.
+The RTL was changed after the freeze for six groups of failing bench runs (doc/spec.rst, RTL freeze). The
+latest change is the start rule: a plane that leaves SYNC or is disabled still counts for the starts in the
+cycle after that edge, with its new E, and the head starts while it lies behind the furthest E with which a
+plane left SYNC or was disabled since the pointers loaded. Every cell that a plane passes while enabled and in
+SYNC therefore starts by the time it is the head (`jump_over_head`, `disable_at_pass`, `far_jump`; each fails
+on the RTL before the change). The reference model and the message model follow the rule, and the message
+model's invariant that no later cell is due before an unsettled head now holds. Five per-plane runs
+(`kept_far_e`, `kept_further_e`, `load_by_plane`, `outside_window`, `drain_age`) answer survivors of the
+mutant draw on this RTL (runs/bench.rst).
 
-Commit 5f70df7 (this RTL) was built to GDS in an emptied build folder, every stage on 8 threads, and its views
-and stage digests were committed as 7d81614. `make signoff SIGNOFF_ARGS=--record` on that build at 19ee556
-ended **SIGNOFF FAIL**: 28 checks passed and only gatesim failed, because the bench judged the egress at edges
-2 and 3 of power-up, before the core logic first takes its reset at edge 4 (random initial states). The bench
-was corrected at commit 5733360, and `signoff run --only gatesim,bench` on the same database then
-passed both (gatesim 24 of 24, bench 16 of 16). A whole `signoff run signoff/frx.toml` on the same database at commit df981c5, with the locked limits beside
-the checkout, then ended **SIGNOFF PASS** with 30 checks passing, lock and record among them, so the build of
-5f70df7 is signed off. The own checks passed in the record run at 19ee556 and were not run again. The own checks all pass on it,
-R10 among them (memory clock leads 53.4 to 59.8 ps), and the stage digests equal the record at 15 stages.
+Commit 664b32c was built to GDS in an emptied build folder, every stage on 8 threads (runs/flow.rst), and its
+views and stage digests were committed as 1094d5e. `make signoff SIGNOFF_ARGS=--record` on that build at
+commit 36077dc ended **SIGNOFF PASS** with 29 checks, lock among them, and the own checks and the block's drop
+budget passed beside it, so the build of 664b32c is signed off. The figures below are from that run unless the
+table names another. A first record run at 1094d5e failed on mutants alone (23 of 30 caught), before the
+per-plane runs were added. `signoff run --release` on the same
+database at commit 6260e59 then ended **SIGNOFF PASS** with 30 checks, record among them, and the build is
+release 1.2 (runs/release.rst).
 
-Release 1.1 (commit 1ddb78f) is the last release: its own clock tree check failed on R10. Release 1.0.1
-(commit b502a10) remains the last release with every check passing.
+Release 1.2 (commit 6260e59) is the last release, and every check and own check passes on it. Release 1.1
+(commit 1ddb78f) failed its own clock tree check on R10.
 
-| target | required | measured on the build of 5f70df7 | run |
+| target | required | measured on the build of 664b32c | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +25.7 ps | `make signoff` at 19ee556 |
-| hold | met at every corner | hold slack +8.6 ps | same |
-| power | at most 85 mW on the workload at 889 ps (TT) | 75.45 mW | same |
+| core clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack +5.8 ps | `make signoff` at 36077dc |
+| hold | met at every corner | hold slack +4.7 ps (FF) | same |
+| power | at most 85 mW on the workload at 889 ps (TT) | 76.06 mW | same |
 | cell interval at full link rate | at most 10 cycles | 10.0 | same |
 | drain interval of a backlog | at most 8 cycles | 8.0 | same |
 | pointer load | within 16 cycles of the first plane reaching SYNC | 11 edges (`FIGURE load_edges_after_sync`) | same |
-| cells | about 50,000 placed | 54,004 placed, 58,726 standard cells routed (53,464 synthesized) | runs/flow.rst |
-| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist, 46.084% now | `make layout_checks` |
-| SLVT share | at most 35% | 4.01% | `make layout_checks` |
-| core clock tree skew | at most 60 ps at SS (aim) | 39.4 ps | `make clock_report` |
-| memory clock lead (R10) | 50 to 70 ps at SS | 53.4 to 59.8 ps | `make layout_checks` |
-| axi_clk against the core mean (R9) | within 8 ps at SS and FF | +3.1 ps at SS, +3.9 ps at FF | same |
-| scan | full scan, at most 24 chains | 16 chains, 9,054 flops, all flushed | `make scan_shift` |
+| mutants | at least 85% over all modules, 70% in control logic | 93.3% (28 of 30), 90% (18 of 20) | same |
+| cells | about 50,000 placed | 56,160 placed, 61,145 standard cells routed (55,517 synthesized) | runs/flow.rst |
+| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist, 47.151% now | `make layout_checks` |
+| SLVT share | at most 35% | 4.33% | `make layout_checks` |
+| core clock tree skew | at most 60 ps at SS (aim) | 52.8 ps | `make clock_report` |
+| memory clock lead (R10) | 50 to 70 ps at SS | 54.2 to 63.1 ps | `make layout_checks` |
+| axi_clk against the core mean (R9) | within 8 ps at SS and FF | +0.3 ps at SS, +3.9 ps at FF | same |
+| scan | full scan, at most 24 chains | 16 chains, 9,234 flops, all flushed | `make scan_shift` |
 | global route overflow | zero | 0 on every layer | `make layout_checks` |
-| static IR drop | at most 3%, the block's own 1% | 0.70% on VDD, 0.53% on VSS | `make ir_budget` |
-| hold buffers | about half of 5,998 | 2,899 (2,820 at the stitch, 79 at global route) | runs/flow.rst |
+| static IR drop | at most 3%, the block's own 1% | 0.78% on VDD, 0.56% on VSS | `make ir_budget` |
+| hold buffers | about half of 5,998 | 3,035 (2,932 at the stitch, 103 at global route) | runs/flow.rst |
 
 ## Open items
 
 | item | state |
 |---|---|
-| release | the signed-off build of 5f70df7 was not tagged as a release, and `signoff run --release` was not run on it |
-| M9, a head without a deadline | a plane that jumps over the head and loses lock at that trailer, with the only other plane in SYNC silent at the head, leaves the head waiting until some plane reaches SYNC again (doc/spec.rst, Protocol model check; design review B1). No RTL change was made for it |
+| thin timing margins | setup +5.8 ps and hold +4.7 ps, against +25.7 and +8.6 ps on the build of 5f70df7: the worst setup paths run from rp through a buffer tree that now also feeds the ten kept-E compares (runs/flow.rst); no change was made for it |
+| ECO hold margin (P17) | the stage repairs hold only on its first extraction; on this build it ended at +4.7 ps, under its own 5 ps margin |
+| surviving mutants | four of this draw survive, none proved (runs/bench.rst); `make mutant-equiv` holds only the earlier draw's miters |
+| filing start | a plane that files a cell now also passes it within reach at the same trailer, so the filing start may add nothing that the bench can see, and a mutant removing it could survive; this follows from the rule and was not run |
 | a plane in SYNC far behind the head | the head then starts in every cycle, so during a pause of all links the planes at the head take misses (found by the deskew unit bench) |
-| model departure | the reference model brackets the latency of the first release during a resync, which the interface does not give |
+| model departure | the reference model brackets the latency of the first release during a resync, which the interface does not give; the message model keeps no E beyond reach (the reference model and `far_jump` cover that part) |
 | register clock gating (P16) | 55.4% of flops behind a gate on release 1.1; not revisited |
-| ECO hold margin (P17) | the stage still has no hold check after its own changes; on this build it ended at +8.3 ps |
 | DRC coverage (P11) | each whole run judges 54 of the 266 windows; the seed list was not probed again |
 | memory gate proof | proved at the wrapper; the whole-block miter got no verdict in three attempts |
-| CI time | placement of this RTL took 71 minutes beside other runs (seven routability rounds), so the CI flow lane is far over the 20-minute aim |
+| CI time | placement took 7 minutes on this build (71 on the last), but routing and the ECO stage keep a full rebuild near 2 h 10 min; CI's flow lane stops at placement |
 | duplicated make macros | the fault targets of mk/power.mk, mk/gating.mk and mk/hold_report.mk each define the same expect macros |
+| power and release records | runs/power.rst and runs/release.rst were not renewed for this build |
 
 ## Tools
 
