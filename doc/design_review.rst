@@ -373,7 +373,7 @@ run named in runs/signoff.rst.
        1.1 it began at +7.3 ps, made no hold repair, and its changes took 1.5 ps, to +5.8 ps. A second
        repair round on the final extraction when hold ends under the margin was not written.
      - ``13_eco.after.rpt``, sign-off slack
-     - open: +5.8 ps after the stage on release 1.1, +5.8 ps (FF) at sign-off; the stage still has no check of hold after its own changes
+     - open: +4.7 ps after the stage on release 1.2, +4.7 ps (FF) at sign-off, under the stage's own 5 ps margin; the stage still has no check of hold after its own changes
    * - B1
      - A plane stays in SYNC and silent at the head while the other planes file the head erased and drop to
        HUNT at the same trailer, lie in SYNC more than 32 cells ahead, jump over the head at their seventh
