@@ -326,9 +326,11 @@ It is fixed in the floorplan stage, and every later run is built at it.
 The floorplan stage removes the 14 clock gates whose enable synthesis reduced to a tie cell (see Clocking),
 which leaves 7,924.3 um2 of cells and the same 46.0%.
 
-The target holds for the frozen netlist, and the utilization check (``make check_floorplan``) judges it from
-that netlist's 7,924.3 um2. The memory clock gates added after the freeze (see RTL freeze) bring the netlist at
-this stage to 7,952.4 um2 of cells, 46.1% of the same core, which the check prints beside it.
+The target holds for the frozen netlist, and the utilization check (``make layout_utilization``, also part of
+``make layout_checks``) judges it from that netlist's 7,924.3 um2 and prints the current netlist beside it.
+``make check_floorplan`` also holds the current netlist within 0.5 points of 46%. The RTL changes after the
+freeze (see RTL freeze) bring the netlist at this stage to 8,196.0 um2 of cells, 47.15% of the same core, so
+that check fails and is listed as a miss (scripts/check_floorplan_misses.txt).
 
 An outline sized without the scan growth would start at 49.0%, which is why the growth is counted.
 

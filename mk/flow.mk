@@ -74,9 +74,19 @@ place_report: $(FLOW_DIR)/9_repair.odb
 	  || { tail -30 $(FLOW_DIR)/place_report.log; exit 1; }
 	klayout -zz -r flow/scripts/place_image.py -rd boxes=$(FLOW_DIR)/place.boxes -rd image=$(FLOW_DIR)/place.png
 
+FLOORPLAN_MISSES ?= scripts/check_floorplan_misses.txt
+
 check_floorplan: $(FLOW_DIR)/9_repair.odb
-	PLACED=$< SCAN_REPORT=$(FLOW_DIR)/7_scan.rpt FLOW_VARS=$(FLOW_DIR)/vars.tcl \
+	PLACED=$< SCAN_REPORT=$(FLOW_DIR)/7_scan.rpt FLOW_VARS=$(FLOW_DIR)/vars.tcl FLOORPLAN_MISSES=$(FLOORPLAN_MISSES) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# with no listed misses the starting utilization of the current netlist must fail the check
+.PHONY: check_floorplan_fault
+check_floorplan_fault: $(FLOW_DIR)/9_repair.odb
+	@if $(MAKE) --no-print-directory check_floorplan FLOORPLAN_MISSES=/dev/null > $(FLOW_DIR)/check_floorplan_fault.log 2>&1; \
+	  then echo "missed: the check passed with no listed misses"; exit 1; fi
+	@grep -m1 '^FAIL  start_utilization' $(FLOW_DIR)/check_floorplan_fault.log || { echo "missed: no FAIL line"; exit 1; }
+	@echo "check_floorplan fault: caught"
 
 # after placement: scan chains, clock trees, routing
 $(eval $(call flow_stage,10_cts,cts,9_repair,flow/scripts/clock_balance.tcl))

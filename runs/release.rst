@@ -53,7 +53,9 @@ and two documents (README.md, runs/signoff.rst) edited but not yet committed, th
      - 402,446 um
      - 417,733 um
 
-Setup and hold margins are thinner than in 1.1 (README, Open items). The hand-off views are in views/, and the
+Setup and hold margins are thinner than in 1.1 (README, Open items). CI's floorplan check fails on the
+starting utilization of the current netlist, 47.15% against 46 +- 0.5%, on the outline fixed at the freeze;
+the frozen netlist meets its 46%, and the miss is listed (scripts/check_floorplan_misses.txt). The hand-off views are in views/, and the
 GDS, netlist and SPEF are rebuilt by ``make signoff`` (build/views).
 
 Release 1.1

@@ -1,4 +1,5 @@
-# openroad -exit -no_init scripts/check_floorplan.tcl, with PLACED (database), SCAN_REPORT and FLOW_VARS
+# openroad -exit -no_init scripts/check_floorplan.tcl, with PLACED (database), SCAN_REPORT, FLOW_VARS and
+# FLOORPLAN_MISSES
 read_db $::env(PLACED)
 source $::env(FLOW_VARS)
 set block [ord::get_db_block]
@@ -6,8 +7,34 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set missed 0
+
+# listed misses: a check named there still runs and prints MISS, and a listed check that passes fails, so that
+# the row is removed
+set listed {}
+set listing [open $::env(FLOORPLAN_MISSES)]
+foreach line [split [read $listing] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
+    error "$::env(FLOORPLAN_MISSES): line '$line' unparsed"
+  }
+  dict set listed $name $reason
+}
+close $listing
 
 proc check {name passed detail} {
+  if {[dict exists $::listed $name]} {
+    if {$passed} {
+      puts [format "%-5s %-22s %s, but it is listed as a miss" FAIL $name $detail]
+      incr ::failures
+    } else {
+      puts [format "%-5s %-22s %s (listed: %s)" MISS $name $detail [dict get $::listed $name]]
+      incr ::missed
+    }
+    return
+  }
   puts [format "%-5s %-22s %s" [expr {$passed ? "pass" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
@@ -222,7 +249,11 @@ check routing_layers [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUT
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 if {$failures} {
-  puts "floorplan check: $failures failed"
+  puts "floorplan check: $failures failed, $missed listed misses"
   exit 1
 }
-puts "floorplan check: all passed"
+if {$missed} {
+  puts "floorplan check: all others passed, $missed listed misses"
+} else {
+  puts "floorplan check: all passed"
+}

@@ -31,8 +31,10 @@ per-plane runs were added. `signoff run --release` on the same
 database at commit 6260e59 then ended **SIGNOFF PASS** with 30 checks, record among them, and the build is
 release 1.2 (runs/release.rst).
 
-Release 1.2 (commit 6260e59) is the last release, and every check and own check passes on it. Release 1.1
-(commit 1ddb78f) failed its own clock tree check on R10.
+Release 1.2 (commit 6260e59) is the last release. Every sign-off check and the own checks of `make signoff`
+pass on it, and CI's floorplan check fails on the current netlist's starting utilization (47.15% against
+46 +- 0.5%), which is listed as a miss (Open items). Release 1.1 (commit 1ddb78f) failed its own clock tree
+check on R10.
 
 | target | required | measured on the build of 664b32c | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ Release 1.2 (commit 6260e59) is the last release, and every check and own check 
 | pointer load | within 16 cycles of the first plane reaching SYNC | 11 edges (`FIGURE load_edges_after_sync`) | same |
 | mutants | at least 85% over all modules, 70% in control logic | 93.3% (28 of 30), 90% (18 of 20) | same |
 | cells | about 50,000 placed | 56,160 placed, 61,145 standard cells routed (55,517 synthesized) | runs/flow.rst |
-| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist, 47.151% now | `make layout_checks` |
+| starting utilization | 46% at 1.4:1, fixed at RTL freeze | 45.987% for the frozen netlist (`make layout_checks`); 47.15% for the current one, which `make check_floorplan` holds to 46 +- 0.5% and lists as a miss | `make layout_checks`, `make check_floorplan` |
 | SLVT share | at most 35% | 4.33% | `make layout_checks` |
 | core clock tree skew | at most 60 ps at SS (aim) | 52.8 ps | `make clock_report` |
 | memory clock lead (R10) | 50 to 70 ps at SS | 54.2 to 63.1 ps | `make layout_checks` |
@@ -58,6 +60,7 @@ Release 1.2 (commit 6260e59) is the last release, and every check and own check 
 
 | item | state |
 |---|---|
+| starting utilization of the current netlist | 47.15% on the outline fixed at the freeze, against the 46 +- 0.5% that `make check_floorplan` holds it to, because the RTL changes after the freeze added 272 um2 of cells (the kept E of each plane most of the last 1.1 points); listed in scripts/check_floorplan_misses.txt, so CI prints it as MISS; the frozen netlist meets 46% |
 | thin timing margins | setup +5.8 ps and hold +4.7 ps, against +25.7 and +8.6 ps on the build of 5f70df7: the worst setup paths run from rp through a buffer tree that now also feeds the ten kept-E compares (runs/flow.rst); no change was made for it |
 | ECO hold margin (P17) | the stage repairs hold only on its first extraction; on this build it ended at +4.7 ps, under its own 5 ps margin |
 | surviving mutants | four of this draw survive, none proved (runs/bench.rst); `make mutant-equiv` holds only the earlier draw's miters |
@@ -90,7 +93,7 @@ and Python 3.11 with pytest for the reference model.
 | `make unit-arith unit-plane-rx unit-deskew-ctl` | unit tests of the locator and column, plane receiver and deskew control |
 | `make lint`, `make smoke` | Verilator lint of the whole RTL and a short wiring test |
 | `make synth`, `make place` | synthesis, then the stages to a repaired placement, each saving a database in build/flow |
-| `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+| `make check_floorplan`, `make check_floorplan_fault` | holds the placed database to the floorplan and scan targets, printing the listed misses of scripts/check_floorplan_misses.txt as MISS; the same with no listed misses, which must fail |
 | `make grid_ir GRID_IR_FROM=<routed run>` | the grid stage's grid on an earlier routed database, judged by the sign-off's ir check against the block's 1% |
 | `make reset_x`, `make reset_x_fault` | four-state reset simulation of the RTL under Icarus, and its run on a copy with one reset removed |
 | `make route` | the stages after placement: clock tree, scan stitch, routing, ECO, and the GDS (build/flow/final.gds) |
