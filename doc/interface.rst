@@ -381,26 +381,25 @@ op advances, with the last read of the cell. The block releases at most one cell
 Deadlines
 ~~~~~~~~~
 
-A cell starts when the first active plane's E passes it, or when a plane files it. If that happens while the
-cell lies beyond the write window, the cell starts when it enters the window, and cells that a plane's E has
-already passed when the pointers load or when the plane becomes active start then. A plane that leaves SYNC
-or is disabled still counts as active in the cycle after that edge, with the E that it has after the edge, so
-the cells that its last lock action passed start as well. The head also starts in any cycle in which some
-enabled plane in SYNC has passed it (at any distance) or is not active, or in which it lies behind the
-furthest E with which some plane has left SYNC or been disabled since the pointers loaded. Every cell that a
-plane's E passes while the plane is enabled and in SYNC therefore starts by the time it is the head, and no
-head is left without a deadline while a plane that is not settled for it keeps the block out of resync. A
-plane that files a cell and loses lock at the same trailer still starts it. Its deadline expires
-``TIMEOUT`` core cycles after the start. The block may act on a deadline up to 48 cycles late and never early.
-A timeout of 0 makes a cell due as soon as it starts. Each slot keeps its own deadline, so the timeouts of
-successive cells overlap and a dead link costs latency and not throughput. A cell whose deadline expired
-before it became the head is released as soon as it is the head and the pipeline can take it, rp advancing at
-the third edge after it became the head when the pipeline can take the cell then. When a cell is
-released by its deadline, each plane still unsettled (in SYNC) takes a deadline miss, which counts as one bad
-event. The miss reaches the plane one edge after the release, and a plane whose E, as it stands after the
-release edge, has passed the released cell does not count it. The misses and the counts of a release take effect at the edge after it, so a
-read taken at the second edge after the release sees them. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells that
-start after it, and cells already started may use the old or the new value.
+A cell starts when a plane files it, and in any cycle in which it lies in the write window and an active
+plane's E has passed it. A plane that leaves SYNC or is disabled still counts as active in the cycle after
+that edge, with the E that it has after the edge, so the cells in the window that its last lock action passed
+start as well. The head also starts in any cycle in which some enabled plane in SYNC has passed it (at any
+distance) or is not active, or in which it lies behind the furthest E with which some plane has left SYNC or
+been disabled since the pointers loaded. Every cell that a plane's E passes while the plane is enabled and in
+SYNC therefore starts by the time it is the head, and no head is left without a deadline while a plane that is
+not settled for it keeps the block out of resync. A plane that files a cell and loses lock at the same trailer
+still starts it. Its deadline expires ``TIMEOUT`` core cycles after the start. The block may act on a deadline
+up to 48 cycles late and never early. A timeout of 0 makes a cell due as soon as it starts. Each slot keeps
+its own deadline, so the timeouts of successive cells overlap and a dead link costs latency and not
+throughput. A cell whose deadline expired before it became the head is released as soon as it is the head and
+the pipeline can take it, rp advancing at the third edge after it became the head when the pipeline can take
+the cell then. When a cell is released by its deadline, each plane still unsettled (in SYNC) takes a deadline
+miss, which counts as one bad event. The miss reaches the plane one edge after the release, and a plane whose
+E, as it stands after the release edge, has passed the released cell does not count it. The misses and the
+counts of a release take effect at the edge after it, so a read taken at the second edge after the release
+sees them. A silent link therefore leaves SYNC after seven cells. A change of ``TIMEOUT`` applies to cells
+that start after it, and cells already started may use the old or the new value.
 
 Rebuild arithmetic
 ------------------

@@ -766,7 +766,7 @@ module tb_deskew_ctl;
     check("deadline_miss", missed_any, "no miss for a silent plane");
   endtask
 
-  // a cell beyond the window starts when it enters it, not when a plane passes it
+  // a cell that a plane in reach passed beyond the window starts when it enters the window, not when it is passed
   task automatic test_window_start();
     int jumped;
     int entered;

@@ -72,7 +72,7 @@ check on R10.
 | memory gate proof | proved at the wrapper; the whole-block miter got no verdict in three attempts |
 | CI time | in a clean rehearsal of `make ci` at 41429b9 (a fresh clone and an empty build folder) the flow lane took 18 minutes (placement 16 of them, beside the check lane), within the 20-minute aim; a full rebuild to GDS takes about 2 h 10 min on 8 threads |
 | duplicated make macros | the fault targets of mk/power.mk, mk/gating.mk and mk/hold_report.mk each define the same expect macros |
-| power and release records | runs/power.rst and runs/release.rst were not renewed for this build |
+| power record | runs/power.rst was not renewed for this build |
 
 ## Tools
 
